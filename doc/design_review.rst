@@ -1,0 +1,140 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who received only the requirements and the plan. A second review of the
+plan added S1 to S4. Each finding below was worked as a concrete case. The
+specification includes every accepted fix. The last column names the
+testbench run (``+test=NAME``), model test or flow run that shows the case.
+A case whose cover is not built yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At full ingress rate a load wrote one 40-bit slot into each intrinsic
+       memory every cycle. The memory has no write mask, so every write lost
+       the word's other slots, and pass 0 found no free cycle to read.
+     - serious
+     - The input stage gathers three ingress words and writes each memory one
+       whole word per group, with a second staging group so that a write can
+       wait for a read cycle. Pass 0 issues a group's columns only after the
+       group is written.
+     - ``workload``, ``gaps``
+   * - R2
+     - An early stop in slot 0 or 1 of a decision word (block column 10,
+       cycle 24) discarded the write-back, which waited for slot 2. The new
+       decision was lost and a non-codeword left marked as converged.
+     - serious
+     - A word is written in the cycle after its last column's check update.
+       At a stop, a word with a kept column is still written, with stored
+       decisions in the discarded slots. The read-out waits for the last write.
+     - ``stops`` (stop in each slot and in block column 0)
+   * - R3
+     - Pass 0 removed each column's old contribution, so the previous
+       frame's syndromes survived and a frame after a converged one was
+       reported as decoded. After reset the banks are unknown.
+     - serious
+     - Pass 0 starts every check from an empty state, removes nothing, and the
+       nonzero-syndrome count is cleared at frame start.
+     - ``back_to_back``; model test of two frames in a row; gate-level runs
+       from random memory contents (sign-off gate simulation)
+   * - R4
+     - Flops behind a clock gate that stayed closed during a synchronous
+       reset kept their value, so ``dec_valid`` stayed unknown after power-up
+       and ``irq`` stayed high after a fabric reset.
+     - serious
+     - A domain's reset forces all of its clock gates open.
+     - ``fab_reset`` (reset with ``irq`` pending); four-state reset
+       simulation (not built yet)
+   * - R5
+     - A reset of one domain alone put the toggle crossings out of step: a
+       phantom frame was reported after a core reset, a completion was
+       repeated or lost after a fabric reset, and the iteration cap was lost.
+     - serious
+     - A link-reset handshake resets both ends of every crossing together. The
+       configuration is sent again after every link reset.
+     - ``core_reset``, ``fab_reset`` (after odd and even transfer counts)
+   * - R6
+     - The fabric domain was reset through a synchronizer, so the first
+       AHB-Lite transfer after HRESETn rose met a slave still in reset.
+     - serious
+     - ``fab_rst_n`` resets the fabric domain directly as a synchronous input.
+     - ``fab_reset`` (write and read in the first cycle after reset)
+   * - R7
+     - A symbol can cost less than the decision toward one check (intrinsic
+       (3,0) (1,1) (2,5) (0,6), decision 1, symbol 3 three less toward the
+       first check). The state holds no negative reliability.
+     - moderate
+     - Relative costs are clipped to zero in the model and the RTL alike.
+     - model unit test; bit-exact comparison in every run
+   * - R8
+     - The frame budget was unstated. Pass 0 ends near cycle 1,160 and the
+       read-out takes at least 168 cycles.
+     - moderate
+     - The specification gives the frame budget.
+     - ``workload`` prints ``frame_cycles``
+   * - R9
+     - Error events on consecutive core cycles overran a toggle crossing to
+       400 MHz.
+     - moderate
+     - Events are counted and held as sticky flags in the core and sent as
+       snapshots with an acknowledge.
+     - ``ingress`` (bursts of stray words, counter read-back)
+   * - R10
+     - With no hold budget across the boundary, block sign-off could pass
+       while the pair failed hold from one copy's east register to the next
+       copy's first flop.
+     - moderate
+     - East outputs hold their value 60 ps after the mean clock arrival at FF
+       (output delay ``-min -60``), west inputs are checked with a minimum
+       input delay of 0.
+     - the pair's flat and model-based timing (not built yet)
+   * - R11
+     - East clock-to-pin and north output times were computed from the clock
+       pin, including up to 350 ps of insertion delay.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the registers, so
+       insertion delay cancels between copies.
+     - block sign-off of port budgets (not run yet)
+   * - S1
+     - The block could use its whole period at the ports (330 + 581 ps fills
+       941 - 30), leaving nothing for the pair's port buffers or the clock
+       mismatch between two abutted copies.
+     - serious
+     - The block's SDC is 60 ps tighter than the specification on core ports
+       (west inputs 390 ps, north 480 ps) and 70 ps on AHB-Lite (1.32 ns).
+       East clock-to-pin stays under 330 ps, so an east-west crossing keeps
+       60 ps of margin.
+     - block port-budget timing; the pair's timing (not built yet)
+   * - S2
+     - After a core reset alone, a frame could start before the
+       configuration was sent again and run with the reset value of the
+       iteration cap.
+     - serious
+     - The core takes no frame until the configuration has arrived after a
+       link reset (``dec_idle`` stays low, frames are dropped as busy).
+     - ``core_reset`` (first frame after reset with a non-default cap)
+   * - S3
+     - A reset pulse shorter than one cycle of the other clock was never seen
+       there, leaving the crossings out of step after an even number of
+       transfers, or inventing an event after a fabric reset.
+     - serious
+     - Each domain runs a four-phase reset handshake with the other, which
+       waits for its echo to drain, so both ends are reset together whatever
+       the pulse width.
+     - ``core_reset``, ``fab_reset`` (one-cycle pulses)
+   * - S4
+     - Five macros in one row were taken as 5 x 84 um, wider than the
+       310 um die.
+     - not a fault
+     - Turned by 90 degrees, a register file is 28 um wide, so each row needs
+       2 x 84 + 3 x 28 = 252 um.
+     - floorplan check

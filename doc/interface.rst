@@ -1,0 +1,194 @@
+=========================
+NB-LDPC decoder interface
+=========================
+
+This is what ``nbldpc`` shows at its ports and registers, with the outcome of
+every case in which requests meet on one port, address or resource. The
+decoding rules are in the specification (``doc/plan.rst``).
+
+Ports
+=====
+
+=====================  =====  ==========  ========  ==========================================
+port                   dir    width       clock     use
+=====================  =====  ==========  ========  ==========================================
+``core_clk``           in     1                     core clock, 1.0625 GHz
+``fab_clk``            in     1                     fabric clock, 400 MHz
+``core_rst_n``         in     1           async     core reset, low active
+``fab_rst_n``          in     1           fab_clk   AHB-Lite HRESETn, low active
+``strap_id``           in     2           static    instance number; frames with this tag are taken
+``west_data``          in     64          core_clk  ingress word: four symbols of bit LLRs
+``west_tag``           in     2           core_clk  instance tag of the word
+``west_sof``           in     1           core_clk  first word of a frame
+``west_valid``         in     1           core_clk  word valid
+``east_data``          out    64          core_clk  ``west_data`` after one register
+``east_tag``           out    2           core_clk  ``west_tag`` after one register
+``east_sof``           out    1           core_clk  ``west_sof`` after one register
+``east_valid``         out    1           core_clk  ``west_valid`` after one register
+``dec_data``           out    64          core_clk  sixteen decoded symbols
+``dec_valid``          out    1           core_clk  word valid
+``dec_ready``          in     1           core_clk  word taken when high with ``dec_valid``
+``dec_last``           out    1           core_clk  last word (126th) of a frame
+``dec_status``         out    1           core_clk  1: the frame converged
+``dec_idle``           out    1           core_clk  a new frame can be taken
+``ahb_hsel``           in     1           fab_clk   AHB-Lite HSEL
+``ahb_haddr``          in     8           fab_clk   HADDR[7:0]
+``ahb_htrans``         in     2           fab_clk   HTRANS
+``ahb_hwrite``         in     1           fab_clk   HWRITE
+``ahb_hsize``          in     3           fab_clk   HSIZE
+``ahb_hwdata``         in     32          fab_clk   HWDATA
+``ahb_hready``         in     1           fab_clk   HREADY of the bus
+``ahb_hrdata``         out    32          fab_clk   HRDATA
+``ahb_hreadyout``      out    1           fab_clk   HREADYOUT, always 1
+``ahb_hresp``          out    1           fab_clk   HRESP, always 0 (OKAY)
+``irq``                out    1           fab_clk   interrupt, high active, level
+``scan_en``            in     1           both      scan shift enable
+``test_mode``          in     1           static    test mode
+``scan_in``            in     8           both      chains 0 to 6 on core_clk, 7 on fab_clk
+``scan_out``           out    8           both      chain outputs
+=====================  =====  ==========  ========  ==========================================
+
+In functional mode ``scan_en`` and ``test_mode`` are low.
+
+Ingress
+=======
+
+The ingress bus has no ready. Words of different tags may interleave. A frame
+is 576 valid words with one tag, the first with ``west_sof`` high. Word ``w``
+carries columns ``4w`` to ``4w+3``; symbol ``m`` of a word is in bits
+``16m+15:16m`` (see the specification for the LLR format).
+
+An instance looks only at valid words whose ``west_tag`` equals ``strap_id``
+(own words). Its ingress is idle, loading a frame, or dropping a frame.
+
+===================================  ==========  ==============================================
+own word                             ingress     outcome
+===================================  ==========  ==============================================
+``west_sof``, ``dec_idle`` high      idle or     the frame is accepted; this is word 0
+                                     dropping
+``west_sof``, ``dec_idle`` low       idle or     the frame is dropped: this word and the next
+                                     dropping    575 own words are discarded; ``busy_drops``
+                                                 counts one, ingress error event
+``west_sof``                         loading     the partial frame is discarded with no output;
+                                                 this word starts a new load as word 0;
+                                                 ``restarts`` counts one, ingress error event
+no ``west_sof``                      loading     next word; the 576th ends the load
+no ``west_sof``                      dropping    discarded; the 576th ends the drop
+no ``west_sof``                      idle        stray word, discarded; ``stray_words`` counts
+                                                 one, ingress error event
+===================================  ==========  ==============================================
+
+``dec_idle`` is high when no frame is being loaded, decoded or read out, the
+configuration has arrived since the last link reset, and the core is not in
+reset. A ``west_sof`` is accepted when ``dec_idle`` is high in the same cycle,
+and ``dec_idle`` is low from two cycles later. An own ``west_sof`` in the
+cycle between is a restart.
+
+While the core is in reset no word is taken, and the ingress is idle after it.
+Own words of a frame that was cut by the reset are then counted as stray.
+
+The east outputs repeat the west inputs one cycle later, for every word and
+whatever the tag. The forwarding register has no reset and keeps forwarding
+while the instance is in reset.
+
+North port
+==========
+
+A frame that was loaded completely is decoded and read out as 126 words.
+Word ``n`` holds information symbols ``16n`` to ``16n+15``, symbol ``i`` of
+the word in bits ``4i+3:4i``. ``dec_status`` is the frame's result and is the
+same on all its words. ``dec_last`` is high on word 125.
+
+``dec_valid`` and ``dec_ready`` follow the usual valid/ready rule: a word is
+taken in a cycle where both are high; while ``dec_valid`` is high and
+``dec_ready`` low, ``dec_data``, ``dec_last`` and ``dec_status`` hold. Frames
+leave in the order they were accepted. ``dec_ready`` may stay low as long as
+it likes. The decoder is then held after its read-out has filled the output
+buffer, and drops new frames as busy.
+
+A core reset ends a read-out at once: ``dec_valid`` falls within three cycles
+of ``core_rst_n`` falling, and the rest of the frame is lost.
+
+Registers
+=========
+
+The register block is an AHB-Lite slave on ``fab_clk`` with zero wait states.
+Only word transfers (``ahb_hsize`` = 2) to aligned addresses are defined;
+other sizes read and write the whole word. Unused addresses read as zero and
+ignore writes. HRESP is always OKAY.
+
+=======  ==============  ======  =========  ==============================================
+offset   name            access  reset      fields
+=======  ==============  ======  =========  ==============================================
+0x00     ``ID``          RO      see text   [31:16] 0x4E42, [15:8] 0x01, [7:4]
+                                            ``CANDIDATES``, [1:0] ``strap_id``
+0x04     ``CONFIG``      RW      0x8        [4:0] ``max_iterations`` (0 to 31)
+0x08     ``IRQ_STATUS``  RW1C    0          [0] frame done, [1] frame not converged,
+                                            [2] ingress error
+0x0C     ``IRQ_ENABLE``  RW      0          [2:0] enable of each status bit
+0x10     ``FRAMES``      RO      0          [15:0] frames read out, [31:16] frames not
+                                            converged (both saturate)
+0x14     ``ERRORS``      RO      0          [7:0] ``busy_drops``, [15:8] ``stray_words``,
+                                            [23:16] ``restarts`` (each saturates at 255)
+0x18     ``LAST``        RO      0          [4:0] iterations of the last frame,
+                                            [8] it converged
+0x1C     ``STATUS``      RO      0          [0] core idle, [1] configuration
+                                            acknowledged
+=======  ==============  ======  =========  ==============================================
+
+* ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
+* A write of 1 to an ``IRQ_STATUS`` bit clears it. An event that arrives in
+  the same cycle as its clearing write sets the bit again.
+* ``FRAMES``, ``ERRORS``, ``LAST`` and ``STATUS`` show the last snapshot from
+  the core. They lag the core by a few fabric cycles. The counters are kept in
+  the core and are reset only by the core reset.
+* The frame done event is raised when the last word of a frame leaves the
+  north port, and the not-converged event with it for a frame that hit the
+  iteration cap.
+* ``max_iterations`` is captured at each accepted ``west_sof``. A write during
+  a decode applies from the next frame. With 0 the frame leaves after pass 0
+  with the initial decisions, converged if they satisfy every check.
+
+Resets
+======
+
+==================  ===================================================================
+event               outcome
+==================  ===================================================================
+core reset alone    load, decode and read-out end at once with no output; the banks and
+                    memories keep stale contents, which no later frame reads; counters
+                    clear; the link resets; the configuration is sent again, and no
+                    frame is taken (``dec_idle`` low) until it has arrived; registers
+                    keep their values
+fabric reset alone  registers return to their reset values and ``irq`` falls; the link
+                    resets, so the core receives ``CONFIG``'s reset value before its next
+                    frame; a frame in progress in the core continues with the
+                    configuration it captured; the first transfer after the reset ends
+                    is accepted
+both                each as above
+==================  ===================================================================
+
+A reset of either domain alone leaves every crossing able to complete its
+next transfer, whatever the number of earlier transfers and however short the
+reset. Events that happen while the link is in reset are counted but raise no
+interrupt.
+
+Collisions
+==========
+
+=========================================  =================================================
+case                                       outcome
+=========================================  =================================================
+AHB write to ``CONFIG`` while a frame      the running frame keeps its captured value; the
+decodes                                    next frame takes the new one if the transfer has
+                                           arrived before its ``west_sof``
+AHB write of 1 to ``IRQ_STATUS`` in the    the bit stays set
+cycle an event sets it
+two events of one kind on consecutive      both are counted; one interrupt bit is set
+core cycles
+north back-pressure during a read-out      the read-out waits; the decode of the next frame
+                                           does not start before the read-out ends
+frame for a busy instance                  dropped, see Ingress
+``west_sof`` inside a frame                restart, see Ingress
+own words with no frame open               stray, see Ingress
+=========================================  =================================================

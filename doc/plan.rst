@@ -1,0 +1,443 @@
+=====================================
+NB-LDPC decoder macro: specification
+=====================================
+
+``nbldpc`` is a column-layered soft-decision decoder for a quasi-cyclic LDPC
+code over GF(16). It is hardened as one ASAP7 macro that runs at 1.0625 GHz.
+Four copies abut east to west in the controller's strip. Each copy takes the
+codewords whose tag matches its strap from a shared ingress bus, decodes them
+at two columns per cycle and returns the information bits on its north edge.
+
+This document is the specification. The ports, registers and the outcome of
+every collision at a port are in the interface specification
+(``doc/interface.rst``). The Python model in ``model/`` implements the rules
+below bit for bit, and the testbench compares the RTL against it.
+
+Code
+====
+
+We use GF(16) built on x^4+x+1. A symbol is a 4-bit vector ``b3 b2 b1 b0``,
+addition is XOR, and multiplication is the polynomial product reduced by
+x^4+x+1 (so ``2*8 = 3``).
+
+The parity-check matrix has 3 block rows and 24 block columns of 96x96
+circulants.
+
+* N = 2304 symbols (columns), K = 2016 information symbols (8064 bits),
+  M = 288 checks.
+* Block column ``b`` has no block in row ``b mod 3`` and one nonzero block in
+  each of the other two rows, so every row holds sixteen blocks.
+* A nonzero block ``(r, b)`` has a shift ``s`` and a coefficient ``h``. Column
+  ``96b+i`` meets check ``(i+s) mod 96`` of block row ``r`` with coefficient
+  ``h``.
+* Block columns 0 to 20 carry the information symbols, 21 to 23 the parity.
+* The position of block column ``b`` in row ``r`` is its index among the
+  row's sixteen block columns in increasing order (0 to 15).
+
+Matrix
+------
+
+The matrix was chosen by ``model/search_matrix.py`` with seed 1, which kept
+its 845th draw, and is frozen in ``model/matrix.py``. A draw takes every
+shift and coefficient at random, except that in each block row some
+consecutive pairs get the shift of their second block column from the first,
+aimed at the hazard distances. Random draws alone would almost never cover
+nine distances with the seven or eight pairs that a row has. The search keeps
+the first draw that meets all of these:
+
+* no 4-cycle and no 6-cycle in the Tanner graph,
+* the 288x288 parity part is invertible over GF(16), so that the model can
+  encode,
+* every block row has, for every distance from 1 to 9 cycles, a pair of
+  consecutive block columns that meets one check at that distance in the
+  issue order. This exercises each depth of the in-flight merge up to the
+  largest read-to-write latency that the requirements allow.
+
+For a pair ``(b, b+1)`` in row ``r`` with shifts ``s`` and ``s'``, lane ``a``
+in block column ``b`` and lane ``a'`` in ``b+1`` meet one check at distance
+``d`` when ``2d = s - s' + a - a' (mod 96)``.
+
+The frozen matrix has girth 8. The wrap from block column 23 to block column
+0 of the next iteration is not counted as a hazard pair. The frozen table
+(shift, coefficient) is:
+
+.. include:: matrix_table.rst
+
+Arithmetic
+==========
+
+Input and intrinsic list
+------------------------
+
+An ingress word carries four symbols. Symbol ``m`` (0 to 3) occupies bits
+``16m+15:16m``, and the LLR of its bit ``k`` occupies bits ``16m+4k+3:16m+4k``
+in sign-magnitude form: bit 3 is the sign (1 means bit ``k`` is more likely 1)
+and bits 2:0 the magnitude.
+
+The cost of symbol ``x`` is the sum of the magnitudes of the bits where ``x``
+differs from the sign bits (0 to 28). The intrinsic list of a column is the
+four symbols with the lowest cost, ordered by cost and then by the lower
+symbol. Its offsets are the costs (5 bits). The first entry has offset 0 and is
+the column's initial decision.
+
+Widths and saturation
+---------------------
+
+=======================  ======  ===========================================
+quantity                 bits    rule
+=======================  ======  ===========================================
+input bit LLR            4       sign and magnitude
+intrinsic offset         5       0 to 28; a symbol outside the list costs 31
+message cost             4       a symbol that a message does not name costs 15
+check-state reliability  4       saturates at 15
+variable-node sum        6       saturates at 63
+=======================  ======  ===========================================
+
+Check state
+-----------
+
+A check's state is its syndrome and its ``CANDIDATES`` best deviations
+(``CANDIDATES`` is 4; the RTL parameter accepts 3 to 5).
+
+* The syndrome ``S`` is the GF(16) sum of ``h * d`` over the check's sixteen
+  columns, where ``d`` is each column's current decision.
+* A deviation is an offset symbol ``e`` (nonzero, in the check's domain), a
+  reliability ``r`` and the source position ``p`` of the column that gave it.
+  It says that column ``p`` could change its value by ``e`` (its decision
+  moves from ``d`` to ``d + e/h``) at cost ``r``.
+* An empty deviation slot holds all zeros. Deviations are kept in increasing
+  order of the key ``(r, p, e)``, with empty slots last.
+
+The state word holds ``4 + 12*CANDIDATES`` bits: ``S`` in bits 3:0, then
+deviation ``i`` in bits ``12i+15:12i+4`` as ``e`` (3:0), ``r`` (7:4) and ``p``
+(11:8).
+
+Known limit of the list size
+----------------------------
+
+A symbol outside a column's intrinsic list costs 31, more than the list's
+first symbol can ever cost (0 + 15 + 15). A column whose sent symbol is not
+among its four likeliest can therefore never be corrected. In the model's
+test channel this ends about one frame in ten at the noise levels of the test
+frames (sigma 0.34 to 0.37) as not converged.
+
+Message to a column
+-------------------
+
+The message from check state ``(S, deviations)`` to a column with decision
+``d``, coefficient ``h`` and position ``p`` is a cost for each of the sixteen
+symbols:
+
+#. every symbol costs 15,
+#. ``x0 = d + S/h`` costs 0 (the value that satisfies the check with all
+   other columns at their decisions),
+#. for each deviation ``(e, r, q)`` that is not empty and has ``q != p``, the
+   symbol ``d + (S + e)/h`` costs ``min(its cost, r)``.
+
+During the first pass of a codeword every message costs 0 for every symbol.
+
+Variable node
+-------------
+
+A column meets check ``A`` in its lower block row and check ``B`` in its
+higher one. With intrinsic costs ``I(x)`` and messages ``MA(x)`` and
+``MB(x)``:
+
+#. ``T(x) = sat63(I(x) + MA(x) + MB(x))``. The new decision ``d'`` is the
+   symbol with the lowest ``T``, ties to the lower symbol.
+#. ``EA(x) = sat63(I(x) + MB(x))`` and ``EB(x) = sat63(I(x) + MA(x))`` are the
+   costs toward ``A`` and ``B``.
+#. Relative to the new decision, ``RA(x) = min(15, max(0, EA(x) - EA(d')))``.
+   A cost below the decision's is clipped to zero, because the state holds no
+   negative reliability. The decision can cost more than another symbol here
+   since ``T`` also counts the check's own message. ``RB`` likewise.
+#. For each symbol ``x != d'`` the deviation toward ``A`` is
+   ``(hA * (x + d'), RA(x), pA)``. The column's ``CANDIDATES`` smallest of
+   these fifteen by the key ``(r, e)`` are its new deviations for ``A``, and
+   the same for ``B``.
+
+Check update
+------------
+
+A column's update of one check starts from the newest state of that check
+(the base) and replaces the column's old contribution with its new one:
+
+#. ``S' = S + h * dold + h * dnew``. In the first pass the old decision is not
+   removed: ``S' = S + h * dnew``.
+#. Every deviation of the base whose source is this column's position is
+   removed.
+#. The remaining deviations and the column's new ones are merged, and the
+   ``CANDIDATES`` smallest by ``(r, p, e)`` are kept in order. Keys never tie,
+   because a column's own deviations differ in ``e``.
+#. In the first pass, the first block column of each block row starts from an
+   empty state (``S = 0``, no deviations) in place of the stored one.
+
+The count of checks with a nonzero syndrome changes by
+``[S' != 0] - [S != 0]`` at each update.
+
+Schedule
+========
+
+Passes
+------
+
+A codeword is decoded in passes over block columns 0 to 23. In cycle ``k``
+(0 to 47) of block column ``b``, lane 0 takes column ``96b+2k`` and lane 1
+column ``96b+2k+1``. Both share the block column's two block rows, and their
+checks differ in parity, so the four check updates of a cycle go to four
+different banks. A pass takes 1,152 issue cycles.
+
+* Pass 0, the first pass, runs behind the load. It ignores messages, does not
+  remove old contributions, and starts every check from an empty state. It can
+  pause while it waits for the load.
+* After pass 0 the pipeline drains, so pass 1 sees the complete result of
+  pass 0. If no syndrome is nonzero then, the codeword is decoded with zero
+  iterations.
+* Passes 1 to ``max_iterations`` are the iterations. They issue a column pair
+  in every cycle without a stall, and iteration ``n+1`` follows iteration
+  ``n`` directly.
+
+Early stop and squash
+---------------------
+
+After the four updates of every iteration cycle the nonzero-syndrome count is
+compared with zero. When it is zero, the columns of that cycle are kept and
+every column issued after them is discarded with no check-state or decision
+write. The stored decisions then satisfy every check. The frame is reported as
+converged with the number of the iteration that stopped it. When iteration
+``max_iterations`` ends with a nonzero count, the frame is reported as not
+converged with that number.
+
+Message rule and forwarding
+---------------------------
+
+The check update of a column always starts from the newest state of its
+check, including the update of the column issued one cycle earlier.
+
+The message of a column issued in cycle ``t`` is computed from the state of
+its check after the updates of all columns issued up to cycle ``t-6``. It
+does not see the updates of the last **D = 5** columns (cycles ``t-5`` to
+``t-1``) that met the same check. The model keeps each check's recent
+states by issue cycle to apply this rule.
+
+Pipeline
+--------
+
+=====  =======================================================================
+stage  work
+=====  =======================================================================
+C0     the sequencer issues the column pair; bank read addresses and, once
+       every six cycles, the intrinsic read address are captured
+C1     bank data is routed to the four check-update units; the carried state
+       takes any result written in this cycle or the one before
+C2     message symbols (``S/h``, ``(S+e)/h``); the carried state takes the
+       result written in this cycle
+C3     message cost vectors and intrinsic cost vector
+C4     sums, new decision
+C5     relative costs, the new deviations of each column
+C6     check update from the base (forwarded result of the previous cycle, or
+       the carried state); nonzero-syndrome count
+C7     the result is written to its bank and seen by every carried state
+=====  =======================================================================
+
+The carried state of each unit is compared with the four results written in
+each of C1 to C5 (in C1 also the four written one cycle earlier) and replaced
+by the matching one. The read-to-write latency, from the edge that captures a
+bank's read address to the edge that captures the write of the same check, is
+7 cycles. The requirements allow 9.
+
+The one-cycle loop from a unit's result register through the base selection
+of all four units back into the result registers cannot be pipelined, so the
+four units sit together in the middle of the die.
+
+Memories
+========
+
+Check banks
+-----------
+
+Six ``fakeregfile_64x64`` macros (one read port, one write port) hold the
+check states. Check ``c`` of block row ``r`` lives in bank ``(r, c mod 2)`` at
+address ``c/2``, so 48 of 64 words are used. Bits above ``4+12*CANDIDATES``
+are written as zero. The banks are never read in the cycle after a reset as
+valid data, because pass 0 starts every check from an empty state.
+
+Intrinsic memories
+------------------
+
+Four ``fakeram_256x128`` macros (single port, no write mask) hold the
+intrinsic lists and the current decisions. Column ``j`` lives in memory
+``j mod 4``, word ``(j/4)/3``, slot ``(j/4) mod 3``; 192 of 256 words are
+used. A slot holds 40 bits at ``40s+39:40s``:
+
+========  =========================
+bits      field
+========  =========================
+15:0      symbols a0 to a3 (4 bits each, a0 lowest)
+35:16     offsets o0 to o3 (5 bits each)
+39:36     current decision
+========  =========================
+
+Bits 127:120 are zero.
+
+* Load. Ingress word ``w`` holds columns ``4w`` to ``4w+3``, one for each
+  memory, in slot ``w mod 3`` of word ``w/3``. The input stage gathers three
+  words and writes all four memories in one cycle, a whole word each, with
+  the decision field set to ``a0``. A second staging word lets a write wait for
+  a cycle in which pass 0 reads. A group of three ingress words holds exactly
+  the twelve columns of six issue cycles, and pass 0 issues those cycles only
+  after the group is written.
+* Passes. Lane 0 reads memory 0 in cycles ``k = 0 mod 6`` and memory 2 in
+  cycles ``k = 1 mod 6``; lane 1 reads memories 1 and 3 likewise. One read
+  serves three columns.
+* Decisions. A word is written back in the cycle after the check update of
+  its last column: memories 0 and 1 in cycles ``k = 5 mod 6`` and memories 2
+  and 3 in cycles ``k = 0 mod 6`` (relative to the issue of the word's first
+  column), never in a read cycle of the same memory. Pass 0 writes no
+  decisions. At a stop, a word with at least one kept column is still written
+  at its time, with the new decisions of kept columns and the stored decisions
+  of discarded ones. A word with no kept column is not written.
+* Read-out. Address ``a`` of all four memories gives columns ``12a`` to
+  ``12a+11`` (memory ``m``, slot ``s`` holds column ``12a+4s+m``). The read-out
+  starts after the last decision write of the frame and reads addresses 0 to
+  167.
+
+Frame budget
+============
+
+========================  ==========================================
+step                      cycles
+========================  ==========================================
+load                      576 valid ingress words
+pass 0                    1,152 issue cycles behind the load, ending
+                          about 1,160 cycles after the first word
+drain after pass 0        7
+each iteration            1,152
+drain after the stop      12
+read-out                  at least 168 (126 north words)
+========================  ==========================================
+
+A frame that needs ``n`` iterations therefore costs about
+``1,160 + 1,152 n + 190`` cycles when the north port does not stall. The
+workload run of the testbench measures ``iteration_cycles`` from the decode
+times of frames with different iteration counts, and ``frame_cycles`` from
+the first ingress word to the last north word.
+
+Clocks and resets
+=================
+
+===========  ==========  =====================================================
+clock        frequency   domain
+===========  ==========  =====================================================
+core_clk     1.0625 GHz  everything but the register block (941 ps in the SDC)
+fab_clk      400 MHz     register block and the fabric ends of the crossings
+===========  ==========  =====================================================
+
+The two clocks are asynchronous. Both run at 100 MHz in scan shift.
+
+* All registers use synchronous resets, because the ASAP7 scan flop has no
+  asynchronous reset.
+* ``core_rst_n`` passes a two-flop synchronizer in the core domain. With
+  ``test_mode`` high the tester drives the synchronized core reset directly.
+* ``fab_rst_n`` is the AHB-Lite HRESETn. The system releases it in step with
+  ``fab_clk``, so it resets the fabric domain directly and is timed as a
+  synchronous input. The first transfer after it is accepted.
+* A domain's reset forces all of its clock gates open, so that every
+  synchronous reset reaches its flops.
+
+Crossings
+---------
+
+Two transfers cross between the domains, each as held data qualified by a
+toggle request and a toggle acknowledge through two-flop synchronizers
+(``nbldpc_sync``).
+
+* Configuration, fabric to core: ``max_iterations``. It is sent after every
+  write of the configuration register and once after every link reset. The
+  core captures it at each frame start.
+* Status, core to fabric: the counters, the last frame's result, the idle
+  flag and three event flags. The core sends a new snapshot whenever one has
+  been acknowledged and something changed. Events are collected in the core as
+  sticky flags, which are cleared when a snapshot takes them, so events on
+  consecutive core cycles are neither lost nor repeated.
+
+Link reset
+----------
+
+A reset of either domain alone must reset both ends of every crossing
+together, whatever its width. Each domain runs its own reset handshake with
+the other:
+
+#. While its reset is asserted, the domain holds its request low and waits.
+#. After its reset ends it waits until its echo is low, so that the tail of an
+   earlier handshake has drained.
+#. It raises the request and waits until its echo is high. The other domain
+   sees the request through two flops, and the echo returns through two more.
+#. It lowers the request and waits until its echo is low.
+
+A domain holds its ends of the crossings in reset from its own reset until
+the last step ends, and also while it sees the other domain's request high.
+Both ends are therefore in reset at the same time for several cycles of each
+clock, even for a one-cycle reset pulse, and a reset during an earlier
+handshake simply starts a new one. The synchronizers of the data toggles are
+reset with their end, so both toggles restart from zero.
+
+After a link reset the fabric end sends the configuration again. Until that
+transfer arrives the core accepts no frame (``dec_idle`` stays low and
+arriving frames are dropped as for a busy instance). Event flags are cleared
+by the link reset, so an event is never reported twice, and events while
+either end is held are not reported. The counters are reset only by the core
+reset.
+
+Clock gating
+------------
+
+``nbldpc_clock_gate`` wraps the ICGx1 cell. The input stage, the lanes, the
+check-update units, the output stage and the register banks have their own
+gates, opened by their work, by their domain's reset and, through the test
+enable, by ``scan_en``.
+
+Scan
+----
+
+Every flop except the first stage of each synchronizer is on a scan chain.
+There are eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]`` in the core
+domain and ``scan_in[7]`` to ``scan_out[7]`` in the fabric domain. The ASAP7
+scan flop has only QN, so a chain inverts at every flop. In shift mode
+``scan_en`` is high and ``test_mode`` is high.
+
+Port budgets
+============
+
+Port budgets count from the mean clock arrival at the registers, so the
+insertion delay of two identical copies cancels across their boundary and the
+integrator balances it against other blocks.
+
+The east outputs of one copy drive the west inputs of the next with no wire
+between the pins. In one period (941 ps) less the setup uncertainty (30 ps),
+the east clock-to-pin time of one copy and the west pin-to-register time of
+the next must both fit, with room for the clock mismatch between the copies.
+The pair's own ports add a buffer in the band around the pair. We therefore
+constrain the block more tightly than the specification on every port that a
+buffer or a neighbour shares:
+
+=============  ==============  ===========  ======================================
+port           specification   block SDC    reason
+=============  ==============  ===========  ======================================
+``east_*``     330 ps out      581 ps out   clock-to-pin at most 330 ps
+``east_*``     0 ps hold       -60 ps min   holds 60 ps after the mean arrival
+``west_*``     330 ps in       390 ps in    60 ps for the neighbour's clock
+                                            mismatch or the pair's port buffer
+``west_*``     0 ps hold       0 ps min
+``dec_*``      420 ps          480 ps       60 ps for the pair's port buffer
+``ahb_*``      1.25 ns         1.32 ns      70 ps for the pair's port buffer
+=============  ==============  ===========  ======================================
+
+Between two copies, a path from one copy's east register to the next copy's
+west register then has at most ``330 + (941 - 30 - 390) = 851 ps``, which
+leaves 60 ps of the 911 ps for skew and variation between the copies.
+
+Sizing
+======
+
+.. include:: sizing.rst
