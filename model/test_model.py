@@ -1,0 +1,315 @@
+import os
+import random
+
+import pytest
+
+import gf16
+import matrix
+import nbldpc_model as model
+import search_matrix
+import unit_vectors
+
+CASES_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
+
+
+@pytest.fixture(scope="module")
+def code():
+    return model.default_code()
+
+
+def noisy_frame(code, information_seed, sigma, noise_seed):
+    codeword = code.encode(model.random_information(information_seed))
+    return codeword, model.channel(codeword, sigma, noise_seed)
+
+
+# GF(16)
+
+def test_field_tables():
+    assert gf16.MUL[2][8] == 3
+    assert sorted(gf16.EXP[:15]) == list(range(1, 16))
+    for a in range(16):
+        assert gf16.MUL[a][1] == a
+        assert gf16.MUL[a][0] == 0
+        if a:
+            assert gf16.MUL[a][gf16.INV[a]] == 1
+        for b in range(16):
+            assert gf16.MUL[a][b] == gf16.MUL[b][a]
+            for c in range(16):
+                assert gf16.MUL[a][b ^ c] == gf16.MUL[a][b] ^ gf16.MUL[a][c]
+                assert gf16.MUL[gf16.MUL[a][b]][c] == gf16.MUL[a][gf16.MUL[b][c]]
+
+
+def test_field_product_by_shift_and_reduce():
+    for a in range(16):
+        for b in range(16):
+            product = 0
+            for bit in range(4):
+                if (b >> bit) & 1:
+                    product ^= a << bit
+            for bit in (6, 5, 4):
+                if (product >> bit) & 1:
+                    product ^= gf16.POLYNOMIAL << (bit - 4)
+            assert gf16.MUL[a][b] == product
+
+
+# PACKING
+
+def test_state_word_layout():
+    state = (0xA, [(0x3, 0x5, 0x7), (0x1, 0x2, 0xF)])
+    word = model.pack_state(state)
+    assert word == 0xA | 0x753 << 4 | 0xF21 << 16
+    assert model.unpack_state(word) == (0xA, [(3, 5, 7), (1, 2, 15), (0, 0, 0), (0, 0, 0)])
+    assert model.state_width(4) == 52 and model.state_width(5) == 64
+
+
+def test_intrinsic_slot_layout():
+    slot = model.pack_intrinsic([(1, 0), (2, 3), (4, 17), (8, 28)], 9)
+    assert slot & 0xFFFF == 0x8421
+    assert (slot >> 16) & 31 == 0 and (slot >> 21) & 31 == 3 and (slot >> 26) & 31 == 17 and (slot >> 31) & 31 == 28
+    assert slot >> 36 == 9
+    assert model.unpack_intrinsic(slot) == ([(1, 0), (2, 3), (4, 17), (8, 28)], 9)
+
+
+# INPUT STAGE
+
+def test_intrinsic_list_order_and_costs():
+    nibbles = [0x8 | 3, 0x2, 0x8 | 7, 0x0]
+    assert model.intrinsic_list(nibbles) == [(5, 0), (13, 0), (7, 2), (15, 2)]
+    assert model.intrinsic_list([0x7, 0x7, 0xF, 0xF]) == [(12, 0), (4, 7), (8, 7), (13, 7)]
+    assert model.intrinsic_list([0, 0, 0, 0]) == [(0, 0), (1, 0), (2, 0), (3, 0)]
+
+
+def test_ingress_word_to_columns():
+    word = 0x0F00 << 16 | 0x000F
+    assert model.word_nibbles(word, 0) == [0xF, 0, 0, 0]
+    assert model.word_nibbles(word, 1) == [0, 0, 0xF, 0]
+    assert model.intrinsic_list(model.word_nibbles(word, 1))[0] == (4, 0)
+
+
+# ARITHMETIC
+
+def test_message_rule():
+    assert model.message((3, []), 5, 7, 2, True) == [0] * 16
+    state = (3, [(1, 4, 2), (6, 9, 4), (0, 0, 0)])
+    costs = model.message(state, 5, 7, 2, False)
+    zero = 5 ^ gf16.div(3, 7)
+    via_q4 = 5 ^ gf16.div(3 ^ 6, 7)
+    assert costs[zero] == 0
+    assert costs[via_q4] == 9
+    assert costs[5 ^ gf16.div(3 ^ 1, 7)] == 15
+    assert sorted(costs) == [0, 9] + [15] * 14
+
+
+def test_review_case_clipped_reliability():
+    # Symbol 1 wins on the total while symbol 3 costs 3 less than it toward check A.
+    slot = model.pack_intrinsic([(3, 0), (1, 1), (2, 5), (0, 6)], 1)
+    state_a = (0, [])
+    state_b = (2, [(2, 2, 9)])
+    message_a = model.message(state_a, 1, 1, 3, False)
+    message_b = model.message(state_b, 1, 1, 4, False)
+    intrinsic = model.intrinsic_costs(model.unpack_intrinsic(slot)[0])
+    toward_a = [intrinsic[x] + message_b[x] for x in range(16)]
+    assert toward_a[3] - toward_a[1] == -3
+    decision_old, decision_new, deviations_a, deviations_b = model.lane(state_a, state_b, 1, 1, 3, 4, slot, False)
+    assert (decision_old, decision_new) == (1, 1)
+    assert deviations_a[0] == (gf16.MUL[1][3 ^ 1], 0, 3)
+    assert all(reliability >= 0 for _, reliability, _ in deviations_a)
+
+
+def test_lane_ties_to_lower_symbol():
+    slot = model.pack_intrinsic(model.intrinsic_list([0, 0, 0, 0]), 0)
+    empty = (0, [])
+    _, decision, deviations_a, _ = model.lane(empty, empty, 1, 1, 0, 1, slot, True)
+    assert decision == 0
+    assert deviations_a == [(1, 0, 0), (2, 0, 0), (3, 0, 0), (4, 15, 0)]
+
+
+def test_symbol_outside_the_list_costs_31():
+    slot = model.pack_intrinsic([(5, 0), (6, 14), (7, 14), (9, 14)], 5)
+    state = (5 ^ 2, [])
+    _, decision, _, _ = model.lane(state, state, 1, 1, 0, 1, slot, False)
+    assert decision == 5
+
+
+def test_check_update_rules():
+    base = (6, [(3, 0, 9), (5, 2, 1), (7, 2, 9), (0, 0, 0)])
+    new = [(2, 1, 9), (4, 3, 9), (6, 3, 9), (8, 5, 9)]
+    state, was, now = model.check_update(base, False, False, 3, 9, 2, 7, new)
+    assert state == (6 ^ gf16.MUL[3][2] ^ gf16.MUL[3][7], [(2, 1, 9), (5, 2, 1), (4, 3, 9), (6, 3, 9)])
+    assert was and now == (state[0] != 0)
+    first, was, _ = model.check_update(base, True, False, 3, 9, 2, 7, new)
+    assert first[0] == 6 ^ gf16.MUL[3][7]
+    visit, was, _ = model.check_update(base, True, True, 3, 9, 2, 7, new)
+    assert visit == (gf16.MUL[3][7], new) and not was
+    short, _, _ = model.check_update((0, [(0, 0, 0)] * 4), True, True, 1, 9, 0, 0, new[:2], 4)
+    assert short[1][2:] == [(0, 0, 0), (0, 0, 0)]
+
+
+def test_unit_vector_states_are_well_formed():
+    rng = random.Random(5)
+    for _ in range(500):
+        syndrome, entries = unit_vectors.random_state(rng, 4, position=rng.randint(0, 15))
+        full = [entry for entry in entries if entry[0]]
+        assert entries[len(full):] == [(0, 0, 0)] * (4 - len(full))
+        assert full == sorted(full, key=lambda entry: (entry[1], entry[2], entry[0]))
+        assert len({(p, e) for e, _, p in full}) == len(full)
+
+
+# MATRIX
+
+def test_matrix_structure(code):
+    for b in range(model.BLOCK_COLUMNS):
+        assert matrix.SHIFT[b % 3][b] is None
+        assert all(matrix.SHIFT[row][b] is not None for row in range(3) if row != b % 3)
+    for row in range(3):
+        assert sum(value is not None for value in matrix.SHIFT[row]) == 16
+    assert all(len(members) == 16 for members in code.check_columns)
+
+
+def test_matrix_search_properties():
+    assert search_matrix.short_cycles(matrix.SHIFT) == (0, 0)
+    assert search_matrix.girth(matrix.SHIFT, matrix.COEFFICIENT) >= 8
+    assert all(search_matrix.hazard_coverage(matrix.SHIFT).values())
+    assert gf16.matrix_inverse(search_matrix.parity_matrix(matrix.SHIFT, matrix.COEFFICIENT)) is not None
+
+
+def test_matrix_is_reproduced_by_search():
+    draws, shift, coefficient = search_matrix.search(matrix.SEED)
+    assert draws == matrix.DRAWS
+    assert [list(row) for row in matrix.SHIFT] == shift
+    assert [list(row) for row in matrix.COEFFICIENT] == coefficient
+
+
+def test_lifted_graph_has_no_short_cycles(code):
+    for column, edges in enumerate(code.edges):
+        (check_a, _, _, _), (check_b, _, _, _) = edges
+        reach_a = {other for member, _ in code.check_columns[check_a] if member != column
+                   for other, _, _, _ in code.edges[member] if other != check_a}
+        reach_b = {other for member, _ in code.check_columns[check_b] if member != column
+                   for other, _, _, _ in code.edges[member] if other != check_b}
+        assert check_b not in reach_a
+        assert not reach_a & reach_b
+
+
+def test_every_hazard_distance_occurs_in_the_schedule(code):
+    visits = [[] for _ in range(model.CHECKS)]
+    for column, edges in enumerate(code.edges):
+        block_column, index = divmod(column, model.BLOCK)
+        for check, _, _, _ in edges:
+            visits[check].append(model.CYCLES_PER_BLOCK_COLUMN * block_column + index // 2)
+    for row in range(3):
+        gaps = set()
+        for check in range(row * model.BLOCK, (row + 1) * model.BLOCK):
+            cycles = sorted(visits[check])
+            gaps.update(later - earlier for earlier, later in zip(cycles, cycles[1:]))
+        assert set(range(1, 10)) <= gaps, row
+
+
+def test_short_cycle_finder_sees_a_planted_cycle():
+    shift = [list(row) for row in matrix.SHIFT]
+    shift[1][3] = (shift[2][3] + shift[1][0] - shift[2][0]) % 96
+    assert search_matrix.short_cycles(shift)[0] > 0
+
+
+# ENCODER AND DECODER
+
+def test_encoder_gives_zero_syndromes(code):
+    for seed in range(3):
+        codeword = code.encode(model.random_information(seed))
+        assert not any(code.syndromes(codeword))
+        assert codeword[:model.INFO_COLUMNS] == model.random_information(seed)
+    broken = code.encode(model.random_information(0))
+    broken[100] ^= 1
+    assert any(code.syndromes(broken))
+
+
+def test_noiseless_frame_needs_no_iteration(code):
+    codeword = code.encode(model.random_information(11))
+    result = model.decode(model.hard_words(codeword), 8)
+    assert result.converged and result.iterations == 0 and result.stop is None
+    assert result.decisions == codeword
+    assert result.words[0] == sum(codeword[i] << (4 * i) for i in range(16))
+
+
+def test_zero_iterations_give_hard_decisions(code):
+    _, words = noisy_frame(code, 4, 0.37, 1004)
+    result = model.decode(words, 0)
+    assert not result.converged and result.iterations == 0
+    assert result.decisions == [entries[0][0] for entries in model.load(words)]
+
+
+def test_noisy_frame_converges_and_states_match_decisions(code):
+    codeword, words = noisy_frame(code, 3, 0.34, 1003)
+    result = model.decode(words, 8)
+    assert result.converged and result.iterations >= 1
+    assert result.decisions == codeword
+    iteration, block_column, k, slot = result.stop
+    assert slot == (k // 2) % 3
+    assert [state[0] for state in result.states] == code.syndromes(result.decisions)
+
+
+def test_iteration_cap_is_a_prefix(code):
+    _, words = noisy_frame(code, 8, 0.39, 1008)
+    full = model.decode(words, 8)
+    capped = model.decode(words, full.iterations - 1)
+    assert full.converged and full.iterations >= 2
+    assert not capped.converged and capped.iterations == full.iterations - 1
+
+
+def test_message_delay_changes_the_result(code):
+    _, words = noisy_frame(code, 7, 0.39, 1007)
+    delayed = model.decode(words, 8)
+    immediate = model.decode(words, 8, message_delay=0)
+    assert delayed.converged and immediate.converged
+    assert (delayed.iterations, delayed.stop) != (immediate.iterations, immediate.stop)
+
+
+def test_failing_case_depends_on_the_exact_delay(code):
+    _, words = noisy_frame(code, 5, 0.41, 1005)
+    expected = model.decode(words, 8)
+    assert not expected.converged
+    for delay in (0, 4, 6):
+        assert model.decode(words, 8, message_delay=delay).words != expected.words
+
+
+def test_first_pass_starts_empty(code):
+    first = noisy_frame(code, 0, 0.37, 1000)[1]
+    second = noisy_frame(code, 3, 0.34, 1003)[1]
+    alone = model.decode(second, 8)
+    decoder = model.Decoder()
+    decoder.decode(first, 8)
+    after = decoder.decode(second, 8)
+    assert (after.words, after.iterations, after.converged, after.stop, after.states) == \
+        (alone.words, alone.iterations, alone.converged, alone.stop, alone.states)
+
+    # Without the empty start the stale states of the first frame must show.
+    stale = model.Code(matrix.SHIFT, matrix.COEFFICIENT)
+    stale.edges = [tuple((check, value, position, False) for check, value, position, _ in edges)
+                   for edges in stale.edges]
+    decoder = model.Decoder(code=stale)
+    decoder.decode(first, 8)
+    polluted = decoder.decode(second, 8)
+    assert (polluted.words, polluted.iterations, polluted.converged) != \
+        (alone.words, alone.iterations, alone.converged)
+
+
+def test_committed_cases_match_the_model():
+    manifest = os.path.join(CASES_FOLDER, "manifest.txt")
+    if not os.path.exists(manifest):
+        pytest.fail("tests/cases/manifest.txt is missing, run make cases")
+    with open(manifest) as handle:
+        entries = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+    assert entries
+    for fields in entries:
+        name, max_iterations = fields[0], int(fields[1])
+        with open(os.path.join(CASES_FOLDER, name + ".in.hex")) as handle:
+            words = [int(line, 16) for line in handle]
+        with open(os.path.join(CASES_FOLDER, name + ".out.hex")) as handle:
+            expected = [int(line, 16) for line in handle]
+        with open(os.path.join(CASES_FOLDER, name + ".meta.hex")) as handle:
+            meta = [int(line, 16) for line in handle]
+        result = model.decode(words, max_iterations)
+        assert len(words) == 576 and len(expected) == 126
+        assert result.words == expected, name
+        assert meta == [max_iterations, result.iterations, int(result.converged)], name
+        assert fields[2:5] == [str(result.iterations), str(int(result.converged)), result.stop_text()], name
