@@ -36,7 +36,9 @@ A case whose cover is not built yet says so.
      - A word is written in the cycle after its last column's check update.
        At a stop, a word with a kept column is still written, with stored
        decisions in the discarded slots. The read-out waits for the last write.
-     - ``stops`` (stop in each slot and in block column 0)
+     - ``stops`` (stop in each slot and in block column 0; in two frames
+       the discarded slots hold new decisions that differ from the stored
+       ones)
    * - R3
      - Pass 0 removed each column's old contribution, so the previous
        frame's syndromes survived and a frame after a converged one was

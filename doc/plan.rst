@@ -96,8 +96,9 @@ variable-node sum        6       saturates at 63
 Check state
 -----------
 
-A check's state is its syndrome and its ``CANDIDATES`` best deviations
-(``CANDIDATES`` is 4; the RTL parameter accepts 3 to 5).
+A check's state is its syndrome and its ``CANDIDATES`` best deviations.
+``CANDIDATES`` is 5, chosen after trial synthesis (see Sizing). The RTL
+parameter accepts 3 to 5.
 
 * The syndrome ``S`` is the GF(16) sum of ``h * d`` over the check's sixteen
   columns, where ``d`` is each column's current decision.

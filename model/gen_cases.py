@@ -2,38 +2,86 @@
 import argparse
 import os
 
+import gf16
 import nbldpc_model as model
 
 DEFAULT_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
 NOISE_SEED_BASE = 1000
-SEARCH_SIGMAS = (0.34, 0.37, 0.39)
+SEARCH_SIGMAS = (0.34, 0.37, 0.39, 0.41)
 
 # name, information seed, sigma, max_iterations, purpose
 # The noise seed is NOISE_SEED_BASE plus the information seed, sigma 0 is a noiseless frame.
 CASES = (
-    ("clean", 0, 0.0, 8, "noiseless codeword, decoded after pass 0"),
-    ("iter_a", 1, 0.34, 8, "converges in 1 iteration, iteration_cycles reference"),
-    ("iter_b", 5, 0.34, 8, "converges in 3 iterations, iteration_cycles reference"),
-    ("noisy_0", 3, 0.34, 8, "typical frame"),
-    ("noisy_1", 10, 0.37, 8, "typical frame"),
-    ("noisy_2", 7, 0.39, 8, "typical frame, converges one iteration earlier with message delay 0"),
-    ("noisy_3", 22, 0.39, 8, "typical frame"),
-    ("fail", 5, 0.41, 8, "does not converge, output differs for message delays 0, 4 and 6"),
-    ("cap2", 8, 0.39, 2, "stopped by max_iterations 2, converges with 8 (cap2_full)"),
+    ("clean", 0, 0.0, 8, "noiseless codeword, decoded after pass 0 with zero iterations"),
+    ("iter_a", 1, 0.34, 8, "converges in 1 iteration, iteration_cycles reference with iter_b"),
+    ("iter_b", 5, 0.34, 8, "converges in 3 iterations, iteration_cycles reference with iter_a"),
+    ("noisy_0", 3, 0.34, 8, "typical frame, converges in 1 iteration"),
+    ("noisy_1", 10, 0.37, 8, "typical frame, converges in 2 iterations"),
+    ("noisy_2", 3, 0.39, 8, "typical frame, converges in 4 iterations but in 5 with message delay 0"),
+    ("noisy_3", 7, 0.39, 8, "typical frame, converges in 3 iterations"),
+    ("fail", 5, 0.41, 8, "does not converge in 8 iterations, output differs for message delays 0, 4 and 6"),
+    ("cap2", 8, 0.39, 2, "not converged at max_iterations 2, converges in 3 with 8 (cap2_full)"),
     ("cap2_full", 8, 0.39, 8, "input of cap2 with max_iterations 8"),
-    ("stop_slot0", 9, 0.34, 8, "stop cycle in decision-word slot 0"),
-    ("stop_slot1", 6, 0.34, 8, "stop cycle in decision-word slot 1"),
-    ("stop_slot2", 2, 0.34, 8, "stop cycle in decision-word slot 2"),
-    ("stop_col0", 18, 0.37, 8, "stop in block column 0, read-out after a stop there"),
-    ("zero_iter", 4, 0.37, 0, "max_iterations 0 on a noisy frame, hard decisions out"),
+    ("stop_slot0", 9, 0.0, 8, "stop cycle in decision-word slot 0 (block column 8, k 0), planted noiseless frame in "
+                              "which discarded columns 772 773 776 777 of still-written words have new decisions "
+                              "that differ from their stored ones"),
+    ("stop_slot1", 6, 0.0, 8, "stop cycle in decision-word slot 1 (block column 8, k 2), planted noiseless frame in "
+                              "which discarded columns 774 775 776 777 of still-written words have new decisions "
+                              "that differ from their stored ones"),
+    ("stop_slot2", 63, 0.34, 8, "stop cycle in decision-word slot 2 (block column 20, k 16), the memory 2 and 3 "
+                                "words are written with slot 2 discarded"),
+    ("stop_col0", 18, 0.37, 8, "stop in block column 0 of iteration 2, read-out after a stop there"),
+    ("zero_iter", 4, 0.37, 0, "max_iterations 0 on a noisy frame, hard decisions out, not converged"),
 )
 
+# PLANTED COLUMNS
+# Each entry replaces the bit LLRs of one column: column, magnitudes of bits 0 to 3, mask of inverted signs.
+# The wrong columns of block column 7 are corrected in its last cycles, which the message delay hides from the
+# weak columns of block column 8 that share a check with them. A weak column of block column 18 offers these a
+# cheap way out through their other check, so they would change their decisions if the stop did not discard
+# them. The wrong column in block column 8 is corrected in the stop cycle.
+def wrong_bit(bit):
+    return tuple(6 if 1 << index == bit else 7 for index in range(4))
 
-def frame(information_seed, sigma, code):
+
+def weak_bit(bit):
+    return tuple(1 if 1 << index == bit else 7 for index in range(4))
+
+
+PLANTED = {
+    "stop_slot0": tuple((column, wrong_bit(1), 1) for column in (762, 763, 766, 767, 768))
+    + tuple((column, weak_bit(4), 0) for column in (772, 773, 776, 777, 1779, 1780, 1783, 1784)),
+    "stop_slot1": tuple((column, wrong_bit(1), 1) for column in (764, 765, 766, 767, 772))
+    + tuple((column, weak_bit(4), 0) for column in (774, 775, 776, 777, 1781, 1782, 1783, 1784)),
+}
+
+
+def column_field(symbol, magnitudes, inverted):
+    field = 0
+    for bit, magnitude in enumerate(magnitudes):
+        sign = ((symbol >> bit) ^ (inverted >> bit)) & 1
+        field |= (sign << 3 | magnitude) << (4 * bit)
+    return field
+
+
+def frame(information_seed, sigma, code, planted=()):
     codeword = code.encode(model.random_information(information_seed))
     if sigma == 0:
-        return model.hard_words(codeword)
-    return model.channel(codeword, sigma, NOISE_SEED_BASE + information_seed)
+        words = model.hard_words(codeword)
+    else:
+        words = model.channel(codeword, sigma, NOISE_SEED_BASE + information_seed)
+    for column, magnitudes, inverted in planted:
+        word, index = divmod(column, 4)
+        field = column_field(codeword[column], magnitudes, inverted)
+        words[word] = words[word] & ~(0xFFFF << (16 * index)) | field << (16 * index)
+    return words
+
+
+def case_frame(name, code):
+    for case_name, seed, sigma, _, _ in CASES:
+        if case_name == name:
+            return frame(seed, sigma, code, PLANTED.get(name, ()))
+    raise KeyError(name)
 
 
 def stop_fields(result):
@@ -55,11 +103,11 @@ def generate(folder):
     code = model.default_code()
     os.makedirs(folder, exist_ok=True)
     lines = [
-        "# Generated by model/gen_cases.py, do not edit.",
+        "# Generated by model/gen_cases.py with CANDIDATES %d, do not edit." % model.CANDIDATES,
         "# name max_iterations iterations converged stop(iteration/block_column/k/slot) sigma purpose",
     ]
     for name, seed, sigma, max_iterations, purpose in CASES:
-        words = frame(seed, sigma, code)
+        words = frame(seed, sigma, code, PLANTED.get(name, ()))
         result = model.decode(words, max_iterations)
         if result.converged and any(code.syndromes(result.decisions)):
             raise RuntimeError("%s: converged with a nonzero syndrome" % name)
@@ -72,23 +120,108 @@ def generate(folder):
         handle.write("\n".join(lines) + "\n")
 
 
-def search(limit):
+def squash_text(result):
+    # Discarded columns of still-written decision words whose new decision differs from the stored one
+    if result.stop is None:
+        return "-"
+    entries = ["%s%s" % (entry.text(), "" if entry.column < model.INFO_COLUMNS else "p")
+               for entry in result.discarded_changes()]
+    return "%d:%s" % (len(result.squashed), ",".join(entries) or "-")
+
+
+def search(first, count, sigmas, candidates, delays):
     code = model.default_code()
-    for seed in range(limit):
-        for sigma in SEARCH_SIGMAS:
-            result = model.decode(frame(seed, sigma, code), 8)
-            print("seed %d sigma %.2f converged %d iterations %d stop %s" % (
-                seed, sigma, int(result.converged), result.iterations, stop_fields(result)), flush=True)
+    for seed in range(first, first + count):
+        for sigma in sigmas:
+            words = frame(seed, sigma, code)
+            result = model.decode(words, 8, candidates)
+            line = "seed %d sigma %.2f converged %d iterations %d stop %s squashed %s" % (
+                seed, sigma, int(result.converged), result.iterations, stop_fields(result), squash_text(result))
+            if delays:
+                changed = []
+                for delay in (0, 4, 6):
+                    other = model.decode(words, 8, candidates, message_delay=delay)
+                    if other.words != result.words:
+                        changed.append("%d:words" % delay)
+                    elif (other.iterations, other.stop) != (result.iterations, result.stop):
+                        changed.append("%d:stop" % delay)
+                line += " delays %s" % (",".join(changed) or "-")
+            print(line, flush=True)
+
+
+def hazard_candidates(code, victim):
+    # Plants in which a culprit of the previous block column is corrected unseen by the victim
+    block_column, index = divmod(victim, model.BLOCK)
+    victim_k = index // 2
+    previous = model.BLOCK * (block_column - 1)
+    bits = (1, 2, 4, 8)
+    edges = code.edges[victim]
+    for culprit_k in range(model.CYCLES_PER_BLOCK_COLUMN + victim_k - model.MESSAGE_DELAY,
+                           model.CYCLES_PER_BLOCK_COLUMN):
+        for culprit in (previous + 2 * culprit_k, previous + 2 * culprit_k + 1):
+            shared = {check: value for check, value, _, _ in code.edges[culprit]}
+            for (check, value, _, _), (other, other_value, _, _) in (edges, edges[::-1]):
+                if check not in shared:
+                    continue
+                for culprit_bit in bits:
+                    victim_bit = gf16.div(gf16.MUL[shared[check]][culprit_bit], value)
+                    if victim_bit not in bits:
+                        continue
+                    offset = gf16.MUL[other_value][victim_bit]
+                    for helper, helper_value in code.check_columns[other]:
+                        for helper_bit in bits:
+                            if helper == victim or gf16.MUL[helper_value][helper_bit] != offset:
+                                continue
+                            for stop_k in range(victim_k % 2, victim_k):
+                                stop_pair = previous + model.BLOCK + 2 * stop_k
+                                for stop in (stop_pair, stop_pair + 1):
+                                    yield ((culprit, wrong_bit(culprit_bit), culprit_bit), (stop, wrong_bit(1), 1),
+                                           (victim, weak_bit(victim_bit), 0), (helper, weak_bit(helper_bit), 0))
+
+
+def hazard_plants(block_column, seed):
+    code = model.default_code()
+    first = model.BLOCK * block_column
+    for victim in range(first + 2, first + 12):
+        for planted in hazard_candidates(code, victim):
+            result = model.decode(frame(seed, 0.0, code, planted), 2)
+            if victim in [entry.column for entry in result.discarded_changes()]:
+                print("victim %d culprit %d stop column %d helper %d stop %s squashed %s" % (
+                    victim, planted[0][0], planted[1][0], planted[3][0], stop_fields(result), squash_text(result)),
+                    flush=True)
+                break
+        else:
+            print("victim %d none" % victim, flush=True)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench frames and their expected results.")
     parser.add_argument("folder", nargs="?", default=DEFAULT_FOLDER)
     parser.add_argument("--search", type=int, metavar="SEEDS",
-                        help="list the outcome of the first SEEDS information seeds at each search sigma")
+                        help="list the outcome of SEEDS information seeds at each search sigma instead, with the "
+                             "count of discarded columns in still-written decision words and those whose decision "
+                             "would change (column:stored>new, p for a parity column)")
+    parser.add_argument("--first", type=int, default=0,
+                        help="first information seed of the search, or the seed of --plants (default 0)")
+    parser.add_argument("--sigmas", default=",".join("%.2f" % sigma for sigma in SEARCH_SIGMAS),
+                        help="comma-separated search sigmas (default %(default)s)")
+    parser.add_argument("--candidates", type=int, default=model.CANDIDATES,
+                        help="CANDIDATES of the search, 3 to 5 (default %d)" % model.CANDIDATES)
+    parser.add_argument("--delays", action="store_true",
+                        help="also decode with message delays 0, 4 and 6 and list those that change the outcome")
+    parser.add_argument("--plants", type=int, metavar="BLOCK_COLUMN",
+                        help="list, for each column of the block column's first group, a planted noiseless frame "
+                             "whose stop discards that column with a changed decision")
     arguments = parser.parse_args()
-    if arguments.search:
-        search(arguments.search)
+    if not model.MIN_CANDIDATES <= arguments.candidates <= model.MAX_CANDIDATES:
+        parser.error("candidates must be 3 to 5")
+    if arguments.plants is not None:
+        if not 1 <= arguments.plants < model.BLOCK_COLUMNS:
+            parser.error("the block column of --plants must be 1 to 23")
+        hazard_plants(arguments.plants, arguments.first)
+    elif arguments.search:
+        sigmas = [float(value) for value in arguments.sigmas.split(",")]
+        search(arguments.first, arguments.search, sigmas, arguments.candidates, arguments.delays)
     else:
         generate(arguments.folder)
 

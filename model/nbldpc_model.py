@@ -3,7 +3,7 @@ from gf16 import MUL, INV
 
 import numpy as np
 
-CANDIDATES = 4
+CANDIDATES = 5
 MIN_CANDIDATES = 3
 MAX_CANDIDATES = 5
 MESSAGE_DELAY = 5
@@ -317,7 +317,7 @@ def random_information(seed):
 # DECODER
 
 class Result:
-    def __init__(self, decisions, states, converged, iterations, stop, max_iterations):
+    def __init__(self, decisions, states, converged, iterations, stop, max_iterations, squashed=()):
         self.words = north_words(decisions)
         self.decisions = decisions
         self.states = states
@@ -325,11 +325,36 @@ class Result:
         self.iterations = iterations
         self.stop = stop
         self.max_iterations = max_iterations
+        self.squashed = list(squashed)
+
+    def discarded_changes(self):
+        return [entry for entry in self.squashed if entry.stored != entry.new]
 
     def stop_text(self):
         if self.stop is None:
             return "-"
         return "%d/%d/%d/%d" % self.stop
+
+
+class Squashed:
+    # A column discarded by the stop whose decision word is still written, so its slot keeps the stored decision.
+    __slots__ = ("column", "k", "memory", "slot", "stored", "new")
+
+    def __init__(self, column, k, memory, slot, stored, new):
+        self.column = column
+        self.k = k
+        self.memory = memory
+        self.slot = slot
+        self.stored = stored
+        self.new = new
+
+    def text(self):
+        return "%d:%x>%x" % (self.column, self.stored, self.new)
+
+
+def decision_address(column):
+    group = column // 4
+    return column % 4, group // 3, group % 3
 
 
 def north_words(decisions):
@@ -359,7 +384,7 @@ class Decoder:
         self.code = code or default_code()
         self.states = [empty_state(candidates)] * CHECKS
 
-    def decode(self, ingress_words, max_iterations=8, trace=None):
+    def decode(self, ingress_words, max_iterations=8, trace=None, early_stop=True):
         if not 0 <= max_iterations <= 31:
             raise ValueError("max_iterations is 0 to 31")
         code = self.code
@@ -394,6 +419,37 @@ class Decoder:
         previous = list(states)
         previous_cycle = [never] * CHECKS
         visible = self.message_delay + 1
+
+        def seen_state(check, cycle):
+            if updated[check] <= cycle - visible:
+                return states[check]
+            if previous_cycle[check] <= cycle - visible:
+                return previous[check]
+            raise RuntimeError("message delay beyond the kept history")
+
+        def lane_at(column, cycle):
+            (check_a, coef_a, pos_a, _), (check_b, coef_b, pos_b, _) = code.edges[column]
+            seen_a = seen_state(check_a, cycle)
+            seen_b = seen_state(check_b, cycle)
+            message_a = message(seen_a, decisions[column], coef_a, pos_a, False)
+            message_b = message(seen_b, decisions[column], coef_b, pos_b, False)
+            return (seen_a, seen_b) + variable_node(
+                intrinsic[column], message_a, message_b, coef_a, coef_b, pos_a, pos_b, candidates)
+
+        def squashed_columns(block_column, k, cycle):
+            # Later cycles of the stop's six-cycle group share decision words with its kept columns.
+            entries = []
+            group_start = k - k % 6
+            for later in range(k + 1, group_start + 6):
+                if group_start + later % 2 > k:
+                    continue
+                for lane_index in (0, 1):
+                    column = BLOCK * block_column + 2 * later + lane_index
+                    decision_new = lane_at(column, cycle + later - k)[2]
+                    memory, _, slot = decision_address(column)
+                    entries.append(Squashed(column, later, memory, slot, decisions[column], decision_new))
+            return entries
+
         cycle = 0
         for iteration in range(1, max_iterations + 1):
             for block_column in range(BLOCK_COLUMNS):
@@ -401,21 +457,10 @@ class Decoder:
                     for lane_index in (0, 1):
                         column = BLOCK * block_column + 2 * k + lane_index
                         (check_a, coef_a, pos_a, _), (check_b, coef_b, pos_b, _) = code.edges[column]
-                        seen = []
-                        for check in (check_a, check_b):
-                            if updated[check] <= cycle - visible:
-                                seen.append(states[check])
-                            elif previous_cycle[check] <= cycle - visible:
-                                seen.append(previous[check])
-                            else:
-                                raise RuntimeError("message delay beyond the kept history")
                         decision_old = decisions[column]
-                        message_a = message(seen[0], decision_old, coef_a, pos_a, False)
-                        message_b = message(seen[1], decision_old, coef_b, pos_b, False)
-                        decision_new, deviations_a, deviations_b = variable_node(
-                            intrinsic[column], message_a, message_b, coef_a, coef_b, pos_a, pos_b, candidates)
+                        seen_a, seen_b, decision_new, deviations_a, deviations_b = lane_at(column, cycle)
                         if trace is not None:
-                            trace.append(("lane", seen[0], seen[1], coef_a, coef_b, pos_a, pos_b,
+                            trace.append(("lane", seen_a, seen_b, coef_a, coef_b, pos_a, pos_b,
                                           pack_intrinsic(slots[column], decision_old),
                                           decision_old, decision_new, deviations_a, deviations_b))
                         for check, coefficient, position, deviations in (
@@ -432,13 +477,14 @@ class Decoder:
                             updated[check] = cycle
                             count += now - was
                         decisions[column] = decision_new
-                    if count == 0:
+                    if count == 0 and early_stop:
                         stop = (iteration, block_column, k, (k // 2) % 3)
-                        return Result(decisions, list(states), True, iteration, stop, max_iterations)
+                        squashed = squashed_columns(block_column, k, cycle)
+                        return Result(decisions, list(states), True, iteration, stop, max_iterations, squashed)
                     cycle += 1
-        return Result(decisions, list(states), False, max_iterations, None, max_iterations)
+        return Result(decisions, list(states), count == 0, max_iterations, None, max_iterations)
 
 
 def decode(ingress_words, max_iterations=8, candidates=CANDIDATES, message_delay=MESSAGE_DELAY, code=None,
-           trace=None):
-    return Decoder(candidates, message_delay, code).decode(ingress_words, max_iterations, trace)
+           trace=None, early_stop=True):
+    return Decoder(candidates, message_delay, code).decode(ingress_words, max_iterations, trace, early_stop)

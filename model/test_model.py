@@ -3,6 +3,7 @@ import random
 
 import pytest
 
+import gen_cases
 import gf16
 import matrix
 import nbldpc_model as model
@@ -58,8 +59,15 @@ def test_state_word_layout():
     state = (0xA, [(0x3, 0x5, 0x7), (0x1, 0x2, 0xF)])
     word = model.pack_state(state)
     assert word == 0xA | 0x753 << 4 | 0xF21 << 16
-    assert model.unpack_state(word) == (0xA, [(3, 5, 7), (1, 2, 15), (0, 0, 0), (0, 0, 0)])
-    assert model.state_width(4) == 52 and model.state_width(5) == 64
+    assert model.unpack_state(word) == (0xA, [(3, 5, 7), (1, 2, 15), (0, 0, 0), (0, 0, 0), (0, 0, 0)])
+    assert model.unpack_state(word, 4) == (0xA, [(3, 5, 7), (1, 2, 15), (0, 0, 0), (0, 0, 0)])
+    assert model.CANDIDATES == 5
+    assert model.state_width(4) == 52 and model.state_width() == 64
+    full = (0xF, [(15, 15, 15)] * 5)
+    assert model.pack_state(full) == (1 << 64) - 1
+    assert model.unpack_state((1 << 64) - 1) == full
+    with pytest.raises(ValueError):
+        model.pack_state((0, [(1, 1, 1)] * 5), 4)
 
 
 def test_intrinsic_slot_layout():
@@ -121,7 +129,10 @@ def test_lane_ties_to_lower_symbol():
     empty = (0, [])
     _, decision, deviations_a, _ = model.lane(empty, empty, 1, 1, 0, 1, slot, True)
     assert decision == 0
-    assert deviations_a == [(1, 0, 0), (2, 0, 0), (3, 0, 0), (4, 15, 0)]
+    assert deviations_a == [(1, 0, 0), (2, 0, 0), (3, 0, 0), (4, 15, 0), (5, 15, 0)]
+    for candidates in (3, 4):
+        _, _, short, _ = model.lane(empty, empty, 1, 1, 0, 1, slot, True, candidates)
+        assert short == deviations_a[:candidates]
 
 
 def test_symbol_outside_the_list_costs_31():
@@ -134,23 +145,33 @@ def test_symbol_outside_the_list_costs_31():
 def test_check_update_rules():
     base = (6, [(3, 0, 9), (5, 2, 1), (7, 2, 9), (0, 0, 0)])
     new = [(2, 1, 9), (4, 3, 9), (6, 3, 9), (8, 5, 9)]
-    state, was, now = model.check_update(base, False, False, 3, 9, 2, 7, new)
+    state, was, now = model.check_update(base, False, False, 3, 9, 2, 7, new, 4)
     assert state == (6 ^ gf16.MUL[3][2] ^ gf16.MUL[3][7], [(2, 1, 9), (5, 2, 1), (4, 3, 9), (6, 3, 9)])
     assert was and now == (state[0] != 0)
-    first, was, _ = model.check_update(base, True, False, 3, 9, 2, 7, new)
+    first, was, _ = model.check_update(base, True, False, 3, 9, 2, 7, new, 4)
     assert first[0] == 6 ^ gf16.MUL[3][7]
-    visit, was, _ = model.check_update(base, True, True, 3, 9, 2, 7, new)
+    visit, was, _ = model.check_update(base, True, True, 3, 9, 2, 7, new, 4)
     assert visit == (gf16.MUL[3][7], new) and not was
     short, _, _ = model.check_update((0, [(0, 0, 0)] * 4), True, True, 1, 9, 0, 0, new[:2], 4)
     assert short[1][2:] == [(0, 0, 0), (0, 0, 0)]
 
 
-def test_unit_vector_states_are_well_formed():
+def test_check_update_keeps_five():
+    base = (6, [(3, 0, 9), (5, 2, 1), (7, 2, 9), (0, 0, 0), (0, 0, 0)])
+    new = [(2, 1, 9), (4, 3, 9), (6, 3, 9), (8, 5, 9), (9, 6, 9)]
+    state, _, _ = model.check_update(base, False, False, 3, 9, 2, 7, new)
+    assert state[1] == [(2, 1, 9), (5, 2, 1), (4, 3, 9), (6, 3, 9), (8, 5, 9)]
+    four, _, _ = model.check_update(base[:1] + (base[1][:4],), False, False, 3, 9, 2, 7, new[:4], 4)
+    assert four[1] == state[1][:4]
+
+
+@pytest.mark.parametrize("candidates", [3, 4, 5])
+def test_unit_vector_states_are_well_formed(candidates):
     rng = random.Random(5)
     for _ in range(500):
-        syndrome, entries = unit_vectors.random_state(rng, 4, position=rng.randint(0, 15))
+        syndrome, entries = unit_vectors.random_state(rng, candidates, position=rng.randint(0, 15))
         full = [entry for entry in entries if entry[0]]
-        assert entries[len(full):] == [(0, 0, 0)] * (4 - len(full))
+        assert entries[len(full):] == [(0, 0, 0)] * (candidates - len(full))
         assert full == sorted(full, key=lambda entry: (entry[1], entry[2], entry[0]))
         assert len({(p, e) for e, _, p in full}) == len(full)
 
@@ -232,7 +253,7 @@ def test_noiseless_frame_needs_no_iteration(code):
 
 
 def test_zero_iterations_give_hard_decisions(code):
-    _, words = noisy_frame(code, 4, 0.37, 1004)
+    words = gen_cases.case_frame("zero_iter", code)
     result = model.decode(words, 0)
     assert not result.converged and result.iterations == 0
     assert result.decisions == [entries[0][0] for entries in model.load(words)]
@@ -249,7 +270,7 @@ def test_noisy_frame_converges_and_states_match_decisions(code):
 
 
 def test_iteration_cap_is_a_prefix(code):
-    _, words = noisy_frame(code, 8, 0.39, 1008)
+    words = gen_cases.case_frame("cap2_full", code)
     full = model.decode(words, 8)
     capped = model.decode(words, full.iterations - 1)
     assert full.converged and full.iterations >= 2
@@ -257,15 +278,15 @@ def test_iteration_cap_is_a_prefix(code):
 
 
 def test_message_delay_changes_the_result(code):
-    _, words = noisy_frame(code, 7, 0.39, 1007)
+    words = gen_cases.case_frame("noisy_2", code)
     delayed = model.decode(words, 8)
     immediate = model.decode(words, 8, message_delay=0)
     assert delayed.converged and immediate.converged
-    assert (delayed.iterations, delayed.stop) != (immediate.iterations, immediate.stop)
+    assert immediate.iterations == delayed.iterations + 1
 
 
 def test_failing_case_depends_on_the_exact_delay(code):
-    _, words = noisy_frame(code, 5, 0.41, 1005)
+    words = gen_cases.case_frame("fail", code)
     expected = model.decode(words, 8)
     assert not expected.converged
     for delay in (0, 4, 6):
@@ -293,15 +314,81 @@ def test_first_pass_starts_empty(code):
         (alone.words, alone.iterations, alone.converged)
 
 
-def test_committed_cases_match_the_model():
+# EARLY STOP
+
+def expected_squash(stop):
+    # Discarded columns that share a decision word with a kept column, from the memory layout alone
+    _, block_column, k, _ = stop
+    kept = set()
+    discarded = set()
+    for cycle in range(model.CYCLES_PER_BLOCK_COLUMN):
+        for lane_index in (0, 1):
+            column = model.BLOCK * block_column + 2 * cycle + lane_index
+            (kept if cycle <= k else discarded).add(column)
+    address = {column: (column % 4, column // 12) for column in kept | discarded}
+    written = {address[column] for column in kept}
+    return {column for column in discarded if address[column] in written}
+
+
+def stopped_cases():
+    return [name for name, _, _, _, _ in gen_cases.CASES if name.startswith("stop_")] + ["noisy_1", "iter_b"]
+
+
+@pytest.mark.parametrize("name", stopped_cases())
+def test_squashed_columns_follow_the_word_rule(code, name):
+    result = model.decode(gen_cases.case_frame(name, code), 8)
+    assert result.converged and result.stop is not None
+    assert {entry.column for entry in result.squashed} == expected_squash(result.stop)
+    counts = {0: 4, 1: 8, 2: 6, 3: 4, 4: 2, 5: 0}
+    assert len(result.squashed) == counts[result.stop[2] % 6]
+    for entry in result.squashed:
+        assert entry.stored == result.decisions[entry.column]
+
+
+@pytest.mark.parametrize("name, slot, columns", [
+    ("stop_slot0", 0, {772, 773, 776, 777}),
+    ("stop_slot1", 1, {774, 775, 776, 777}),
+])
+def test_discarded_slots_keep_the_stored_decision(code, name, slot, columns):
+    seed = [case[1] for case in gen_cases.CASES if case[0] == name][0]
+    codeword = code.encode(model.random_information(seed))
+    words = gen_cases.case_frame(name, code)
+    result = model.decode(words, 8)
+    assert result.converged and result.stop[3] == slot and result.decisions == codeword
+    changed = result.discarded_changes()
+    assert {entry.column for entry in changed} == columns
+    assert all(entry.column < model.INFO_COLUMNS for entry in changed)
+
+    # The discarded columns' would-be decisions, from a run that ignores the stop
+    continued = model.decode(words, result.iterations, early_stop=False)
+    for entry in result.squashed:
+        assert continued.decisions[entry.column] == entry.new
+
+    # Writing the new decisions into the discarded slots would change the north words.
+    wrong = list(result.decisions)
+    for entry in result.squashed:
+        wrong[entry.column] = entry.new
+    assert model.north_words(wrong) != result.words
+    assert any(code.syndromes(wrong))
+
+
+# COMMITTED CASES
+
+def read_manifest():
     manifest = os.path.join(CASES_FOLDER, "manifest.txt")
     if not os.path.exists(manifest):
         pytest.fail("tests/cases/manifest.txt is missing, run make cases")
     with open(manifest) as handle:
         entries = [line.split() for line in handle if line.strip() and not line.startswith("#")]
     assert entries
-    for fields in entries:
-        name, max_iterations = fields[0], int(fields[1])
+    return {fields[0]: fields for fields in entries}
+
+
+def test_committed_cases_match_the_model():
+    entries = read_manifest()
+    assert list(entries) == [case[0] for case in gen_cases.CASES]
+    for name, fields in entries.items():
+        max_iterations = int(fields[1])
         with open(os.path.join(CASES_FOLDER, name + ".in.hex")) as handle:
             words = [int(line, 16) for line in handle]
         with open(os.path.join(CASES_FOLDER, name + ".out.hex")) as handle:
@@ -313,3 +400,23 @@ def test_committed_cases_match_the_model():
         assert result.words == expected, name
         assert meta == [max_iterations, result.iterations, int(result.converged)], name
         assert fields[2:5] == [str(result.iterations), str(int(result.converged)), result.stop_text()], name
+
+
+def test_committed_cases_serve_their_purpose():
+    entries = read_manifest()
+    outcome = {name: (int(fields[1]), int(fields[2]), fields[3] == "1", fields[4]) for name, fields in entries.items()}
+    assert outcome["clean"] == (8, 0, True, "-")
+    assert outcome["iter_a"][1:3] == (1, True) and outcome["iter_b"][1:3] == (3, True)
+    for index in range(4):
+        _, iterations, converged, _ = outcome["noisy_%d" % index]
+        assert converged and 1 <= iterations <= 6
+    assert outcome["fail"][:3] == (8, 8, False)
+    assert outcome["cap2"][:3] == (2, 2, False)
+    assert outcome["cap2_full"][0] == 8 and outcome["cap2_full"][2] and outcome["cap2_full"][1] > 2
+    for slot in range(3):
+        assert outcome["stop_slot%d" % slot][3].split("/")[3] == str(slot)
+    assert outcome["stop_col0"][3].split("/")[1] == "0"
+    assert outcome["zero_iter"] == (0, 0, False, "-")
+    with open(os.path.join(CASES_FOLDER, "cap2.in.hex")) as capped, \
+            open(os.path.join(CASES_FOLDER, "cap2_full.in.hex")) as full:
+        assert capped.read() == full.read()
