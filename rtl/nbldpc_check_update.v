@@ -1,6 +1,6 @@
 // Check update: replaces a column's old contribution in a check state.
 module nbldpc_check_update #(
-    parameter CANDIDATES = 4
+    parameter CANDIDATES = 5
 ) (
     input  wire                         clk,
     input  wire                         rst,
@@ -23,7 +23,7 @@ module nbldpc_check_update #(
 
     localparam STATE_WIDTH = 4 + 12 * CANDIDATES;
 
-    function [3:0] gf_multiply;
+    function automatic [3:0] gf_multiply;
         input [3:0] a;
         input [3:0] b;
         reg   [6:0] product;

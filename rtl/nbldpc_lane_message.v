@@ -1,6 +1,6 @@
 // Message symbols of one check toward one column.
 module nbldpc_lane_message #(
-    parameter CANDIDATES = 4
+    parameter CANDIDATES = 5
 ) (
     input  wire [4+12*CANDIDATES-1:0] state,
     input  wire [3:0]                 coefficient,
@@ -11,7 +11,7 @@ module nbldpc_lane_message #(
     output reg  [4*CANDIDATES-1:0]    costs
 );
 
-    function [3:0] gf_multiply;
+    function automatic [3:0] gf_multiply;
         input [3:0] a;
         input [3:0] b;
         reg   [6:0] product;
@@ -30,7 +30,7 @@ module nbldpc_lane_message #(
         end
     endfunction
 
-    function [3:0] gf_inverse;
+    function automatic [3:0] gf_inverse;
         input [3:0] a;
         begin
             case (a)

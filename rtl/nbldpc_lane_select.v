@@ -1,6 +1,6 @@
 // Best deviations toward one check by (r, e).
 module nbldpc_lane_select #(
-    parameter CANDIDATES = 4
+    parameter CANDIDATES = 5
 ) (
     input  wire [63:0]                reliabilities,   // 16 symbols, 4 bits each
     input  wire [3:0]                 decision,
@@ -8,7 +8,7 @@ module nbldpc_lane_select #(
     output reg  [8*CANDIDATES-1:0]    deviations       // {r, e} of each slot
 );
 
-    function [3:0] gf_multiply;
+    function automatic [3:0] gf_multiply;
         input [3:0] a;
         input [3:0] b;
         reg   [6:0] product;

@@ -172,7 +172,7 @@ module nbldpc_router #(
     // each match is found one cycle ahead and registered, which keeps the
     // compares out of the merge. The same compare against C6 from C5 is
     // the forward select of C6.
-    function [3:0] meets;
+    function automatic [3:0] meets;
         input [2:0]  unit_bank;
         input [5:0]  unit_address;
         input        valid_results;
@@ -187,7 +187,7 @@ module nbldpc_router #(
     endfunction
 
     // newest state of one check among four results
-    function [SW-1:0] merge;
+    function automatic [SW-1:0] merge;
         input [SW-1:0]   state;
         input [3:0]      hit;
         input [4*SW-1:0] data;

@@ -84,7 +84,7 @@ module nbldpc_sequencer (
 
     // BASE MATRIX
     // {row, shift, coefficient, position} of the lower block row, then of the higher one
-    function [33:0] matrix_entry;
+    function automatic [33:0] matrix_entry;
         input [4:0] block;
         begin
             case (block)
@@ -139,7 +139,7 @@ module nbldpc_sequencer (
     // with k = 6*(group mod 8) + phase.
     wire [6:0] twice_k = {next_group[2:0], 3'b000} + {1'b0, next_group[2:0], 2'b00} + {3'b000, next_phase, 1'b0};
 
-    function [6:0] check_index;
+    function automatic [6:0] check_index;
         input [6:0] column;
         input       lane;
         input [6:0] shift;
