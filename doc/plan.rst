@@ -350,45 +350,49 @@ Crossings
 ---------
 
 Two transfers cross between the domains, each as held data qualified by a
-toggle request and a toggle acknowledge through two-flop synchronizers
-(``nbldpc_sync``).
+four-phase request and acknowledge. Both are levels and pass two-flop
+synchronizers (``nbldpc_sync``). A reset can only lower a request, so it can
+end a transfer but never start one. Toggles were not used because a reset
+that returns a toggle to zero looks like a new transfer to the other end.
 
 * Configuration, fabric to core: ``max_iterations``. It is sent after every
   write of the configuration register and once after every link reset. The
   core captures it at each frame start.
 * Status, core to fabric: the counters, the last frame's result, the idle
-  flag and three event flags. The core sends a new snapshot whenever one has
-  been acknowledged and something changed. Events are collected in the core as
-  sticky flags, which are cleared when a snapshot takes them, so events on
-  consecutive core cycles are neither lost nor repeated.
+  flag and three event flags. The core sends a new snapshot whenever the last
+  one has been acknowledged and something changed. Events are collected in the
+  core as sticky flags, which are cleared when a snapshot takes them, so
+  events on consecutive core cycles are neither lost nor repeated. Several
+  events of one kind can share a snapshot, and the counters stay exact.
 
 Link reset
 ----------
 
 A reset of either domain alone must reset both ends of every crossing
-together, whatever its width. Each domain runs its own reset handshake with
-the other:
+together, whatever its width. Each domain runs its own handshake with the
+other (``nbldpc_link_reset``):
 
-#. While its reset is asserted, the domain holds its request low and waits.
+#. While its reset is asserted, the domain holds its request low.
 #. After its reset ends it waits until its echo is low, so that the tail of an
    earlier handshake has drained.
 #. It raises the request and waits until its echo is high. The other domain
    sees the request through two flops, and the echo returns through two more.
 #. It lowers the request and waits until its echo is low.
 
-A domain holds its ends of the crossings in reset from its own reset until
-the last step ends, and also while it sees the other domain's request high.
+Each domain also drives a held level, which is high from its reset until the
+last step ends. A domain holds its ends of the crossings in reset while its
+own held level is high and while it sees the other domain's held level high.
 Both ends are therefore in reset at the same time for several cycles of each
-clock, even for a one-cycle reset pulse, and a reset during an earlier
-handshake simply starts a new one. The synchronizers of the data toggles are
-reset with their end, so both toggles restart from zero.
+clock, even for a one-cycle reset pulse. A reset during an earlier handshake
+starts a new one. The held level is used rather than the request, because a
+reset that cuts a request short can leave its echo in flight, which a later
+request would take as its own.
 
 After a link reset the fabric end sends the configuration again. Until that
 transfer arrives the core accepts no frame (``dec_idle`` stays low and
 arriving frames are dropped as for a busy instance). Event flags are cleared
-by the link reset, so an event is never reported twice, and events while
-either end is held are not reported. The counters are reset only by the core
-reset.
+while the core end is held, so an event is never reported twice. The
+counters are reset only by the core reset.
 
 Clock gating
 ------------
