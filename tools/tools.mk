@@ -1,0 +1,27 @@
+# SYNTHESIS
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+RUN_SYNTHESIS = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+
+# LAYOUT
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
+RUN_LAYOUT = laypnr -exit
+# messages of a constraint that matches nothing
+LAYOUT_UNMATCHED = \[WARNING STA-0(349|351|354|361|363|366|471)\]
+
+# EQUIVALENCE
+# The reference and the netlist both lose scan_out, which only the netlist drives. The checker refuses paths through
+# a link and inputs in its own folder, so it runs in the real path with the inputs one folder below.
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
+EQUIVALENCE_LIBERTY = $(subst $(space),$(comma) ,$(foreach lib,$(LIB_FILES),'$(lib)'))
+space := $(empty) $(empty)
+comma := ,
+define run_equivalence
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
+	gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIB_FILES)) --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/ref.v $(RTL_FILES)
+	sed -e '/^    scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' $(1) > $(EQUIV_DIR)/inputs/netlist.v
+	! grep -q 'output .*scan_out' $(EQUIV_DIR)/inputs/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	sed -e "s|@LIBERTY@|$(EQUIVALENCE_LIBERTY)|" -e "s|@THREADS@|$(NUM_CORES)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -3 eqcheck.out; exit $$status
+endef
