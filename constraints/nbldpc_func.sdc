@@ -1,0 +1,10 @@
+source constraints/clocks_func.sdc
+source constraints/mode_func.sdc
+source constraints/electrical.sdc
+source /opt/signoff/sdc.tcl
+source constraints/ports_abutment.sdc
+source constraints/ports_north.sdc
+source constraints/ports_fabric.sdc
+source constraints/ports_control.sdc
+source constraints/reset_core.sdc
+source constraints/crossings.sdc

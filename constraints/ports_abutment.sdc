@@ -1,0 +1,16 @@
+# EAST LOAD
+# The next copy's west pins sit right at the east pins, so the east outputs see 4 fF in place of 10 fF.
+set_load 4 [get_ports east_*]
+
+set core_outside [at_mean_arrival core_clk]
+
+# WEST INGRESS
+# The west inputs leave 521 ps of the 911 ps cycle inside, and the east outputs reach their pins within 330 ps of the
+# mean clock arrival. Two abutted copies then keep 60 ps for the pair's port buffers and their clock mismatch.
+set_input_delay {*}$core_outside -max 390 [get_ports west_*]
+set_input_delay {*}$core_outside -min 0 [get_ports west_*]
+
+# EAST FORWARDING
+# The east outputs must hold for 60 ps after the mean arrival, to cover the next copy's early port registers.
+set_output_delay {*}$core_outside -max 581 [get_ports east_*]
+set_output_delay {*}$core_outside -min -60 [get_ports east_*]
