@@ -1,0 +1,49 @@
+PYTHON ?= python3
+CANDIDATES ?= 5
+MODEL_ENV = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1
+SIGNOFF_CORES ?= 8
+
+.PHONY: all ci model-test cases matrix unit-vectors unit bench signoff-function signoff-early signoff \
+        vt-share latency
+
+all: place
+
+include flow/flow.mk
+
+# MODEL
+model-test:
+	$(MODEL_ENV) $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py tests/test_scripts.py
+
+cases:
+	$(MODEL_ENV) $(PYTHON) model/gen_cases.py tests/cases
+
+matrix:
+	$(MODEL_ENV) $(PYTHON) model/search_matrix.py
+
+unit-vectors:
+	$(MODEL_ENV) $(PYTHON) model/unit_vectors.py --candidates $(CANDIDATES) build/model/unit_vectors
+
+# SIMULATION
+unit:
+	bash tb/unit/run.sh
+	bash tb/unit/run_periphery.sh
+
+bench:
+	bash tb/run_bench.sh
+
+latency:
+	bash scripts/measure_latency.sh
+
+# SIGN-OFF
+signoff-function:
+	signoff run signoff/nbldpc.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/function
+
+signoff-early: $(PLACE_DIR)/placed.def
+	signoff run signoff/nbldpc.toml -j $(SIGNOFF_CORES) --early $(PLACE_DIR)/placed.def --out build/signoff/early
+
+vt-share: $(PLACE_DIR)/placed.def
+	$(PYTHON) scripts/vt_share.py $(PLACE_DIR)/placed.def
+
+# LANDING GATE
+ci:
+	bash scripts/ci.sh

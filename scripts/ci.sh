@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Runs each check of the landing gate, logs it under build/ci/, and ends with a count.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name: $*"
+  if "$@" >"build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $((SECONDS - start)) s; last lines:"
+    tail -n 40 "build/ci/$name.log"
+  fi
+  grep -E "^(SIGNOFF|FIGURE|LATENCY|PASS|FAIL|slvt_share_pct|[0-9]+ passed)" "build/ci/$name.log" | tail -n 20 || true
+}
+
+# QUICK CHECKS
+step model make model-test
+step unit make unit
+
+# FUNCTION
+step function make signoff-function
+
+# FLOW THROUGH PLACEMENT
+step place make place
+step equivalence make equivalence
+step early make signoff-early
+step floorplan make check-floorplan
+step floorplan_check_fails bash tests/test_check_floorplan.sh
+step vt_share make vt-share
+step latency make latency
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
