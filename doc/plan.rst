@@ -407,7 +407,10 @@ Scan
 
 Every flop except the first stage of each synchronizer is on a scan chain.
 There are eight chains: ``scan_in[6:0]`` to ``scan_out[6:0]`` in the core
-domain and ``scan_in[7]`` to ``scan_out[7]`` in the fabric domain. The ASAP7
+domain and ``scan_in[7]`` to ``scan_out[7]`` in the fabric domain. Scan flops
+replace the flops after the floorplan, and after a first global placement
+they are stitched by location into seven core chains of about 870 flops and
+one fabric chain of 99. ``scan_en`` has its own buffer tree. The ASAP7
 scan flop has only QN, so a chain inverts at every flop. In shift mode
 ``scan_en`` is high and ``test_mode`` is high.
 
@@ -445,4 +448,50 @@ leaves 60 ps of the 911 ps for skew and variation between the copies.
 Sizing
 ======
 
-.. include:: sizing.rst
+Trial synthesis of the whole RTL at the slow corner (LVT and RVT, 941 ps)
+counted the cells at each accepted ``CANDIDATES``:
+
+==========  ======  ====================================
+CANDIDATES  cells   note
+==========  ======  ====================================
+3           35,652
+4           39,498  planned
+5           44,678  chosen; state word exactly 64 bits
+==========  ======  ====================================
+
+Scan, kept registers, taps and timing repair add about 10%, so 5 comes
+nearest the planned 48,000 cells. The flow's synthesis with registers kept
+gives 45,302 cells, and placement 49,582 (taps and macros aside). Each lane
+is about 9,300 cells, each check-update unit about 1,460 and the router about
+9,500.
+
+Floorplan
+=========
+
+The outline is derived from the netlist: standard cells at the area of their
+scan twins (6,541 um2) plus the ten macros (7,022 um2), at 54% starting
+utilization and an aspect of 4:1, give a core of 317 x 79 um inside a
+1.08 um margin. The numbers are recomputed by query at every run.
+
+* Macro rows. The north row holds intrinsic memory 0, the banks of block
+  row 0 (both parities) and of block row 1 (even), and intrinsic memory 1.
+  The south row holds intrinsic memory 2, the banks of block row 1 (odd) and
+  of block row 2, and intrinsic memory 3. Every macro is turned by 90 degrees
+  (north R90, south R270), so its pin edge faces the channel. Turned, a
+  memory is 84 x 16.7 um and a bank 28 x 8.4 um, so a row takes
+  2 x 84 + 3 x 28 = 252 um of the 317 um core. The memories sit flush with the
+  core's corners and the three banks of a row abut at mid-width.
+* Channel. Between the rows a channel of 46 um (62 um under the banks) holds
+  the logic. Lane 0 sits between memories 0 and 2 at the west end, lane 1
+  between memories 1 and 3 at the east end, and the router and the four
+  check-update units in the middle between the banks, so the forwarding loop
+  stays short.
+* Keep-outs. Rows are cut 2.16 um around every macro.
+* Pins. ``west_`` and ``east_`` pins alternate between M4 and M6 at the same
+  offsets and in the same order on both short edges, centred on the channel.
+  ``dec_`` pins are at mid-width of the north edge on M5 and M7. The clocks are
+  at the centre of the south edge on M7, the core's control and scan pins to
+  their west and the AHB-Lite pins to their east. The pin pitch is 0.192 um.
+* Power grid. Signals use M1 to M7. The grid uses M8 and M9 at a pitch of
+  5.4 um and reaches the rails through stacked vias and the straps that the
+  macros need. It runs to the die edges, so that abutted copies join.

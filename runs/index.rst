@@ -1,0 +1,24 @@
+====
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates, 10% on the macros, which have only a typical
+view, so every slack is an estimate. WNS and TNS are setup on ``core_clk``,
+hold is the worst hold slack. A dash means the stage was not reached.
+
+=====  ====================================  ==========  =======  =======  ======  ========  =====  =========
+run    what                                  stage       WNS ps   TNS ps   hold    overflow  DRC    cells
+=====  ====================================  ==========  =======  =======  ======  ========  =====  =========
+r01    trial synthesis, CANDIDATES 3/4/5     synthesis   --       --       --      --        --     35,652 /
+                                                                                                    39,498 /
+                                                                                                    44,678
+r02    grid pitch and via spacing            grid        --       --       --      --        --     --
+r03    first placement, CANDIDATES 5         placement   +14.1    0        +4.2    --        --     49,582
+=====  ====================================  ==========  =======  =======  ======  ========  =====  =========
+
+Records:
+
+* ``r01_candidates.rst``
+* ``r02_power_grid.rst``
+* ``r03_first_placement.rst``
