@@ -1,6 +1,6 @@
 // Variable-node lane: new decision and new deviations of one column per cycle.
 module nbldpc_lane #(
-    parameter CANDIDATES = 4
+    parameter CANDIDATES = 5
 ) (
     input  wire                       clk,
     input  wire                       rst,
