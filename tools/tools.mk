@@ -25,3 +25,11 @@ define run_equivalence
 	sed -e "s|@LIBERTY@|$(EQUIVALENCE_LIBERTY)|" -e "s|@THREADS@|$(NUM_CORES)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -3 eqcheck.out; exit $$status
 endef
+
+# SIMULATION
+# Four-state runs of the own checks. The testbench's top module follows the command, then its files and plusargs.
+SIM_FOUR_STATE = poppy sim --threads 4 --timescale 1ns/1ps -nospecify --top
+
+# CLOCK TREE
+# The tree builder spends skew on setup unless a limit bounds it.
+export CTS_ARGS = -max_skew 40 -no_inverters
