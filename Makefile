@@ -4,7 +4,7 @@ MODEL_ENV = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1
 SIGNOFF_CORES ?= 8
 
 .PHONY: all ci model-test cases matrix unit-vectors unit bench signoff-function signoff-early signoff \
-        vt-share latency
+        vt-share latency reset-x scan-flush
 
 all: place
 
@@ -33,6 +33,17 @@ bench:
 
 latency:
 	bash scripts/measure_latency.sh
+
+# OWN CHECKS
+SCAN_NETLIST ?= $(PLACE_DIR)/placed.v
+SCAN_FLUSH_DIR ?= build/scan_flush
+RESET_X_RTL ?= rtl
+
+scan-flush: $(SCAN_NETLIST)
+	SIM_FOUR_STATE="$(SIM_FOUR_STATE)" $(PYTHON) scripts/scan_flush.py $(SCAN_NETLIST) --out $(SCAN_FLUSH_DIR)
+
+reset-x:
+	SIM_FOUR_STATE="$(SIM_FOUR_STATE)" bash scripts/reset_x.sh $(RESET_X_RTL) $(RESET_X_SKIP)
 
 # SIGN-OFF
 signoff-function:

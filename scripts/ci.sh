@@ -28,6 +28,8 @@ step() {
 # QUICK CHECKS
 step model make model-test
 step unit make unit
+step reset_x make reset-x
+step reset_x_fails bash tests/test_reset_x.sh
 
 # FUNCTION
 step function make signoff-function
@@ -40,6 +42,8 @@ step floorplan make check-floorplan
 step floorplan_check_fails bash tests/test_check_floorplan.sh
 step vt_share make vt-share
 step latency make latency
+step scan_flush make scan-flush
+step scan_flush_fails bash tests/test_scan_flush.sh
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
