@@ -55,7 +55,7 @@ A case whose cover is not built yet says so.
      - serious
      - A domain's reset forces all of its clock gates open.
      - ``fab_reset`` (reset with ``irq`` pending); four-state reset
-       simulation (not built yet)
+       simulation ``make reset-x``
    * - R5
      - A reset of one domain alone put the toggle crossings out of step: a
        phantom frame was reported after a core reset, a completion was
