@@ -2,6 +2,8 @@
 import argparse
 import os
 
+import numpy as np
+
 import gf16
 import nbldpc_model as model
 
@@ -32,7 +34,32 @@ CASES = (
                                 "words are written with slot 2 discarded"),
     ("stop_col0", 18, 0.37, 8, "stop in block column 0 of iteration 2, read-out after a stop there"),
     ("zero_iter", 4, 0.37, 0, "max_iterations 0 on a noisy frame, hard decisions out, not converged"),
+    ("zero_llr", 12, 0.0, 0, "max_iterations 0 on a frame with many bit LLRs of magnitude 0 and either sign, hard "
+                             "decisions out, where the tie to the lower symbol decides them"),
 )
+
+# ZERO MAGNITUDES
+# A bit LLR of magnitude 0 leaves two symbols at the same cost, so the tie to the lower symbol decides the hard
+# decision, and it differs from the sign bits wherever the sign is 1. The other bits keep the sent value.
+ZERO_SHARE = {"zero_llr": 0.4}
+
+
+def zero_magnitude_words(codeword, share, seed):
+    rng = np.random.default_rng(seed)
+    zero = rng.random((len(codeword), 4)) < share
+    flipped = rng.integers(0, 2, (len(codeword), 4))
+    magnitudes = rng.integers(1, 8, (len(codeword), 4))
+    words = [0] * model.INGRESS_WORDS
+    for column, symbol in enumerate(codeword):
+        word, index = divmod(column, 4)
+        for bit in range(4):
+            sign = (symbol >> bit) & 1
+            if zero[column, bit]:
+                nibble = (sign ^ int(flipped[column, bit])) << 3
+            else:
+                nibble = sign << 3 | int(magnitudes[column, bit])
+            words[word] |= nibble << (16 * index + 4 * bit)
+    return words
 
 # PLANTED COLUMNS
 # Each entry replaces the bit LLRs of one column: column, magnitudes of bits 0 to 3, mask of inverted signs.
@@ -64,9 +91,11 @@ def column_field(symbol, magnitudes, inverted):
     return field
 
 
-def frame(information_seed, sigma, code, planted=()):
+def frame(information_seed, sigma, code, planted=(), zero_share=0.0):
     codeword = code.encode(model.random_information(information_seed))
-    if sigma == 0:
+    if zero_share > 0:
+        words = zero_magnitude_words(codeword, zero_share, NOISE_SEED_BASE + information_seed)
+    elif sigma == 0:
         words = model.hard_words(codeword)
     else:
         words = model.channel(codeword, sigma, NOISE_SEED_BASE + information_seed)
@@ -80,7 +109,7 @@ def frame(information_seed, sigma, code, planted=()):
 def case_frame(name, code):
     for case_name, seed, sigma, _, _ in CASES:
         if case_name == name:
-            return frame(seed, sigma, code, PLANTED.get(name, ()))
+            return frame(seed, sigma, code, PLANTED.get(name, ()), ZERO_SHARE.get(name, 0.0))
     raise KeyError(name)
 
 
@@ -107,7 +136,7 @@ def generate(folder):
         "# name max_iterations iterations converged stop(iteration/block_column/k/slot) sigma purpose",
     ]
     for name, seed, sigma, max_iterations, purpose in CASES:
-        words = frame(seed, sigma, code, PLANTED.get(name, ()))
+        words = frame(seed, sigma, code, PLANTED.get(name, ()), ZERO_SHARE.get(name, 0.0))
         result = model.decode(words, max_iterations)
         if result.converged and any(code.syndromes(result.decisions)):
             raise RuntimeError("%s: converged with a nonzero syndrome" % name)

@@ -259,6 +259,24 @@ def test_zero_iterations_give_hard_decisions(code):
     assert result.decisions == [entries[0][0] for entries in model.load(words)]
 
 
+def test_zero_magnitudes_decide_ties(code):
+    words = gen_cases.case_frame("zero_llr", code)
+    result = model.decode(words, 0)
+    assert not result.converged and result.iterations == 0
+    for index in range(4):
+        columns = range(index, model.INFO_COLUMNS, 4)
+        for bit in range(4):
+            nibbles = [model.word_nibbles(words[column // 4], index)[bit] for column in columns]
+            assert nibbles.count(0) >= 50 and nibbles.count(8) >= 50
+            # A magnitude of 0 leaves the bit of the lower symbol, 0, whatever its sign.
+            for column, nibble in zip(columns, nibbles):
+                if nibble & 7 == 0:
+                    assert (result.decisions[column] >> bit) & 1 == 0
+            signs = [nibble >> 3 for nibble in nibbles]
+            differing = sum(((result.decisions[column] >> bit) & 1) != sign for column, sign in zip(columns, signs))
+            assert differing >= 50
+
+
 def test_noisy_frame_converges_and_states_match_decisions(code):
     codeword, words = noisy_frame(code, 3, 0.34, 1003)
     result = model.decode(words, 8)
@@ -417,6 +435,7 @@ def test_committed_cases_serve_their_purpose():
         assert outcome["stop_slot%d" % slot][3].split("/")[3] == str(slot)
     assert outcome["stop_col0"][3].split("/")[1] == "0"
     assert outcome["zero_iter"] == (0, 0, False, "-")
+    assert outcome["zero_llr"] == (0, 0, False, "-")
     with open(os.path.join(CASES_FOLDER, "cap2.in.hex")) as capped, \
             open(os.path.join(CASES_FOLDER, "cap2_full.in.hex")) as full:
         assert capped.read() == full.read()
