@@ -66,7 +66,9 @@
       "+test=ingress",
       "+test=core_reset",
       "+test=fab_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=test_mode",
+      "+test=link"
     ]
   },
   "spec": "doc/plan.rst",

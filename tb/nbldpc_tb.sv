@@ -6,7 +6,7 @@ module nbldpc_tb;
   localparam int WORDS_IN = 576;
   localparam int WORDS_OUT = 126;
   localparam int CANDIDATES = 5;
-  localparam int CASES = 15;
+  localparam int CASES = 16;
   localparam int RECORDS = 64;
   localparam int QUEUE = 4;
 
@@ -20,6 +20,7 @@ module nbldpc_tb;
   localparam int STOP_SLOT0 = 10;
   localparam int STOP_COL0 = 13;
   localparam int ZERO_ITER = 14;
+  localparam int ZERO_LLR = 15;
 
   localparam logic [63:0] SENTINEL = 64'hA5C3_5A3C_96E1_1E69;
 
@@ -200,6 +201,7 @@ module nbldpc_tb;
     case_name[12] = "stop_slot2";
     case_name[13] = "stop_col0";
     case_name[14] = "zero_iter";
+    case_name[15] = "zero_llr";
   endfunction
 
   task automatic load_case(int c);
@@ -245,6 +247,7 @@ module nbldpc_tb;
   int     rst_low = 0;              // core cycles with core_rst_n low, 0 when high
   int     rst_high = 0;             // core cycles since core_rst_n rose
   int     rst_age = 0;              // core cycles since core_rst_n last fell
+  int     reset_lag = 4;            // rst_age at which the reset has acted
   bit     core_seen_reset = 1'b0;
 
   int     ing_state = ING_IDLE;
@@ -287,6 +290,7 @@ module nbldpc_tb;
   int     done_total = 0;
   int     words_total = 0;
   int     core_resets = 0;
+  bit     last_pairs [32][2];       // iterations and result of every frame read out, and the reset value
 
   logic [63:0] west_prev_data;
   logic [1:0]  west_prev_tag;
@@ -392,6 +396,7 @@ module nbldpc_tb;
     m_last_iter = case_iter[c];
     m_last_conv = case_conv[c];
     m_last_known = 1'b1;
+    last_pairs[case_iter[c]][case_conv[c]] = 1'b1;
     raise_event(0);
     if (!case_conv[c])
       raise_event(1);
@@ -449,8 +454,9 @@ module nbldpc_tb;
     if (rst_age < 1000)
       rst_age++;
 
-    // Through its synchronizer the reset acts on the third edge after the fall, however short the pulse.
-    if (rst_age == 4) begin
+    // Through its synchronizer the reset acts on the third edge after the fall, however short the pulse. With
+    // test_mode high it acts on the first.
+    if (rst_age == reset_lag) begin
       core_reset_flush();
       core_seen_reset = 1'b1;
     end
@@ -469,13 +475,13 @@ module nbldpc_tb;
     west_prev_valid = west_valid;
 
     // reset behaviour of the north port
-    if (rst_low >= 4) begin
+    if (rst_low >= reset_lag) begin
       if (dec_valid !== 1'b0)
         fail($sformatf("dec_valid is %b %0d cycles into the core reset", dec_valid, rst_low));
       if (dec_idle !== 1'b0)
         fail($sformatf("dec_idle is %b %0d cycles into the core reset", dec_idle, rst_low));
     end
-    if (core_seen_reset && rst_age >= 4 && rst_high >= 1 && rst_high <= 3 && dec_idle !== 1'b0)
+    if (core_seen_reset && rst_age >= reset_lag && rst_high >= 1 && rst_high <= 3 && dec_idle !== 1'b0)
       fail($sformatf("dec_idle is %b %0d cycles after the core reset ends", dec_idle, rst_high));
 
     // ingress
@@ -491,8 +497,8 @@ module nbldpc_tb;
       fail($sformatf("dec_idle is %b while a frame is loaded, decoded or read out", dec_idle));
 
     // north port
-    if (core_seen_reset && rst_low < 4) begin
-      if (rst_low == 0 && rst_age > 4 && hold_pending) begin
+    if (core_seen_reset && rst_low < reset_lag) begin
+      if (rst_low == 0 && rst_age > reset_lag && hold_pending) begin
         if (dec_valid !== 1'b1)
           fail("dec_valid fell while dec_ready was low");
         else if (dec_data !== hold_data || dec_last !== hold_last || dec_status !== hold_status)
@@ -588,12 +594,15 @@ module nbldpc_tb;
   localparam int CMD_WAIT_VALID = 8;
   localparam int CMD_CORE_RESET = 9;
   localparam int CMD_FOREIGN_FRAME = 10;
+  localparam int CMD_PACED_WORDS = 11;
+  localparam int CMD_STRAY_WORDS = 12;
 
   localparam int CMD_WRITE = 1;
   localparam int CMD_READ = 2;
   localparam int CMD_SETTLE = 3;
   localparam int CMD_CHECK_REGS = 4;
   localparam int CMD_FAB_RESET = 5;
+  localparam int CMD_POLL_LAST = 6;
 
   int          core_cmd = CMD_NONE;
   int          core_arg [6];
@@ -817,6 +826,49 @@ module nbldpc_tb;
             put_idle();
           end
         end
+        CMD_PACED_WORDS: begin
+          // case, pause offset, foreign percentage: words 1 to 575 after a start
+          // The last word of each group follows that of the group before by six cycles plus a pause, so pass 0,
+          // which issues a group in six cycles, waits for every group and then pauses for exactly that long.
+          // The pause at the start of block column b is (b + offset) mod 8 cycles, which moves the hazards
+          // across a block-column boundary onto other stages of the in-flight merge.
+          int spacing;
+          for (int g = 0; g < WORDS_IN / 3; g++) begin
+            spacing = g == 0 ? 2 : 6 + (g % 8 == 0 ? (g / 8 + core_arg[1]) % 8 : 0);
+            for (int i = spacing; i > 0; i--) begin
+              @(posedge core_clk);
+              #(core_skew);
+              if (i <= 3 && 3 * g + 3 - i >= 1)
+                put_own(core_arg[0], 3 * g + 3 - i, 1'b0);
+              else
+                put_filler(core_arg[2]);
+            end
+          end
+          @(posedge core_clk);
+          #(core_skew);
+          put_idle();
+        end
+        CMD_STRAY_WORDS: begin
+          // count, wait for the frames due first: own words with no frame open, one in every cycle
+          while (core_arg[1] != 0 && q_count != 0) begin
+            @(posedge core_clk);
+            #(core_skew);
+            put_own(CLEAN, waited % WORDS_IN, 1'b0);
+            waited++;
+            if (waited > 40000)
+              fail($sformatf("frames still due after 40000 cycles (frames due %0d, words out %0d)", q_count,
+                             out_word));
+          end
+          repeat (core_arg[0]) begin
+            @(posedge core_clk);
+            #(core_skew);
+            put_own(CLEAN, waited % WORDS_IN, 1'b0);
+            waited++;
+          end
+          @(posedge core_clk);
+          #(core_skew);
+          put_idle();
+        end
         default: bench_error($sformatf("unknown core command %0d", core_cmd));
       endcase
       core_cmd = CMD_NONE;
@@ -867,6 +919,11 @@ module nbldpc_tb;
 
   task automatic foreign_frame(int c);
     core_do(CMD_FOREIGN_FRAME, c, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic send_paced_frame(int c, int pause_offset, int foreign_pct);
+    start_frame(c, 1'b1, EXPECT_ACCEPT);
+    core_do(CMD_PACED_WORDS, c, pause_offset, foreign_pct, 0, 0, 0);
   endtask
 
   // AHB-LITE MASTER
@@ -1080,6 +1137,31 @@ module nbldpc_tb;
           #(FAB_SKEW);
           ahb_put_idle($urandom, 1'b1);
         end
+        CMD_POLL_LAST: begin
+          // LAST read in every cycle until the core command ends. A snapshot is taken whole, so LAST always
+          // holds the iterations and the result of one frame.
+          bit more;
+          count = 0;
+          more = 1'b1;
+          @(posedge fab_clk);
+          #(FAB_SKEW);
+          ahb_put(1'b1, HTRANS_NONSEQ, 1'b0, REG_LAST, 3'd2, $urandom);
+          while (more) begin
+            @(posedge fab_clk);
+            #(FAB_SKEW);
+            more = core_cmd != CMD_NONE;
+            if (more)
+              ahb_put(1'b1, HTRANS_NONSEQ, 1'b0, REG_LAST, 3'd2, $urandom);
+            else
+              ahb_put_idle($urandom, 1'b0);
+            @(negedge fab_clk);
+            data = ahb_hrdata;
+            count++;
+            if (data[31:9] !== 23'd0 || data[7:5] !== 3'd0 || !last_pairs[data[4:0]][data[8]])
+              fail($sformatf("LAST reads %h, which is no frame's result (%s)", data, fab_where));
+          end
+          fab_result = 32'(count);
+        end
         default: bench_error($sformatf("unknown fabric command %0d", fab_cmd));
       endcase
       fab_cmd = CMD_NONE;
@@ -1127,6 +1209,9 @@ module nbldpc_tb;
 
   // RUN START
   task automatic start_run();
+    foreach (last_pairs[i, j])
+      last_pairs[i][j] = 1'b0;
+    last_pairs[0][0] = 1'b1;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     put_idle();
@@ -1231,6 +1316,13 @@ module nbldpc_tb;
     send_frame(STOP_SLOT0 + 1, 1'b1, EXPECT_ACCEPT, 50, 0);
     wait_all_done(40000);
     check_regs("after gapped frames");
+
+    // loads slower than pass 0, which then pauses before every group
+    send_paced_frame(ITER_A, 7, 30);
+    wait_all_done(40000);
+    send_paced_frame(NOISY_0 + 1, 5, 0);
+    wait_all_done(40000);
+    check_regs("after paced loads");
   endtask
 
   // NORTH BACK-PRESSURE
@@ -1302,6 +1394,9 @@ module nbldpc_tb;
     clear_irq();
     set_config(case_max[ZERO_ITER]);
     expect_frame(ZERO_ITER, "after zero_iter");
+    if (case_max[ZERO_LLR] != case_max[ZERO_ITER] || case_conv[ZERO_LLR])
+      bench_error("zero_llr must share the cap of zero_iter and fail to converge");
+    expect_frame(ZERO_LLR, "after zero_llr, the fourth frame that did not converge");
     set_config(31);
     expect_frame(ITER_A, "after iter_a with max_iterations 31");
     if (case_conv[ITER_B]) begin
@@ -1719,6 +1814,111 @@ module nbldpc_tb;
     irq_watch = 1'b0;
   endtask
 
+  // TEST MODE
+  // test_mode stays high for the whole run, so the core reset skips its synchronizer and acts on the first edge.
+  task automatic test_test_mode();
+    ahb_write(REG_IRQ_ENABLE, 32'h7);
+    set_config(case_max[CAP2]);
+    expect_frame(CAP2, "after cap2 in test mode");
+    expect_frame(ITER_A, "after iter_a in test mode");
+
+    // during a read-out, words flowing
+    send_frame(CLEAN, 1'b1, EXPECT_ACCEPT, 0, 0);
+    wait_words_out(50, 40000);
+    core_reset(5, 0, 0, 0);
+    frame_after_core_reset("after a core reset during a read-out in test mode", 0, 0);
+
+    // during a decode, one cycle
+    send_frame(ITER_A, 1'b1, EXPECT_ACCEPT, 0, 0);
+    idle_cycles(1500);
+    core_reset(1, 0, 0, 0);
+    frame_after_core_reset("after a one-cycle core reset in test mode", 0, 0);
+  endtask
+
+  // LINK RESETS AT MANY PHASES
+  // Own words with no frame open raise an event in every cycle, so snapshots cross back to back and each reset
+  // below meets a status transfer at another step. The configuration writes meet the resets at different steps
+  // of their own transfer.
+  task automatic set_core_period(real period);
+    core_high = real'(int'(period * 1000.0) / 2) / 1000.0;
+    core_low = period - core_high;
+    core_skew = period * 0.2;
+  endtask
+
+  task automatic test_link();
+    int c;
+    int cap;
+    ahb_write(REG_IRQ_ENABLE, 32'h7);
+
+    // fabric resets behind a write of CONFIG, whose value the reset then replaces
+    for (int j = 0; j < 8; j++) begin
+      ahb_write(REG_CONFIG, 32'h0);
+      core_post(CMD_STRAY_WORDS, 16, 0, 0, 0, 0, 0);
+      fab_do(CMD_SETTLE, j, 0, 0, 0);
+      fab_reset(1 + j % 3, 0, 32'h0, 1'b0);
+      core_wait();
+      settle();
+      events_unsure = 1'b0;
+      ahb_write(REG_IRQ_ENABLE, 32'h7);
+      clear_irq();
+      send_words(CLEAN, 7, 1, 1'b0, 0, 0);
+      check_regs($sformatf("after a fabric reset %0d cycles behind a write of CONFIG and one stray word", j));
+      clear_irq();
+      check_regs($sformatf("after clearing the stray word's event behind fabric reset %0d", j));
+      expect_frame(ITER_A, $sformatf("after the frame that follows fabric reset %0d", j));
+    end
+
+    // frames read out under back-to-back snapshots, LAST read in every fabric cycle
+    for (int i = 0; i < 6; i++) begin
+      c = i % 2 == 0 ? ZERO_ITER : ITER_A;
+      set_config(case_max[c]);
+      send_frame(c, 1'b1, EXPECT_ACCEPT, 0, 0);
+      wait_words_out(100 + 3 * i, 40000);
+      fab_where = $sformatf("frame %0d read out under snapshots", i);
+      core_post(CMD_STRAY_WORDS, 30, 1, 0, 0, 0, 0);
+      fab_do(CMD_POLL_LAST, 0, 0, 0, 0);
+      core_wait();
+      $display("INFO LAST read %0d times while frame %0d was read out", fab_result, i);
+    end
+    check_regs("after frames read out under snapshots");
+
+    // The handshake waits for its echo, so it holds at any ratio of the clocks. Here the core clock runs well
+    // below the fabric clock, and a one-cycle fabric reset must still reach the core end.
+    set_core_period(21.3);
+    for (int j = 0; j < 8; j++) begin
+      fab_do(CMD_SETTLE, 20 + j, 0, 0, 0);
+      fab_reset(1, 0, 32'h0, 1'b0);
+      fab_do(CMD_SETTLE, 400, 0, 0, 0);
+      events_unsure = 1'b0;
+      check_regs($sformatf("after fabric reset %0d with the core clock at 21.3 ns", j));
+    end
+    set_core_period(period_ns);
+    idle_cycles(10);
+    ahb_write(REG_IRQ_ENABLE, 32'h7);
+
+    // core resets behind snapshots, with LAST read during the first and a write of CONFIG around the others
+    for (int k = 0; k < 6; k++) begin
+      cap = k % 2 == 0 ? 8 : 0;
+      core_do(CMD_STRAY_WORDS, 12 + k, 0, 0, 0, 0, 0);
+      idle_cycles(k);
+      core_post(CMD_CORE_RESET, 1 + 2 * k, 0, 0, 0, 0, 0);
+      if (k == 0) begin
+        fab_where = "during a core reset behind snapshots";
+        fab_do(CMD_POLL_LAST, 0, 0, 0, 0);
+        $display("INFO LAST read %0d times during the core reset", fab_result);
+      end else begin
+        fab_do(CMD_SETTLE, 3 * (k - 1), 0, 0, 0);
+        ahb_write(REG_CONFIG, 32'(cap));
+      end
+      core_wait();
+      settle();
+      events_unsure = 1'b0;
+      check_regs($sformatf("after core reset %0d behind snapshots", k));
+      c = fab_config == 0 ? ZERO_ITER : ITER_A;
+      expect_frame(c, $sformatf("after the frame that follows core reset %0d", k));
+    end
+  endtask
+
   // MAIN
   initial begin : main
     int watchdog_us;
@@ -1744,6 +1944,12 @@ module nbldpc_tb;
       "core_reset": strap_id = 2'd2;
       "fab_reset": strap_id = 2'd1;
       "registers": strap_id = 2'd3;
+      "test_mode": begin
+        strap_id = 2'd0;
+        test_mode = 1'b1;
+        reset_lag = 2;
+      end
+      "link": strap_id = 2'd1;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     watchdog_us = 200;
@@ -1773,6 +1979,8 @@ module nbldpc_tb;
       "core_reset": test_core_reset();
       "fab_reset": test_fab_reset();
       "registers": test_registers();
+      "test_mode": test_test_mode();
+      "link": test_link();
       default: ;
     endcase
     idle_cycles(20);

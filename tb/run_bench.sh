@@ -20,6 +20,8 @@ runs=(
     "+test=core_reset"
     "+test=fab_reset"
     "+test=registers"
+    "+test=test_mode"
+    "+test=link"
 )
 if [[ $# -gt 0 ]]; then
     runs=("$@")
