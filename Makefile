@@ -47,7 +47,7 @@ reset-x:
 
 # SIGN-OFF
 signoff-function:
-	signoff run signoff/nbldpc.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/nbldpc.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early: $(PLACE_DIR)/placed.def
 	signoff run signoff/nbldpc.toml -j $(SIGNOFF_CORES) --early $(PLACE_DIR)/placed.def --out build/signoff/early
