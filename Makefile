@@ -4,7 +4,7 @@ MODEL_ENV = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1
 SIGNOFF_CORES ?= 8
 
 .PHONY: all ci model-test cases matrix unit-vectors unit bench signoff-function signoff-early signoff \
-        vt-share latency reset-x scan-flush
+        vt-share latency reset-x scan-flush pin-order
 
 all: place
 
@@ -51,6 +51,13 @@ signoff-function:
 
 signoff-early: $(PLACE_DIR)/placed.def
 	signoff run signoff/nbldpc.toml -j $(SIGNOFF_CORES) --early $(PLACE_DIR)/placed.def --out build/signoff/early
+
+# HAND-OFF
+# The pin order comes from the last layout that exists; the release takes it from the routed one.
+PIN_DEF ?= $(PLACE_DIR)/placed.def
+
+pin-order: $(PIN_DEF)
+	$(PYTHON) scripts/pin_order.py $(PIN_DEF) --output views/nbldpc_pins.txt
 
 vt-share: $(PLACE_DIR)/placed.def
 	$(PYTHON) scripts/vt_share.py $(PLACE_DIR)/placed.def

@@ -31,3 +31,9 @@ def test_vt_share_fails_on_unreadable_def():
 def test_vt_share_fails_on_missing_file():
     result = run("vt_share.py", CASES / "absent.def")
     assert result.returncode == 1
+
+
+def test_pin_order_fails_without_pins(tmp_path):
+    result = run("pin_order.py", CASES / "vt_ok.def", "--output", tmp_path / "pins.txt")
+    assert result.returncode == 1
+    assert "FAIL pin_order" in result.stdout
