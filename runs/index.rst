@@ -15,6 +15,8 @@ r01    trial synthesis, CANDIDATES 3/4/5     synthesis   --       --       --   
                                                                                                     44,678
 r02    grid pitch and via spacing            grid        --       --       --      --        --     --
 r03    first placement, CANDIDATES 5         placement   +14.1    0        +4.2    --        --     49,582
+r04    routing of the r03 placement          routing     --       --       --      --        --     49,582
+r05    trial, upright memories (not kept)    sign-off    +34.7    0        +6.2    0         44     53,177
 =====  ====================================  ==========  =======  =======  ======  ========  =====  =========
 
 Records:
@@ -22,3 +24,6 @@ Records:
 * ``r01_candidates.rst``
 * ``r02_power_grid.rst``
 * ``r03_first_placement.rst``
+* ``r04_macro_pin_access.rst`` (the detailed router found no access point
+  on 1,660 pins of the turned macros)
+* ``r05_upright_memories_trial.rst`` (not reproducible from the repository)
