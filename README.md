@@ -16,14 +16,16 @@ corners, check banks at mid-width of both long edges, logic in the channel.
 
 **Status: not signed off.** The committed flow ends at placement. The
 detailed router finds no access point on the pins of the turned macros in the
-planned floorplan (run r04), so clock trees, routing, GDS and the full
-sign-off run of this floorplan are open. A trial with upright memories
+planned floorplan, because the macro views obstruct M1 to M4 over their pin
+edge (run r04). Upright memories are 84 um tall, more than the 4:1 outline's
+79 um core, so the floorplan needs a reviewed change before clock trees,
+routing, GDS and the full sign-off. A trial with upright memories
 routed and ran the whole sign-off (run r05, not kept); its record lists what
 failed there.
 
 ## Targets and results
 
-Figures are from commit `FIGURES_COMMIT` and the run named in each row (records in
+Figures are from commit `b18fb4d`, whose landing-gate run rebuilt the placement, latency and SLVT figures exactly, and from the run named in each row (records in
 `runs/`). Slack rests on the SRAMs' typical-only timing views and is an
 estimate.
 
