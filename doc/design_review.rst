@@ -140,3 +140,33 @@ A case whose cover is not built yet says so.
      - Turned by 90 degrees, a register file is 28 um wide, so each row needs
        2 x 84 + 3 x 28 = 252 um.
      - floorplan check
+
+Findings of the implementation
+==============================
+
+The first layouts found one fault in the plan's floorplan, which was worked
+in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - Macros turned by 90 degrees put their M4 pins on a horizontal edge.
+       The macro views obstruct M1 to M4 over the whole macro and the pins
+       are small M4 shapes, so the detailed router found no access point on
+       1,660 macro pins. Upright, a memory is 84 um tall, more than the
+       79 um core of a 4:1 outline at 54%.
+     - serious
+     - No macro is turned. The memories stand at the west and east ends,
+       the banks at mid-width of the long edges, and the core is as tall as
+       a memory with its halo. Utilization stays at 54%, so the outline
+       becomes 3.1:1. The aspect stays open against the specification's
+       4:1 until the chip's floorplan accepts it.
+     - run r04 (failure); the macro access check ``make check-macro-access``;
+       the floorplan check

@@ -470,28 +470,33 @@ Floorplan
 
 The outline is derived from the netlist: standard cells at the area of their
 scan twins (6,541 um2) plus the ten macros (7,022 um2), at 54% starting
-utilization and an aspect of 4:1, give a core of 317 x 79 um inside a
-1.08 um margin. The numbers are recomputed by query at every run.
+utilization. The core must be at least as tall as an upright memory (84 um)
+with its halo and a band of rows above it, so it is 89.4 um tall, and the
+area then sets its width to 281.1 um. With the 1.08 um margin the die is
+283.2 x 91.5 um, an aspect of 3.1:1 rather than the specification's 4:1
+(finding I1 of the design review). The numbers are recomputed by query at
+every run.
 
-* Macro rows. The north row holds intrinsic memory 0, the banks of block
-  row 0 (both parities) and of block row 1 (even), and intrinsic memory 1.
-  The south row holds intrinsic memory 2, the banks of block row 1 (odd) and
-  of block row 2, and intrinsic memory 3. Every macro is turned by 90 degrees
-  (north R90, south R270), so its pin edge faces the channel. Turned, a
-  memory is 84 x 16.7 um and a bank 28 x 8.4 um, so a row takes
-  2 x 84 + 3 x 28 = 252 um of the 317 um core. The memories sit flush with the
-  core's corners and the three banks of a row abut at mid-width.
-* Channel. Between the rows a channel of 46 um (62 um under the banks) holds
-  the logic. Lane 0 sits between memories 0 and 2 at the west end, lane 1
-  between memories 1 and 3 at the east end, and the router and the four
-  check-update units in the middle between the banks, so the forwarding loop
-  stays short.
-* Keep-outs. Rows are cut 2.16 um around every macro.
+* Macros. No macro is turned, because the memories' M4 pins are reached only
+  along M4 tracks. Intrinsic memories 0 and 2 stand side by side at the west
+  end and memories 3 and 1 at the east end, the full height of the core, each
+  mirrored so that its pin edge faces the middle (MY at the west, R0 at the
+  east). The banks of block rows 0 and 1 (even) stand in a group at mid-width
+  of the north edge and those of block rows 1 (odd) and 2 at mid-width of the
+  south edge. Two macros whose pins face the same way keep a 20 um channel of
+  rows between them, and two that stand back to back keep one halo.
+* Logic. Lane 0 is meant to sit between the west memories and the middle, lane 1 between
+  the middle and the east memories, and the router and the four check-update
+  units between the north and south banks, so the forwarding loop stays
+  short.
+* Keep-outs. Rows are cut 2.16 um around every macro, and a band of 3 um of
+  rows runs above the memories.
 * Pins. ``west_`` and ``east_`` pins alternate between M4 and M6 at the same
-  offsets and in the same order on both short edges, centred on the channel.
-  ``dec_`` pins are at mid-width of the north edge on M5 and M7. The clocks are
-  at the centre of the south edge on M7, the core's control and scan pins to
-  their west and the AHB-Lite pins to their east. The pin pitch is 0.192 um.
+  offsets and in the same order on both short edges. ``dec_`` pins are at
+  mid-width of the north edge on M5 and M7, between the north banks. The
+  clocks are at the centre of the south edge on M7, the core's control and
+  scan pins to their west and the AHB-Lite pins to their east. The pin pitch
+  is 0.192 um.
 * Power grid. Signals use M1 to M7. The grid uses M8 and M9 at a pitch of
   5.4 um and reaches the rails through stacked vias and the straps that the
   macros need. It runs to the die edges, so that abutted copies join.

@@ -37,8 +37,16 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {$site_width * round(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+# The memories stand upright, so the core is at least as tall as the tallest of them, with its halo and a band of rows
+# above it. The M9 straps over a memory reach the rails only in that band. The width then follows from the area, which
+# leaves the aspect ratio under the target.
+set tallest 0.0
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} { set tallest [expr {max($tallest, double([[$inst getMaster] getHeight]) / $dbu)}] }
+}
+set tallest [expr {$tallest + $::env(MACRO_HALO) + $::env(CORE_BAND_OVER_MACROS)}]
+set core_height [expr {$row_height * ceil(max(sqrt($core_area * $::env(CORE_ASPECT_RATIO)), $tallest) / $row_height)}]
+set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -49,9 +57,11 @@ initialize_floorplan -site $::env(PLACE_SITE) \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(MAKE_TRACKS)
 
-# MACRO ROWS
-# Both rows run along the long edges, with the memories at the ends and the banks in the middle. Every macro is turned
-# so that its pin edge faces the channel.
+# MACROS
+# Every memory stands upright, because its M4 pins are reached only along M4 tracks. The intrinsic memories take the
+# full height at the west and east ends and the check banks sit in rows at the middle of the long edges. Each group is
+# listed from west to east as names and orientations (R0 has the pins on the west edge, MY on the east edge). Two
+# macros whose pins face the same way keep a channel with rows between them.
 proc macro_instance {block name} {
     foreach inst [$block getInsts] {
         if {[$inst isBlock] && [regexp "^${name}\[./\]u_macro\$" [$inst getName]]} { return $inst }
@@ -59,13 +69,40 @@ proc macro_instance {block name} {
     error "no macro instance $name/u_macro"
 }
 
-proc macro_size {inst orient} {
-    set master [$inst getMaster]
-    set dbu [[$inst getBlock] getDbUnitsPerMicron]
-    set width [expr {double([$master getWidth]) / $dbu}]
-    set height [expr {double([$master getHeight]) / $dbu}]
-    if {$orient in {R90 R270 MXR90 MYR90}} { return [list $height $width] }
-    return [list $width $height]
+proc pins_face {orient} { expr {$orient in {R0 MX} ? "west" : "east"} }
+
+# Backs keep one halo apart, so that the obstructions of two memories never come closer than the spacing rules allow.
+proc macro_gap {left right channel} {
+    if {[pins_face $left] eq "east" || [pins_face $right] eq "west"} { return $channel }
+    return $::env(MACRO_HALO)
+}
+
+proc group_width {block group channel} {
+    set width 0.0
+    set previous ""
+    foreach {name orient} $group {
+        set master [[macro_instance $block $name] getMaster]
+        set width [expr {$width + double([$master getWidth]) / [$block getDbUnitsPerMicron]}]
+        if {$previous ne ""} { set width [expr {$width + [macro_gap $previous $orient $channel]}] }
+        set previous $orient
+    }
+    return $width
+}
+
+proc place_group {block group x align channel} {
+    set core [$block getCoreArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set previous ""
+    foreach {name orient} $group {
+        set inst [macro_instance $block $name]
+        set master [$inst getMaster]
+        if {$previous ne ""} { set x [expr {$x + [macro_gap $previous $orient $channel]}] }
+        set y [expr {$align eq "top" ? double([$core yMax] - [$master getHeight]) / $dbu : double([$core yMin]) / $dbu}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + double([$master getWidth]) / $dbu}]
+        set previous $orient
+    }
 }
 
 set core_left $margin
@@ -73,35 +110,61 @@ set core_right [expr {$margin + $core_width}]
 set core_bottom $margin
 set core_top [expr {$margin + $core_height}]
 set halo $::env(MACRO_HALO)
+set channel $::env(MACRO_PIN_CHANNEL)
+set edge $::env(MACRO_EDGE_CHANNEL)
 
-foreach row {NORTH SOUTH} {
-    set names $::env(MACRO_ROW_$row)
-    set orient $::env(MACRO_ORIENT_$row)
-    set insts [lmap name $names { macro_instance $block $name }]
+place_group $block $::env(MACROS_WEST) [expr {$core_left + $edge}] bottom $channel
+set east_width [group_width $block $::env(MACROS_EAST) $channel]
+place_group $block $::env(MACROS_EAST) [expr {$core_right - $edge - $east_width}] bottom $channel
+set middle [expr {($core_left + $core_right) / 2}]
+set north_width [group_width $block $::env(MACROS_NORTH) $channel]
+place_group $block $::env(MACROS_NORTH) [expr {$middle - $north_width / 2}] top $channel
+set south_width [group_width $block $::env(MACROS_SOUTH) $channel]
+place_group $block $::env(MACROS_SOUTH) [expr {$middle - $south_width / 2}] bottom $channel
 
-    # first and last macro flush with the core's corners, the others side by side in the middle
-    set spacing $::env(MACRO_SPACING)
-    set middle_width [expr {-$spacing}]
-    foreach inst [lrange $insts 1 end-1] {
-        set middle_width [expr {$middle_width + [lindex [macro_size $inst $orient] 0] + $spacing}]
-    }
-    set first_width [lindex [macro_size [lindex $insts 0] $orient] 0]
-    set last_width [lindex [macro_size [lindex $insts end] $orient] 0]
-    set gap [expr {($core_width - $first_width - $middle_width - $last_width) / 2}]
-    if {$gap < 2 * $halo + $::env(MACRO_MIN_GAP)} {
-        error "macro row $row needs [expr {$first_width + $middle_width + $last_width}] um of the core's $core_width um"
-    }
+# MACRO PINS ON TRACKS
+# The memories' M4 pins lie at the M4 pitch along the edge. Every macro is moved by a few nanometres, toward the
+# core's inside, until each pin sits on an M4 track and its centre under an M5 track.
+proc track_shift {block layer_name coordinate axis direction} {
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {$axis eq "y" ? [$grid getGridY] : [$grid getGridX]}]
+    set first [lindex $tracks 0]
+    set step [expr {[lindex $tracks 1] - $first}]
+    set rest [expr {($coordinate - $first) % $step}]
+    if {!$rest} { return 0 }
+    return [expr {$direction > 0 ? $step - $rest : -$rest}]
+}
 
-    set x [expr {$site_width * ceil($core_left / $site_width)}]
-    foreach inst $insts {
-        lassign [macro_size $inst $orient] width height
-        if {$inst eq [lindex $insts end]} { set x [expr {$core_right - $width}] }
-        if {$inst eq [lindex $insts 1]} { set x [expr {$site_width * round($x / $site_width)}] }
-        set y [expr {$row eq "NORTH" ? $core_top - $height : $core_bottom}]
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-        $inst setPlacementStatus FIRM
-        set x [expr {$inst eq [lindex $insts 0] ? $x + $width + $gap : $x + $width + $spacing}]
+set tech [[ord::get_db] getTech]
+set core_box [$block getCoreArea]
+foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    set pin_box ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set pin_box [$iterm getBBox]
+        set pin_layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+        break
     }
+    if {$pin_box eq ""} { error "macro [$inst getName] has no signal pin" }
+    set above [$tech findRoutingLayer [expr {[$pin_layer getRoutingLevel] + 1}]]
+    set centre_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set centre_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set box [$inst getBBox]
+    set inward_x [expr {[$box xMin] + [$box xMax] < [$core_box xMin] + [$core_box xMax] ? 1 : -1}]
+    set inward_y [expr {[$box yMin] + [$box yMax] < [$core_box yMin] + [$core_box yMax] ? 1 : -1}]
+    if {[$pin_layer getDirection] eq "HORIZONTAL"} {
+        set dx [track_shift $block [$above getName] $centre_x x $inward_x]
+        set dy [track_shift $block [$pin_layer getName] $centre_y y $inward_y]
+    } else {
+        set dx [track_shift $block [$pin_layer getName] $centre_x x $inward_x]
+        set dy [track_shift $block [$above getName] $centre_y y $inward_y]
+    }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    $inst setPlacementStatus FIRM
 }
 
 # KEEP-OUTS

@@ -12,6 +12,34 @@ proc setting {name} {
 
 proc microns {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 
+proc macro_instance {block name} {
+    foreach inst [$block getInsts] {
+        if {[$inst isBlock] && [regexp "^${name}\[./\]u_macro\$" [$inst getName]]} { return $inst }
+    }
+    return ""
+}
+
+proc macro_name {inst} { regsub {[./]u_macro$} [$inst getName] "" }
+
+# The edge that holds every signal pin of a macro, west or east, or empty where they are spread.
+proc pin_edge {inst} {
+    set box [$inst getBBox]
+    set reach [[$inst getBlock] getDbUnitsPerMicron]
+    set pins 0
+    set west 0
+    set east 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        incr pins
+        if {[$pin xMin] - [$box xMin] < $reach} { incr west }
+        if {[$box xMax] - [$pin xMax] < $reach} { incr east }
+    }
+    if {$pins && $west == $pins} { return west }
+    if {$pins && $east == $pins} { return east }
+    return ""
+}
+
 proc check {} {
     # LAYOUT
     read_lef [setting TECH_LEF]
@@ -41,41 +69,104 @@ proc check {} {
     }
 
     # MACROS
-    set rows {}
-    foreach row {NORTH SOUTH} {
-        set previous ""
-        foreach name [setting MACRO_ROW_$row] {
-            set inst ""
-            foreach candidate [$block getInsts] {
-                if {[$candidate isBlock] && [regexp "^${name}\[./\]u_macro\$" [$candidate getName]]} { set inst $candidate }
-            }
-            if {$inst eq ""} { fail "macro $name is missing"; continue }
-            set box [$inst getBBox]
-            set orient [$inst getOrient]
-            if {$orient ne [setting MACRO_ORIENT_$row]} { fail "macro $name is $orient, not [setting MACRO_ORIENT_$row]" }
-            if {$row eq "NORTH" && [$box yMax] != [$core yMax]} { fail "macro $name is not in the north row" }
-            if {$row eq "SOUTH" && [$box yMin] != [$core yMin]} { fail "macro $name is not in the south row" }
-            if {$previous ne "" && [$box xMin] < [$previous xMax]} { fail "macro $name is out of order in its row" }
-            set previous $box
+    # Each group is listed from west to east as instance names and orientations. The floorplan then moves every macro
+    # by less than one track pitch to put its pins on tracks, so edges and channels are held to within that pitch.
+    set tech [[ord::get_db] getTech]
+    set nudge 0
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![$inst isBlock]} continue
+        lappend macros $inst
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+            set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+            set nudge [expr {max($nudge, [$layer getPitch], [$above getPitch])}]
+            break
+        }
+    }
+    set edge_channel [expr {round([setting MACRO_EDGE_CHANNEL] * [$block getDbUnitsPerMicron])}]
+    set pin_channel [expr {round([setting MACRO_PIN_CHANNEL] * [$block getDbUnitsPerMicron])}]
 
-            # the pin edge faces the channel
-            set pin_y {}
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-                    lappend pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+    set listed {}
+    foreach side {WEST EAST NORTH SOUTH} {
+        set group {}
+        foreach {name orient} [setting MACROS_$side] {
+            set inst [macro_instance $block $name]
+            if {$inst eq ""} { fail "macro $name is missing"; continue }
+            if {[dict exists $listed $inst]} { fail "macro $name is listed twice"; continue }
+            dict set listed $inst $side
+            lappend group $inst
+            set box [$inst getBBox]
+            if {[$inst getOrient] ne $orient} { fail "macro $name is [$inst getOrient], not $orient" }
+            if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+                fail "macro $name reaches out of the core"
+            }
+
+            # pin edge toward the logic
+            set facing [pin_edge $inst]
+            if {$facing eq ""} { fail "macro $name has its signal pins on more than one edge"; continue }
+            if {$side eq "WEST" && $facing ne "east"} { fail "macro $name in the west group has its pins on the $facing edge" }
+            if {$side eq "EAST" && $facing ne "west"} { fail "macro $name in the east group has its pins on the $facing edge" }
+            if {$facing eq "east"} {
+                set x0 [$box xMax]
+                set x1 [expr {[$box xMax] + $pin_channel - $nudge}]
+            } else {
+                set x0 [expr {[$box xMin] - $pin_channel + $nudge}]
+                set x1 [$box xMin]
+            }
+            if {$x0 < [$core xMin] || $x1 > [$core xMax]} { fail "macro $name has its pins toward the core's edge" }
+            foreach other $macros {
+                set o [$other getBBox]
+                if {$other ne $inst && [$o xMin] < $x1 && [$o xMax] > $x0 && [$o yMin] < [$box yMax] && [$o yMax] > [$box yMin]} {
+                    fail "macro $name has its pins toward [$other getName], closer than the pin channel"
                 }
             }
-            set facing [expr {$row eq "NORTH" ? [$box yMin] : [$box yMax]}]
-            foreach y $pin_y {
-                if {abs($y - $facing) > [$block getDbUnitsPerMicron]} { fail "macro $name has pins away from the channel"; break }
-            }
-            lappend rows $inst
         }
+        if {![llength $group]} { fail "the [string tolower $side] group holds no macro"; continue }
+        puts "[string tolower $side] macros: [join [lmap inst $group { format "%s %s pins %s" [macro_name $inst] [$inst getOrient] [pin_edge $inst] }] {, }]"
+
+        # the group's order, its channels and its edge
+        set previous ""
+        foreach inst $group {
+            set box [$inst getBBox]
+            if {$previous ne ""} {
+                set gap [expr {[$box xMin] - [$previous xMax]}]
+                if {$gap < 0} { fail "macro [macro_name $inst] is out of order in the [string tolower $side] group" }
+                if {$gap > $pin_channel + $nudge} { fail "macro [macro_name $inst] stands [format %.2f [microns $gap]] um from its neighbour" }
+            }
+            set previous $box
+            switch $side {
+                NORTH { set distance [expr {[$core yMax] - [$box yMax]}] }
+                SOUTH { set distance [expr {[$box yMin] - [$core yMin]}] }
+                default { set distance 0 }
+            }
+            if {$distance > $nudge} { fail "macro [macro_name $inst] stands [format %.2f [microns $distance]] um off the core's [string tolower $side] edge" }
+        }
+        set first [[lindex $group 0] getBBox]
+        set last [[lindex $group end] getBBox]
+        switch $side {
+            WEST {
+                set distance [expr {[$first xMin] - [$core xMin]}]
+                if {$distance > $edge_channel + $nudge} { fail "the west group stands [format %.2f [microns $distance]] um off the core's west edge" }
+            }
+            EAST {
+                set distance [expr {[$core xMax] - [$last xMax]}]
+                if {$distance > $edge_channel + $nudge} { fail "the east group stands [format %.2f [microns $distance]] um off the core's east edge" }
+            }
+            default {
+                set offset [expr {([$first xMin] + [$last xMax] - [$core xMin] - [$core xMax]) / 2}]
+                if {abs($offset) > $nudge} { fail "the [string tolower $side] group is [format %.2f [microns $offset]] um off the core's mid-width" }
+            }
+        }
+    }
+    foreach inst $macros {
+        if {![dict exists $listed $inst]} { fail "macro [$inst getName] is in no group" }
     }
 
     # KEEP-OUTS
     # No row and no cell may reach into a macro's halo.
-    foreach inst $rows {
+    foreach inst $macros {
         set box [$inst getBBox]
         set x0 [expr {[$box xMin] - $halo}]
         set y0 [expr {[$box yMin] - $halo}]

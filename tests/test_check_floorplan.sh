@@ -1,7 +1,7 @@
 #!/bin/bash
 # The floorplan check must pass on the placed layout and fail on each damaged copy of it.
 cd "$(dirname "$0")/.."
-layout=build/nbldpc/place/placed.def
+layout=${PLACED_DEF:-build/nbldpc/place/placed.def}
 work=$(mktemp -d /tmp/check_floorplan.XXXXXX)
 trap 'rm -rf "$work"' EXIT
 passed=0
@@ -47,13 +47,25 @@ run_check clean "$layout" pass "floorplan check: 0 failures"
 damage east_pin 're.sub(r"(- east_data\[5\] .*?\+ FIXED \( \d+ )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 192), text, count=1, flags=re.S)'
 run_check east_pin "$work/east_pin.def" fail "port east_data\[5\] is at"
 
-# a north macro turned the wrong way
-damage macro_orient 're.sub(r"(- u_intrinsic0\.u_macro fakeram_256x128 \+ FIXED \( \d+ \d+ \)) W", r"\1 E", text)'
-run_check macro_orient "$work/macro_orient.def" fail "macro u_intrinsic0 is R270"
+# a west memory mirrored, so that its pins face the core's edge
+damage macro_orient 're.sub(r"(- u_intrinsic0\.u_macro fakeram_256x128 \+ FIXED \( \d+ \d+ \)) FN", r"\1 N", text)'
+run_check macro_orient "$work/macro_orient.def" fail "macro u_intrinsic0 is R0, not MY"
 
-# a cell moved into the halo of a south bank
-damage keep_out 're.sub(r"(- \S+ DFF\S+ \+ (?:SOURCE \S+ \+ )?PLACED \( )\d+ \d+", lambda m: m.group(1) + "140000 11500", text, count=1)'
-run_check keep_out "$work/keep_out.def" fail "sits in the keep-out of"
+# a north bank mirrored, so that its pins face the back of its neighbour
+damage pin_channel 're.sub(r"(- u_check_bank1\.u_macro fakeregfile_64x64 \+ FIXED \( \d+ \d+ \)) N", r"\1 FN", text)'
+run_check pin_channel "$work/pin_channel.def" fail "macro u_check_bank1 has its pins toward u_check_bank2"
+
+# a north bank moved one micron down from the core's top
+damage macro_edge 're.sub(r"(- u_check_bank0\.u_macro \S+ \+ FIXED \( \d+ )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) - 1000), text)'
+run_check macro_edge "$work/macro_edge.def" fail "macro u_check_bank0 stands 1.00 um off the core's north edge"
+
+# the east group moved five microns in from the core's east edge
+damage group_edge 're.sub(r"(- u_intrinsic1\.u_macro \S+ \+ FIXED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) - 5000), text)'
+run_check group_edge "$work/group_edge.def" fail "the east group stands 7.20 um off the core's east edge"
+
+# a cell moved 1.5 um west of a south bank, inside its halo
+damage keep_out '(lambda x, y: re.sub(r"(- \S+ \S+ \+ (?:SOURCE \S+ \+ )?PLACED \( )\d+ \d+", lambda m: m.group(1) + f"{x - 1500} {y + 5000}", text, count=1))(*map(int, re.search(r"- u_check_bank3\.u_macro \S+ \+ FIXED \( (\d+) (\d+) \)", text).groups()))'
+run_check keep_out "$work/keep_out.def" fail "sits in the keep-out of u_check_bank3"
 
 # one scan input cut off its chain
 damage chain 're.sub(r" \( [^ ]+ SI \)", "", text, count=1)'
