@@ -4,6 +4,10 @@ SYNTH_DIR = $(BUILD_DIR)/synth
 FLOORPLAN_DIR = $(BUILD_DIR)/floorplan
 PDN_DIR = $(BUILD_DIR)/pdn
 PLACE_DIR = $(BUILD_DIR)/place
+CTS_DIR = $(BUILD_DIR)/cts
+ROUTE_DIR = $(BUILD_DIR)/route
+ECO_DIR = $(BUILD_DIR)/eco
+FINISH_DIR = $(BUILD_DIR)/finish
 EQUIV_DIR = $(BUILD_DIR)/equiv
 
 include tools/tools.mk
@@ -20,6 +24,11 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)
 export LIB_FILES = $(foreach vt,$(SYNTH_VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
     SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
     AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz)) \
+    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+# The memories have a typical view alone, which both corners take.
+export FAST_LIB_FILES = $(foreach vt,$(SYNTH_VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+    SEQ_$(vt)_FF_nldm_220123.lib INVBUF_$(vt)_FF_nldm_220122.lib.gz SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+    AO_$(vt)_FF_nldm_211120.lib.gz OA_$(vt)_FF_nldm_211120.lib.gz)) \
     $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
@@ -39,12 +48,13 @@ export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.25
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 2.16
-export MACRO_MIN_GAP = 14
-export MACRO_SPACING = 0
-export MACRO_ROW_NORTH = u_intrinsic0 u_check_bank0 u_check_bank1 u_check_bank2 u_intrinsic1
-export MACRO_ROW_SOUTH = u_intrinsic2 u_check_bank3 u_check_bank4 u_check_bank5 u_intrinsic3
-export MACRO_ORIENT_NORTH = R90
-export MACRO_ORIENT_SOUTH = R270
+export CORE_BAND_OVER_MACROS = 3
+export MACRO_EDGE_CHANNEL = 2.16
+export MACRO_PIN_CHANNEL = 20
+export MACROS_WEST = u_intrinsic0 MY u_intrinsic2 MY
+export MACROS_EAST = u_intrinsic3 R0 u_intrinsic1 R0
+export MACROS_NORTH = u_check_bank0 R0 u_check_bank1 R0 u_check_bank2 MY
+export MACROS_SOUTH = u_check_bank3 R0 u_check_bank4 R0 u_check_bank5 MY
 export PIN_PITCH = 0.192
 export PIN_CLOCK_GAP = 2.4
 export PIN_LAYERS_WEST_EAST = M4 M6
@@ -60,19 +70,22 @@ export PINS_SOUTH_CORE = core_rst_n strap_id* test_mode scan_en scan_in[0] scan_
 export PINS_SOUTH_FABRIC = fab_rst_n scan_in[7] scan_out[7] irq ahb_hsel ahb_hready ahb_htrans* ahb_hwrite ahb_hsize* \
     ahb_haddr* ahb_hreadyout ahb_hresp ahb_hwdata* ahb_hrdata*
 FLOORPLAN_SETTINGS = $(LAYOUT_VERSION) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) \
-    $(MACRO_MIN_GAP) $(MACRO_SPACING) $(MACRO_ROW_NORTH) $(MACRO_ROW_SOUTH) $(MACRO_ORIENT_NORTH) $(MACRO_ORIENT_SOUTH) $(PIN_PITCH) \
+    $(CORE_BAND_OVER_MACROS) $(MACRO_EDGE_CHANNEL) $(MACRO_PIN_CHANNEL) $(MACROS_WEST) $(MACROS_EAST) $(MACROS_NORTH) $(MACROS_SOUTH) $(PIN_PITCH) \
     $(PIN_CLOCK_GAP) $(PIN_LAYERS_WEST_EAST) $(PIN_LAYERS_NORTH) $(PIN_LAYERS_SOUTH) $(PIN_LAYERS_CLOCK) $(PINS_WEST) \
     $(PINS_EAST) $(PINS_NORTH) $(PINS_SOUTH_CLOCKS) $(PINS_SOUTH_CORE) $(PINS_SOUTH_FABRIC)
 
 # POWER GRID
-export PDN_M8_WIDTH = 0.8
+# Rails alternate at every row boundary, VSS on the even ones from the core's edge. Each M8 strap is centred on a rail
+# of its own net: VSS at 1.62 um (row 6) and VDD 2.43 um above it (row 15).
+export PDN_M8_WIDTH = 0.4
+export PDN_M8_SPACING = 2.03
 export PDN_M8_PITCH = 5.4
-export PDN_M8_OFFSET = 1.35
-export PDN_M9_WIDTH = 0.8
-export PDN_M9_PITCH = 5.4
+export PDN_M8_OFFSET = 1.62
+export PDN_M9_WIDTH = 1.0
+export PDN_M9_PITCH = 2.7
 export PDN_M9_OFFSET = 2.7
-PDN_SETTINGS = $(LAYOUT_VERSION) $(PDN_M8_WIDTH) $(PDN_M8_PITCH) $(PDN_M8_OFFSET) $(PDN_M9_WIDTH) $(PDN_M9_PITCH) \
-    $(PDN_M9_OFFSET) $(MACRO_HALO)
+PDN_SETTINGS = $(LAYOUT_VERSION) $(PDN_M8_WIDTH) $(PDN_M8_SPACING) $(PDN_M8_PITCH) $(PDN_M8_OFFSET) $(PDN_M9_WIDTH) \
+    $(PDN_M9_PITCH) $(PDN_M9_OFFSET) $(MACRO_HALO)
 
 # PLACEMENT
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
@@ -86,6 +99,39 @@ export MAX_FANOUT = 24
 export PLACE_UTILIZATION_GROWTH = 8
 PLACE_SETTINGS = $(LAYOUT_VERSION) $(TAP_CELL_NAME) $(TAP_DISTANCE) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) \
     $(MAX_ROUTING_LAYER) $(SCAN_CHAINS_CORE) $(SCAN_COLUMN_WIDTH) $(MAX_FANOUT)
+
+# CLOCK TREE
+export CTS_WIRE_LAYER = M5
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+export SETUP_SLACK_MARGIN = 0
+# The estimates before extraction miss a few port drivers' slew by some percent, so repair keeps a margin in hand.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+export HOLD_MAX_BUFFER_PERCENT = 30
+CTS_SETTINGS = $(LAYOUT_VERSION) $(CTS_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MACRO_BUFFER) $(CTS_CLUSTER_SIZE) \
+    $(CTS_CLUSTER_DIAMETER) $(CTS_ARGS) $(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(HOLD_MAX_BUFFER_PERCENT) $(MAX_FANOUT)
+
+# ROUTING
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ROUTING_ADJUSTMENT = 0.25
+export ANTENNA_RATIO_MARGIN = 10
+export FILL_CELLS = $(foreach vt,$(VT_TAGS),DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+    DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+ROUTE_SETTINGS = $(LAYOUT_VERSION) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) \
+    $(ROUTING_ADJUSTMENT) $(ANTENNA_RATIO_MARGIN) $(FILL_CELLS) $(CTS_WIRE_LAYER) $(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_SLACK_MARGIN) \
+    $(HOLD_SLACK_MARGIN) $(HOLD_MAX_BUFFER_PERCENT) $(MAX_FANOUT)
+
+# FINISH
+export GDS_FILES = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+# the memories have no layout and stay empty in the GDS
+export GDS_ALLOW_EMPTY = fake.*
 
 # STAMPS
 # A stage runs again only when the hash of its inputs and settings changes. The stamp is rewritten only then, so
@@ -102,12 +148,19 @@ define unmatched
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place stamp-check check-floorplan check-def equivalence layout-image
+.PHONY: synth floorplan pdn place cts route eco finish gds stamp-check check-floorplan check-def clock-report clock-report-cts check-clocks \
+    equivalence layout-image layout-image-final
 
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan.tcl $(wildcard constraints/*.sdc)
+# the block's own constraints, without those of the pair and of the hand-off views
+BLOCK_SDC = $(filter-out constraints/nbldpc_pair_% constraints/nbldpc_view.sdc,$(wildcard constraints/*.sdc))
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(BLOCK_SDC)
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan.tcl $(BLOCK_SDC)
 PDN_INPUTS = $(FLOORPLAN_DIR)/floorplan.odb flow/pdn.tcl
-PLACE_INPUTS = $(PDN_DIR)/pdn.odb flow/place.tcl flow/scan.tcl $(wildcard constraints/*.sdc)
+PLACE_INPUTS = $(PDN_DIR)/pdn.odb flow/place.tcl flow/scan.tcl $(BLOCK_SDC)
+CTS_INPUTS = $(PLACE_DIR)/placed.odb flow/cts.tcl $(BLOCK_SDC)
+ROUTE_INPUTS = $(CTS_DIR)/cts.odb flow/route.tcl $(BLOCK_SDC)
+ECO_INPUTS = $(ROUTE_DIR)/routed.odb flow/eco.tcl $(BLOCK_SDC)
+FINISH_INPUTS = $(ECO_DIR)/eco.odb flow/finish.tcl
 
 $(SYNTH_DIR)/inputs.sha256: stamp-check
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
@@ -117,6 +170,14 @@ $(PDN_DIR)/inputs.sha256: stamp-check $(FLOORPLAN_DIR)/floorplan.odb
 	$(call stamp,$(PDN_INPUTS),$(PDN_SETTINGS))
 $(PLACE_DIR)/inputs.sha256: stamp-check $(PDN_DIR)/pdn.odb
 	$(call stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS))
+$(CTS_DIR)/inputs.sha256: stamp-check $(PLACE_DIR)/placed.odb
+	$(call stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
+$(ROUTE_DIR)/inputs.sha256: stamp-check $(CTS_DIR)/cts.odb
+	$(call stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
+$(ECO_DIR)/inputs.sha256: stamp-check $(ROUTE_DIR)/routed.odb
+	$(call stamp,$(ECO_INPUTS),$(ROUTE_SETTINGS))
+$(FINISH_DIR)/inputs.sha256: stamp-check $(ECO_DIR)/eco.odb
+	$(call stamp,$(FINISH_INPUTS),$(LAYOUT_VERSION) $(TAP_CELL_NAME) $(FILL_CELLS))
 
 # STAGES
 synth: $(SYNTH_NETLIST)
@@ -138,11 +199,73 @@ $(PLACE_DIR)/placed.odb: $(PLACE_DIR)/inputs.sha256
 	$(call unmatched,$(PLACE_DIR)/place.log)
 $(PLACE_DIR)/placed.def $(PLACE_DIR)/placed.v: $(PLACE_DIR)/placed.odb ;
 
+cts: $(CTS_DIR)/cts.odb
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha256
+	RESULTS_DIR=$(CTS_DIR) INPUT_DB=$(PLACE_DIR)/placed.odb $(RUN_LAYOUT) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	$(call unmatched,$(CTS_DIR)/cts.log)
+$(CTS_DIR)/cts.def: $(CTS_DIR)/cts.odb ;
+
+route: $(ROUTE_DIR)/routed.odb
+$(ROUTE_DIR)/routed.odb: $(ROUTE_DIR)/inputs.sha256
+	RESULTS_DIR=$(ROUTE_DIR) INPUT_DB=$(CTS_DIR)/cts.odb $(RUN_LAYOUT) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+	$(call unmatched,$(ROUTE_DIR)/route.log)
+$(ROUTE_DIR)/routed.def: $(ROUTE_DIR)/routed.odb ;
+
+# One round of repair on extracted wires, with only the touched nets routed again.
+eco: $(ECO_DIR)/eco.odb
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha256
+	RESULTS_DIR=$(ECO_DIR) INPUT_DB=$(ROUTE_DIR)/routed.odb $(RUN_LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	$(call unmatched,$(ECO_DIR)/eco.log)
+$(ECO_DIR)/eco.def: $(ECO_DIR)/eco.odb ;
+
+finish: $(FINISH_DIR)/final.odb gds
+$(FINISH_DIR)/final.odb: $(FINISH_DIR)/inputs.sha256
+	RESULTS_DIR=$(FINISH_DIR) INPUT_DB=$(ECO_DIR)/eco.odb $(RUN_LAYOUT) flow/finish.tcl > $(FINISH_DIR)/finish.log 2>&1 || { tail -20 $(FINISH_DIR)/finish.log; exit 1; }
+$(FINISH_DIR)/final.def $(FINISH_DIR)/final.v: $(FINISH_DIR)/final.odb ;
+
+# The GDS merge reads the DEF, which the open tools share.
+gds: $(FINISH_DIR)/final.gds
+$(FINISH_DIR)/final.gds: $(FINISH_DIR)/final.def flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(FINISH_DIR)/final.def -rd gds_out=$@ \
+	    -rd tech_file=$(KLAYOUT_TECH_FILE) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	    -rd gds_files="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(FINISH_DIR)/stream_gds.log 2>&1 \
+	    || { tail -20 $(FINISH_DIR)/stream_gds.log; exit 1; }
+	grep '^stream_gds:' $(FINISH_DIR)/stream_gds.log
+
 # CHECKS
 CHECK_FLOORPLAN = openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
 check-floorplan: $(PLACE_DIR)/placed.odb
 	DEF_FILE=$(PLACE_DIR)/placed.def $(CHECK_FLOORPLAN)
+
+# the router's access to every macro pin, and a via stack from the grid on every macro rail
+.PHONY: check-macro-access
+MACRO_ACCESS_DB ?= $(PLACE_DIR)/placed.odb
+check-macro-access: $(MACRO_ACCESS_DB)
+	MACRO_ACCESS_DB=$(MACRO_ACCESS_DB) $(RUN_LAYOUT) scripts/check_macro_access.tcl
+
+# insertion delay and skew of each clock at the slow corner, held to the specification's limits
+export CLOCK_MAX_INSERTION = 350
+export CLOCK_MAX_SKEW = 80
+export CLOCK_REPORT_CLOCKS = core_clk fab_clk
+export CLOCK_REPORT_SDC = constraints/nbldpc_func.sdc
+CLOCK_REPORT = openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+
+# on the final layout, with the sign-off's extracted parasitics at the slow corner where they are newer than the
+# layout, else with estimates
+SIGNOFF_SPEF ?= build/signoff/full/parasitics/SS.spef
+clock-report: $(FINISH_DIR)/final.odb
+	DEF_FILE=$(FINISH_DIR)/final.def \
+	SPEF_FILE=$$(test $(SIGNOFF_SPEF) -nt $(FINISH_DIR)/final.def && echo $(SIGNOFF_SPEF)) $(CLOCK_REPORT) > $(FINISH_DIR)/clock_report.txt 2>&1; \
+	    status=$$?; grep -E '^(FAIL|clock|core_clk|fab_clk|[0-9]+ sinks)' $(FINISH_DIR)/clock_report.txt; exit $$status
+
+clock-report-cts: $(CTS_DIR)/cts.odb
+	DEF_FILE=$(CTS_DIR)/cts.def $(CLOCK_REPORT) > $(CTS_DIR)/clock_report.txt 2>&1; status=$$?; \
+	    grep -E '^(FAIL|clock|core_clk|fab_clk|[0-9]+ sinks)' $(CTS_DIR)/clock_report.txt; exit $$status
+
+# the same check on any layout, for its own test
+check-clocks:
+	$(CLOCK_REPORT)
 
 # the same check on any layout, for its own test
 check-def:
@@ -152,7 +275,12 @@ check-def:
 equivalence: $(PLACE_DIR)/placed.odb
 	$(call run_equivalence,$(PLACE_DIR)/placed.v)
 
-# picture of the placed layout for the documents
+# pictures of the placed and the final layout for the documents
 layout-image: $(PLACE_DIR)/placed.odb
 	DEF_FILE=$(PLACE_DIR)/placed.def IMAGE_FILE=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init scripts/layout_image.tcl
+
+layout-image-final: $(FINISH_DIR)/final.odb
+	DEF_FILE=$(FINISH_DIR)/final.def IMAGE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init scripts/layout_image_routed.tcl
+

@@ -6,37 +6,193 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-# RAILS AND M9 STRAPS
-# Rails on M1 and M2 reach the M9 straps through stacked vias. The stacks are held to two cuts across, so that they
-# leave most of the tracks under the straps to the signals on M3 to M7. pdngen's default cut pitch breaks the deck's
-# V6 and V8 spacing, so every stack and array here gets a pitch of its own.
+# M8 AND M9 MESH
+# The mesh goes first and the rails second. Built the other way, pdngen cuts every M8 strap at the stacks of the
+# other net and then drops the pieces, which leaves M9 alone to spread the current across the die. Each M8 strap lies
+# centred on a rail of its own net and is narrow enough to clear the stacks on the rails beside it.
+# pdngen's default cut pitch breaks the deck's V6 and V8 spacing, so every stack and array gets a pitch of its own.
 set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name core -voltage_domains CORE -pins {M9}
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -pitch $::env(PDN_M9_PITCH) \
+define_pdn_grid -name mesh -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid mesh -layer M8 -width $::env(PDN_M8_WIDTH) -spacing $::env(PDN_M8_SPACING) \
+    -pitch $::env(PDN_M8_PITCH) -offset $::env(PDN_M8_OFFSET) -extend_to_boundary
+add_pdn_stripe -grid mesh -layer M9 -width $::env(PDN_M9_WIDTH) -pitch $::env(PDN_M9_PITCH) \
     -offset $::env(PDN_M9_OFFSET) -extend_to_boundary
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
 pdngen
 
-# M8 STRAPS AND MACRO HOOKUP
-# The M8 straps go in a second pass over the wires already built, because pdngen takes a strap layer that runs
-# along the rails for a channel that needs repair. The turned macros have their M4 rails upright, so every M8
-# strap crosses them and drops a stack onto each.
+# RAILS AND MACRO HOOKUP
+# Rails on M1 and M2 reach the M9 straps through stacked vias, held to two cuts across so that they leave most of the
+# tracks under the straps to the signals on M3 to M7.
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name rails -existing
-define_pdn_grid -name mesh -voltage_domains CORE -pins {M8 M9}
-add_pdn_stripe -grid mesh -layer M8 -width $::env(PDN_M8_WIDTH) -pitch $::env(PDN_M8_PITCH) \
-    -offset $::env(PDN_M8_OFFSET) -extend_to_boundary
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
-# The macro grid takes no halo of its own: a halo hides the outer rails of the next bank, which then get no stack.
-# The rows are cut around the macros already, so no rail runs there.
+define_pdn_grid -name mesh -existing
+define_pdn_grid -name rails -voltage_domains CORE
+add_pdn_stripe -grid rails -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid rails -layer M2 -width 0.018 -followpins
+add_pdn_connect -grid rails -layers {M1 M2}
+add_pdn_connect -grid rails -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
+# The upright macros have their M4 rails across the M9 straps, which drop a stack onto each. The banks draw several
+# milliwatts through a few short rails, so their stacks take the strap's full width. The macro grid takes no halo of
+# its own, and the rows are cut around the macros already, so no cell rail runs there.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_64x64} \
     -grid_over_pg_pins
-add_pdn_connect -grid macros -layers {M4 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114}
 pdngen
+
+# TIES UNDER THE M8 STRAPS
+# pdngen puts no stack on a rail that runs under an M8 strap of its own net, so such a rail would reach the mesh only
+# at the row's far ends. Each of those rails gets a copy of a finished stack, up to M8, wherever an M9 strap of its
+# net crosses it.
+proc via_bottom {box} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} { set via [$box getBlockVia] }
+    return [[$via getBottomLayer] getName]
+}
+
+set block [ord::get_db_block]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set stacks {}
+    set patches {}
+    set rails {}
+    set straps_m8 {}
+    set straps_m9 {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                dict lappend stacks [$box getViaXY] $box
+                continue
+            }
+            if {[$box getWireShapeType] eq "DRCFILL"} {
+                dict lappend patches [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $box
+                continue
+            }
+            switch [[$box getTechLayer] getName] {
+                M2 { dict lappend rails [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]] }
+                M8 { if {[$box dx] > [$box dy]} { lappend straps_m8 [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]] } }
+                M9 { if {[$box dy] > [$box dx]} { lappend straps_m9 [expr {([$box xMin] + [$box xMax]) / 2}] } }
+            }
+        }
+    }
+
+    # a finished stack from M2 to M9, less its top via, with the patches that pdngen laid over its pads
+    set template {}
+    dict for {place vias} $stacks {
+        set bottoms [lmap via $vias { via_bottom $via }]
+        if {"M2" in $bottoms && "M8" in $bottoms} {
+            set template [lmap via $vias { expr {[via_bottom $via] in {M1 M8} ? [continue] : $via} }]
+            set template_place $place
+            break
+        }
+    }
+    set template_patches {}
+    if {[dict exists $patches $template_place]} {
+        foreach patch [dict get $patches $template_place] {
+            if {[[$patch getTechLayer] getName] ne "M8"} { lappend template_patches $patch }
+        }
+    }
+    if {![llength $template]} { error "no stack from M2 to M9 on $net_name to copy" }
+
+    set wire [odb::dbSWire_create $net ROUTED]
+    set ties 0
+    foreach strap $straps_m8 {
+        lassign $strap y x0 x1
+        if {![dict exists $rails $y]} continue
+        foreach x $straps_m9 {
+            if {$x < $x0 || $x > $x1} continue
+            if {[dict exists $stacks [list $x $y]] && "M2" in [lmap via [dict get $stacks [list $x $y]] { via_bottom $via }]} continue
+            set on_rail 0
+            foreach span [dict get $rails $y] { if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { set on_rail 1 } }
+            if {!$on_rail} continue
+            lassign $template_place x_from y_from
+            foreach patch $template_patches {
+                odb::dbSBox_create $wire [$patch getTechLayer] [expr {[$patch xMin] + $x - $x_from}] \
+                    [expr {[$patch yMin] + $y - $y_from}] [expr {[$patch xMax] + $x - $x_from}] \
+                    [expr {[$patch yMax] + $y - $y_from}] DRCFILL
+            }
+            foreach via $template {
+                if {[$via getTechVia] ne "NULL"} {
+                    odb::dbSBox_create $wire [$via getTechVia] $x $y STRIPE
+                } else {
+                    odb::dbSBox_create $wire [$via getBlockVia] $x $y STRIPE
+                }
+            }
+            incr ties
+        }
+    }
+    puts "pdn: $ties ties from $net_name rails to the M8 straps above them"
+}
+
+# TIES FROM THE MACRO RAILS
+# pdngen leaves out the stack where a macro's M4 rail runs under an M8 strap of its own net, as it does on the cell
+# rails. Each such crossing with an M9 strap gets a copy of a finished macro stack up to M8, where the strap's own
+# vias carry on to M9.
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set stacks {}
+    set straps_m8 {}
+    set straps_m9 {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                dict lappend stacks [$box getViaXY] $box
+                continue
+            }
+            if {[$box getWireShapeType] eq "DRCFILL"} continue
+            switch [[$box getTechLayer] getName] {
+                M8 { if {[$box dx] > [$box dy]} { lappend straps_m8 [list [$box yMin] [$box yMax]] } }
+                M9 { if {[$box dy] > [$box dx]} { lappend straps_m9 [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box dx] / 2}]] } }
+            }
+        }
+    }
+
+    set template {}
+    dict for {place vias} $stacks {
+        set bottoms [lmap via $vias { via_bottom $via }]
+        if {"M4" in $bottoms && "M7" in $bottoms && "M2" ni $bottoms} {
+            set template [lmap via $vias { expr {[via_bottom $via] in {M4 M5 M6 M7} ? $via : [continue]} }]
+            break
+        }
+    }
+    if {![llength $template]} { error "no macro stack on $net_name to copy" }
+
+    set wire [odb::dbSWire_create $net ROUTED]
+    set ties 0
+    foreach inst [$block getInsts] {
+        if {![$inst isBlock]} continue
+        set iterm [$inst findITerm $net_name]
+        if {$iterm eq "NULL"} continue
+        set transform [$inst getTransform]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[[$geometry getTechLayer] getName] ne "M4"} continue
+                set rail [odb::Rect]
+                $rail init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+                $transform apply $rail
+                set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+                set covered 0
+                foreach strap $straps_m8 {
+                    if {$y >= [lindex $strap 0] && $y <= [lindex $strap 1]} { set covered 1 }
+                }
+                if {!$covered} continue
+                foreach strap $straps_m9 {
+                    lassign $strap x half
+                    if {$x - $half < [$rail xMin] || $x + $half > [$rail xMax]} continue
+                    if {[dict exists $stacks [list $x $y]]} continue
+                    foreach via $template {
+                        if {[$via getTechVia] ne "NULL"} {
+                            odb::dbSBox_create $wire [$via getTechVia] $x $y STRIPE
+                        } else {
+                            odb::dbSBox_create $wire [$via getBlockVia] $x $y STRIPE
+                        }
+                    }
+                    incr ties
+                }
+            }
+        }
+    }
+    puts "pdn: $ties ties from $net_name macro rails to the M8 straps above them"
+}
 
 check_power_grid -net VDD
 check_power_grid -net VSS

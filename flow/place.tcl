@@ -19,6 +19,10 @@ source $::env(FLOW_DIR)/scan.tcl
 scan_stitch_chains $block $::env(SCAN_CHAINS_CORE) $::env(RESULTS_DIR)/scan_chains.txt
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own, so that the outside sees one known load or drive.
+buffer_ports
+
 # REPAIR
 # The fan-out limit is the flow's own. It gives scan_en, the resets and the other wide nets a buffer tree.
 set_max_fanout $::env(MAX_FANOUT) [current_design]
