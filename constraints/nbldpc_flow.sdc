@@ -6,6 +6,8 @@ set_case_analysis 0 [get_ports test_mode]
 source constraints/electrical.sdc
 source /opt/signoff/sdc.tcl
 source constraints/ports_abutment.sdc
+# The shift mode loads the east outputs with the general 10 fF, so their drivers are sized for that load.
+set_load 10 [get_ports east_*]
 source constraints/ports_north.sdc
 source constraints/ports_fabric.sdc
 source constraints/ports_control.sdc

@@ -105,7 +105,7 @@ A case whose cover is not built yet says so.
      - not a fault
      - Port budgets count from the mean clock arrival at the registers, so
        insertion delay cancels between copies.
-     - block sign-off of port budgets (not run yet)
+     - block sign-off, checks ``clocks`` and ``sdc`` (run r07)
    * - S1
      - The block could use its whole period at the ports (330 + 581 ps fills
        941 - 30), leaving nothing for the pair's port buffers or the clock
@@ -115,7 +115,7 @@ A case whose cover is not built yet says so.
        (west inputs 390 ps, north 480 ps) and 70 ps on AHB-Lite (1.32 ns).
        East clock-to-pin stays under 330 ps, so an east-west crossing keeps
        60 ps of margin.
-     - block port-budget timing; the pair's timing (not built yet)
+     - block sign-off, check ``sdc`` (run r07); the pair's timing
    * - S2
      - After a core reset alone, a frame could start before the
        configuration was sent again and run with the reset value of the
@@ -138,7 +138,8 @@ A case whose cover is not built yet says so.
        310 um die.
      - not a fault
      - Turned by 90 degrees, a register file is 28 um wide, so each row needs
-       2 x 84 + 3 x 28 = 252 um.
+       2 x 84 + 3 x 28 = 252 um. The turned macros were later given up
+       (I1).
      - floorplan check
 
 Findings of the implementation

@@ -75,10 +75,22 @@ Power
 =====
 
 The static drop limit of 3% per rail is shared as 2% inside the block and
-1% at the strip. The block's own drop has so far only been estimated by the
-layout tool with feed over every strap (about 1.05%, run r02). The
-specification's SRAM powers (2.0 mW per intrinsic memory, 1.0 mW per bank)
-are estimates.
+1% at the strip. The block's drop is judged with feed points on its M9
+straps under an area array of 16 um bumps at a 25 um pitch, VDD and VSS in a
+checkerboard, four points along each strap under a bump
+(``scripts/bump_sources.py`` writes them into the sign-off configuration).
+The chip must feed the strip at least that densely. Two rows of bumps 46 um
+apart gave about 2.9% at the banks (run r06).
+
+* At the workload each bank draws 5.9 mW by its typical-only Liberty view
+  and the specification's 1.0 mW on top, and each intrinsic memory 3.0 mW
+  and 2.0 mW. The macros take 61 of the block's 84 mW, so power and drop are
+  estimates.
+* M9 straps of each net stand every 2.7 um (1.0 um wide) and M8 straps every
+  5.4 um (0.4 um wide, on a rail of their own net).
+* About one rail in ten on each macro lies under an M8 strap of the other
+  net and gets no stack. The macro joins its rails inside, so those rails
+  carry no current of their own.
 
 Scan
 ====

@@ -32,11 +32,13 @@ add_pdn_stripe -grid rails -layer M2 -width 0.018 -followpins
 add_pdn_connect -grid rails -layers {M1 M2}
 add_pdn_connect -grid rails -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 # The upright macros have their M4 rails across the M9 straps, which drop a stack onto each. The banks draw several
-# milliwatts through a few short rails, so their stacks take the strap's full width. The macro grid takes no halo of
-# its own, and the rows are cut around the macros already, so no cell rail runs there.
+# milliwatts through a few short rails, so their stacks take six cuts across. That is the most that keeps each pad on
+# M5 to M7 within the deck's 640 nm width, and five would make the M5 pad an even multiple of its minimum width, which
+# the deck forbids. The macro grid takes no halo of its own, and the rows are cut around the macros already, so no
+# cell rail runs there.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_64x64} \
     -grid_over_pg_pins
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 6 -cut_pitch {0.114 0.114}
 pdngen
 
 # TIES UNDER THE M8 STRAPS
@@ -130,6 +132,7 @@ foreach net_name {VDD VSS} {
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set stacks {}
+    set patches {}
     set straps_m8 {}
     set straps_m9 {}
     foreach swire [$net getSWires] {
@@ -138,7 +141,10 @@ foreach net_name {VDD VSS} {
                 dict lappend stacks [$box getViaXY] $box
                 continue
             }
-            if {[$box getWireShapeType] eq "DRCFILL"} continue
+            if {[$box getWireShapeType] eq "DRCFILL"} {
+                dict lappend patches [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $box
+                continue
+            }
             switch [[$box getTechLayer] getName] {
                 M8 { if {[$box dx] > [$box dy]} { lappend straps_m8 [list [$box yMin] [$box yMax]] } }
                 M9 { if {[$box dy] > [$box dx]} { lappend straps_m9 [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box dx] / 2}]] } }
@@ -151,10 +157,17 @@ foreach net_name {VDD VSS} {
         set bottoms [lmap via $vias { via_bottom $via }]
         if {"M4" in $bottoms && "M7" in $bottoms && "M2" ni $bottoms} {
             set template [lmap via $vias { expr {[via_bottom $via] in {M4 M5 M6 M7} ? $via : [continue]} }]
+            set template_place $place
             break
         }
     }
     if {![llength $template]} { error "no macro stack on $net_name to copy" }
+    set template_patches {}
+    if {[dict exists $patches $template_place]} {
+        foreach patch [dict get $patches $template_place] {
+            if {[[$patch getTechLayer] getName] ne "M8"} { lappend template_patches $patch }
+        }
+    }
 
     set wire [odb::dbSWire_create $net ROUTED]
     set ties 0
@@ -179,6 +192,12 @@ foreach net_name {VDD VSS} {
                     lassign $strap x half
                     if {$x - $half < [$rail xMin] || $x + $half > [$rail xMax]} continue
                     if {[dict exists $stacks [list $x $y]]} continue
+                    lassign $template_place x_from y_from
+                    foreach patch $template_patches {
+                        odb::dbSBox_create $wire [$patch getTechLayer] [expr {[$patch xMin] + $x - $x_from}] \
+                            [expr {[$patch yMin] + $y - $y_from}] [expr {[$patch xMax] + $x - $x_from}] \
+                            [expr {[$patch yMax] + $y - $y_from}] DRCFILL
+                    }
                     foreach via $template {
                         if {[$via getTechVia] ne "NULL"} {
                             odb::dbSBox_create $wire [$via getTechVia] $x $y STRIPE

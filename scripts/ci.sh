@@ -40,6 +40,8 @@ step equivalence make equivalence
 step early make signoff-early
 step floorplan make check-floorplan
 step floorplan_check_fails bash tests/test_check_floorplan.sh
+step macro_access make check-macro-access
+step macro_access_fails bash tests/test_check_macro_access.sh
 step vt_share make vt-share
 step latency make latency
 step scan_flush make scan-flush
