@@ -17,6 +17,8 @@ r02    grid pitch and via spacing            grid        --       --       --   
 r03    first placement, CANDIDATES 5         placement   +14.1    0        +4.2    --        --     49,582
 r04    routing of the r03 placement          routing     --       --       --      --        --     49,582
 r05    trial, upright memories (not kept)    sign-off    +34.7    0        +6.2    0         44     53,177
+r06    upright macros, denser grid           sign-off    +2.9     0        +4.9    0         355    53,189
+r07    stack width, east drivers             sign-off    +17.1    0        +13.3   0         0      52,931
 =====  ====================================  ==========  =======  =======  ======  ========  =====  =========
 
 Records:
@@ -27,3 +29,5 @@ Records:
 * ``r04_macro_pin_access.rst`` (the detailed router found no access point
   on 1,660 pins of the turned macros)
 * ``r05_upright_memories_trial.rst`` (not reproducible from the repository)
+* ``r06_first_signoff.rst`` (drop at the banks, first full sign-off)
+* ``r07_signoff_pass.rst`` (SIGNOFF PASS of the block)

@@ -9,40 +9,38 @@ syndrome-based check node with five candidates, stops early when every check
 is satisfied, and returns the 126 information words on its north edge. Ten
 SRAM macros hold the check states and the intrinsic lists.
 
-![placed layout](doc/layout_placed.png)
+![final layout](doc/layout.png)
 
-The picture is the placed design (run r03): intrinsic memories at the four
-corners, check banks at mid-width of both long edges, logic in the channel.
+The picture is the final layout (run r07): intrinsic memories upright at the
+west and east ends, check banks at mid-width of both long edges, logic
+between them, clock tree wires shown.
 
-**Status: not signed off.** The committed flow ends at placement. The
-detailed router finds no access point on the pins of the turned macros in the
-planned floorplan, because the macro views obstruct M1 to M4 over their pin
-edge (run r04). Upright memories are 84 um tall, more than the 4:1 outline's
-79 um core, so the floorplan needs a reviewed change before clock trees,
-routing, GDS and the full sign-off. A trial with upright memories
-routed and ran the whole sign-off (run r05, not kept); its record lists what
-failed there.
+**Status: the block passes its sign-off (SIGNOFF PASS, run r07); the design
+is not signed off.** The two-copy level `nbldpc_pair`, the block's timing
+views and the flat timing across the pair are not built yet, and the
+outline is 3.1:1 against the specification's 4:1 (design review I1).
 
 ## Targets and results
 
-Figures are from commit `b18fb4d`, whose landing-gate run rebuilt the placement, latency and SLVT figures exactly, and from the run named in each row (records in
-`runs/`). Slack rests on the SRAMs' typical-only timing views and is an
-estimate.
+Figures come from the flow at commit `4afdc4c`, rebuilt from synthesis and
+signed off in run r07 (records in `runs/`), and from the own scripts named
+in each row. Slack, power and drop rest on the SRAMs' typical-only views and
+are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0625 GHz at SS, 0.63 V, 100 C | +14.1 ps setup slack at placement, ideal clocks | r03 |
+| core clock | 1.0625 GHz at SS, 0.63 V, 100 C | +17.1 ps setup (SS), +13.3 ps hold (FF), both modes, all corners met | r07 |
 | throughput | 1,152 cycles an iteration, no stall | 1,152 (`FIGURE iteration_cycles`) | bench `test=workload` |
 | frame | -- | 2,454 cycles for a one-iteration frame (`FIGURE frame_cycles`) | bench `test=workload` |
 | read-to-write latency | at most 9 cycles | 7 cycles at the bank pins | `make latency` |
-| cells | about 48,000 | 45,302 synthesized, 49,582 placed | r03 |
+| cells | about 48,000 | 45,292 synthesized, 52,931 placed and routed | r07 |
 | candidates | 3 to 5 | 5 | r01 |
-| outline | about 4:1, long side east-west, 54% | 317 x 79 um core, 54.0% at floorplan | r03 |
-| SLVT share | at most 28% | 0% | r03, `make vt-share` |
-| routing layers | signals M1 to M7, grid M8 and M9 | as set; routing not run | -- |
-| static IR drop | 3% per rail (2% in the block) | 1.04% VDD, 1.05% VSS, layout tool's estimate fed over every strap | r02 |
-| insertion delay, skew | 350 ps, 80 ps at SS | not measured on the committed flow (trial r05: 228 ps, 23 ps) | r05 |
-| setup and hold in both modes at SS and FF | met | not run on the committed flow (trial r05: +34.7 ps setup, +6.2 ps hold) | r05 |
+| outline | about 4:1, long side east-west, 54% | 3.1:1, die 283.2 x 91.5 um, 54% at floorplan, 55.9% final | r07, open |
+| SLVT share | at most 28% | 0% | `scripts/vt_share.py` on the final layout |
+| routing layers | signals M1 to M7, grid M8 and M9 | as set; 0 router violations | r07 |
+| static IR drop | 2% in the block | 1.97% VDD, 1.81% VSS, 25 um bump array | r07 |
+| insertion delay, skew | 350 ps, 80 ps at SS | `core_clk` 261 ps, 30 ps; `fab_clk` 111 ps, 3 ps | `make clock-report` on r07 |
+| power | -- | 83.4 mW at the workload (61.4 mW macros) | r07 |
 | timing models and the pair | within 10 ps flat | not built | -- |
 
 ## What is closed and what is open
@@ -53,29 +51,38 @@ Closed:
   tests (`model/`), the bench vectors (`tests/cases/`, generated)
 * the whole RTL at full size (`rtl/`), the unit benches and the self-checking
   top-level testbench (`tb/`), all passing
-* constraints by mode (`constraints/`) and the flow through placement
-  (`flow/`), equivalence of the placed netlist with the RTL, early sign-off
-  of constraints and taps, crossings and structure checks
+* constraints by mode (`constraints/`) and the flow from synthesis to GDS
+  (`flow/`): floorplan, grid, scan, placement, clock trees, routing, a repair
+  round on extracted wires, fill and the GDS merge
+* the block's full sign-off in both modes at SS, TT and FF (run r07)
 * mutants (26 of 30 caught, 18 of 20 in control logic) and coverage, in the
   landing gate; the six survivors are explained in `doc/verification.rst`
-* own checks: floorplan and scan targets, SLVT share, read-to-write latency,
-  scan shift through all eight chains, four-state reset simulation
+* own checks: floorplan and scan targets, router pin access and grid hookup
+  of every macro, insertion delay and skew, SLVT share, read-to-write
+  latency, scan shift through all eight chains, four-state reset simulation
 
 Open (each is listed in `signoff/pending`):
 
-* pin access of the turned macros (r04), then clock trees, routing, GDS and
-  the full sign-off of the block
-* the sign-off drop with real feed points (10.8% in the trial r05, limit 2%)
+* the outline's aspect (3.1:1 for about 4:1), until the chip's floorplan
+  accepts it
 * Liberty views, the LEF abstract, the two-copy level `nbldpc_pair` and its
   flat timing
 * RTL freeze
+
+Known weaknesses:
+
+* The drop stands 0.03 points under its limit, at a bank, and most of it is
+  in the bank's own hookup (run r07). About one macro rail in ten lies under
+  an M8 strap of the other net and has no stack (`make check-macro-access`
+  lists them).
+* The sign-off's DRC deck runs on a sample of 58 of the die's 290 windows.
 
 ## Building and testing
 
 The project needs the installed `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), OpenROAD, Yosys, Verilator and Python 3
-with numpy and pytest, and the ASAP7 platform of the installed flow
+[tools/README.rst](tools/README.rst), OpenROAD, Yosys, KLayout, Verilator and
+Python 3 with numpy and pytest, and the ASAP7 platform of the installed flow
 (`$FLOW_HOME/platforms/asap7`).
 
 The test command is
@@ -83,37 +90,42 @@ The test command is
     make ci
 
 It runs the model tests, the unit benches, the sign-off command's lock,
-design and bench checks, the flow through placement, equivalence of the
-placed netlist with the RTL, the early sign-off on the placed DEF, the
-floorplan and scan check (and its failing case), the SLVT share and the
-latency measurement, and ends with a line `N passed, M failed`.
+design, bench, coverage and mutants checks, the flow through placement,
+equivalence of the placed netlist with the RTL, the early sign-off on the
+placed DEF, the floorplan and scan check, the macro access check (each with
+its failing cases), the SLVT share and the latency measurement, and ends
+with a line `N passed, M failed`.
 
 Other targets:
 
 | target | does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `place` | one stage each, under `build/nbldpc/` |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | one stage each, under `build/nbldpc/` |
 | `make bench` | the twelve testbench runs |
 | `make reset-x`, `make scan-flush`, `make latency`, `make vt-share` | own checks |
+| `make check-floorplan`, `make check-macro-access`, `make clock-report` | own layout checks |
 | `make pin-order` | the pin-order file for integration |
 | `make cases` | the bench vectors from the model |
 | `make model-test`, `make unit` | model tests, unit benches |
 | `make signoff-function`, `make signoff-early` | parts of the sign-off |
 
-`build/` is where every result goes; nothing in it is committed.
+The full sign-off of the block is
+`signoff run signoff/nbldpc.toml -j 8 --out build/signoff/full` after
+`make finish`. `build/` is where every result goes; nothing in it is
+committed.
 
 ## Repository
 
 | folder | holds |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface, review table, layout picture |
+| `doc/` | specification (`plan.rst`), interface, review table, integration and verification notes, layout pictures |
 | `model/` | bit-exact model, matrix search, vector generators |
 | `rtl/` | the RTL, one module per file |
 | `tb/` | testbench, unit benches, own SRAM and clock-gate models |
 | `tests/` | generated bench vectors (`cases/`) and tests of the own scripts |
 | `constraints/` | SDC by mode, clock and interface |
-| `flow/` | floorplan, grid, scan and placement scripts and their make rules |
+| `flow/` | one script per layout stage and their make rules |
 | `tools/` | everything that names a tool: make include, synthesis script, equivalence job |
-| `scripts/` | own checks and the landing gate |
+| `scripts/` | own checks, generators and the landing gate |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `runs/` | table of runs and their records |
+| `runs/` | table of runs, their records and the sign-off's recorded figures |
