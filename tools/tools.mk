@@ -8,6 +8,10 @@ RUN_LAYOUT = laypnr -exit
 # messages of a constraint that matches nothing
 LAYOUT_UNMATCHED = \[WARNING STA-0(349|351|354|361|363|366|471)\]
 
+# The abstract keeps the drawn shapes within two microns of the outline and closes the inside, so that the pins'
+# own wires stay apart from the obstruction. Plain OpenROAD has no such option.
+export ABSTRACT_OPTIONS = -edge_detail 2
+
 # EQUIVALENCE
 # The reference and the netlist both lose scan_out, which only the netlist drives. The checker refuses paths through
 # a link and inputs in its own folder, so it runs in the real path with the inputs one folder below.
