@@ -20,8 +20,27 @@ scan_stitch_chains $block $::env(SCAN_CHAINS_CORE) $::env(RESULTS_DIR)/scan_chai
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
 # PORT BUFFERS
-# Every port that switches meets a buffer of its own, so that the outside sees one known load or drive.
-buffer_ports
+# Every port that switches meets a buffer of its own, so that the outside sees one known load or drive. The wire
+# from the pin to that buffer is left alone by every later repair, which adds its hold and repair buffers behind
+# the port buffer instead. Otherwise the next copy's east outputs see a hold buffer tens of microns inside as the
+# load of a west pin. Left to choose, buffer_ports takes the smallest hold cell.
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+set held_ports 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    if {![string match {BUF*} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    $net setDoNotTouch 1
+    incr held_ports
+
+    # synthesis's own port buffers were placed by their fan-out, so every one moves to its pin to be legalized there
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set buffer [[lindex $iterms 0] getInst]
+    $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+}
+puts "place: $held_ports port nets held between the pin and its buffer"
 
 # REPAIR
 # The fan-out limit is the flow's own. It gives scan_en, the resets and the other wide nets a buffer tree.
