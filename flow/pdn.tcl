@@ -162,6 +162,11 @@ foreach net_name {VDD VSS} {
         }
     }
     if {![llength $template]} { error "no macro stack on $net_name to copy" }
+    # the tie's pad on M8 must lie wholly on the strap, or it leaves a sliver under the deck's minimum length
+    set pad 0
+    foreach via $template {
+        if {[via_bottom $via] eq "M7"} { set pad [expr {([$via yMax] - [$via yMin]) / 2}] }
+    }
     set template_patches {}
     if {[dict exists $patches $template_place]} {
         foreach patch [dict get $patches $template_place] {
@@ -185,7 +190,7 @@ foreach net_name {VDD VSS} {
                 set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
                 set covered 0
                 foreach strap $straps_m8 {
-                    if {$y >= [lindex $strap 0] && $y <= [lindex $strap 1]} { set covered 1 }
+                    if {$y - $pad >= [lindex $strap 0] && $y + $pad <= [lindex $strap 1]} { set covered 1 }
                 }
                 if {!$covered} continue
                 foreach strap $straps_m9 {
@@ -212,6 +217,55 @@ foreach net_name {VDD VSS} {
     }
     puts "pdn: $ties ties from $net_name macro rails to the M8 straps above them"
 }
+
+# CLEARANCE AT THE MACRO PINS
+# A macro's signal pins end 24 nm from its edge, level with its rails. A stack whose M4 pad reaches within 40 nm of
+# the pins breaks the deck's M4 spacing against the wire that meets each pin, so such stacks are taken out.
+set clearance [expr {round(0.064 * [$block getDbUnitsPerMicron])}]
+set removed 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set zones {}
+    foreach inst [$block getInsts] {
+        if {![$inst isBlock]} continue
+        set box [$inst getBBox]
+        set west 0
+        set east 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set pin [$iterm getBBox]
+            if {[$pin xMin] == [$box xMin]} { incr west }
+            if {[$pin xMax] == [$box xMax]} { incr east }
+        }
+        if {$west} { lappend zones [list [$box xMin] [expr {[$box xMin] + $clearance}] [$box yMin] [$box yMax]] }
+        if {$east} { lappend zones [list [expr {[$box xMax] - $clearance}] [$box xMax] [$box yMin] [$box yMax]] }
+    }
+    set doomed {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [via_bottom $box] ne "M4"} continue
+            foreach zone $zones {
+                lassign $zone x0 x1 y0 y1
+                if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                    dict set doomed [$box getViaXY] 1
+                }
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set place [$box getViaXY]
+            } else {
+                set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                if {[$box getWireShapeType] ne "DRCFILL"} continue
+            }
+            if {[dict exists $doomed $place]} { odb::dbSBox_destroy $box }
+        }
+    }
+    incr removed [dict size $doomed]
+}
+puts "pdn: $removed macro stacks taken out beside the signal pins"
 
 check_power_grid -net VDD
 check_power_grid -net VSS

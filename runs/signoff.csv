@@ -1,16 +1,29 @@
 name,figure,value
 nbldpc,bench_frame_cycles,2454
 nbldpc,bench_iteration_cycles,1152
-nbldpc,cell_area_um2,7009.16
+nbldpc,cell_area_um2,6970.84
 nbldpc,core_area_um2,25119.2
 nbldpc,die_area_um2,25924
 nbldpc,excepted_endpoints,340
 nbldpc,exceptions,11
-nbldpc,hold_slack_ns,0.013664
+nbldpc,hold_slack_ns,0.011299
 nbldpc,max_delays_ns,13.441
 nbldpc,period_ns,0.941
-nbldpc,power_mw,83.9368
-nbldpc,setup_slack_ns,0.028721
+nbldpc,power_mw,83.8648
+nbldpc,setup_slack_ns,0.036562
 nbldpc,synth_cells,45292
 nbldpc,timed_endpoints,27169
-nbldpc,wire_length_um,448505
+nbldpc,wire_length_um,446792
+nbldpc_pair,cell_area_um2,162.334
+nbldpc_pair,core_area_um2,62025.5
+nbldpc_pair,die_area_um2,63516.7
+nbldpc_pair,excepted_endpoints,2
+nbldpc_pair,exceptions,7
+nbldpc_pair,hold_slack_ns,0.026003
+nbldpc_pair,max_delays_ns,0.941
+nbldpc_pair,period_ns,0.941
+nbldpc_pair,power_mw,168.029
+nbldpc_pair,setup_slack_ns,-0.157759
+nbldpc_pair,synth_cells,2
+nbldpc_pair,timed_endpoints,948
+nbldpc_pair,wire_length_um,8158.92
