@@ -285,3 +285,4 @@ layout-image-final: $(FINISH_DIR)/final.odb
 	DEF_FILE=$(FINISH_DIR)/final.def IMAGE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init scripts/layout_image_routed.tcl
 
+include flow/views.mk
