@@ -49,12 +49,16 @@ reset-x:
 signoff-function:
 	signoff run signoff/nbldpc.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# every level to GDS, the sign-off command on each, and the own checks
+signoff:
+	bash scripts/signoff.sh
+
 signoff-early: $(PLACE_DIR)/placed.def
 	signoff run signoff/nbldpc.toml -j $(SIGNOFF_CORES) --early $(PLACE_DIR)/placed.def --out build/signoff/early
 
 # HAND-OFF
-# The pin order comes from the last layout that exists; the release takes it from the routed one.
-PIN_DEF ?= $(PLACE_DIR)/placed.def
+# The pin order comes from the final routed layout.
+PIN_DEF ?= $(FINISH_DIR)/final.def
 
 pin-order: $(PIN_DEF)
 	$(PYTHON) scripts/pin_order.py $(PIN_DEF) --output views/nbldpc_pins.txt

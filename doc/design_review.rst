@@ -98,7 +98,8 @@ A case whose cover is not built yet says so.
      - East outputs hold their value 60 ps after the mean clock arrival at FF
        (output delay ``-min -60``), west inputs are checked with a minimum
        input delay of 0.
-     - the pair's flat and model-based timing (not built yet)
+     - the pair's flat timing against its views, ``make flat-timing``
+       (run r09: every east-west path meets hold by 112 ps or more)
    * - R11
      - East clock-to-pin and north output times were computed from the clock
        pin, including up to 350 ps of insertion delay.
@@ -115,7 +116,8 @@ A case whose cover is not built yet says so.
        (west inputs 390 ps, north 480 ps) and 70 ps on AHB-Lite (1.32 ns).
        East clock-to-pin stays under 330 ps, so an east-west crossing keeps
        60 ps of margin.
-     - block sign-off, check ``sdc`` (run r07); the pair's timing
+     - block sign-off, check ``sdc`` (run r07); the pair's flat timing
+       (run r09)
    * - S2
      - After a core reset alone, a frame could start before the
        configuration was sent again and run with the reset value of the

@@ -14,14 +14,23 @@ Hand-off
 =========================  ==================================================
 view                       source
 =========================  ==================================================
-GDS, LEF abstract          final routed layout (not built yet)
-Liberty at SS, TT and FF   final layout with extracted parasitics, one corner
-                           per session (not built yet)
-netlist, SPEF, SDC         final layout, ``constraints/nbldpc_func.sdc`` and
+GDS                        ``make finish``, final routed layout with fill
+LEF abstract               ``views/nbldpc.lef``, written by ``make views``
+Liberty at SS, TT and FF   ``views/nbldpc_ss.lib``, ``_tt.lib``, ``_ff.lib``,
+                           one corner per session, on the sign-off's
+                           parasitics, from an SDC without driving cells
+netlist, SPEF, SDC         ``make views`` (``build/nbldpc/views/``),
+                           ``constraints/nbldpc_func.sdc`` and
                            ``constraints/nbldpc_shift.sdc``
 pin order                  ``views/nbldpc_pins.txt``, written by
-                           ``make pin-order`` (now from the placed layout)
+                           ``make pin-order``
 =========================  ==================================================
+
+The Liberty views carry no derates, because the model writer drops them.
+The chip's timing applies its own 5% to their arcs, as ``nbldpc_pair`` does.
+The views are written with ``strap_id`` free, so paths that depend on the
+strap carry the slower arc of the compare (18 ps on ``west_tag`` at SS,
+run r09).
 
 Abutment
 ========

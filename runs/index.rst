@@ -19,6 +19,8 @@ r04    routing of the r03 placement          routing     --       --       --   
 r05    trial, upright memories (not kept)    sign-off    +34.7    0        +6.2    0         44     53,177
 r06    upright macros, denser grid           sign-off    +2.9     0        +4.9    0         355    53,189
 r07    stack width, east drivers             sign-off    +17.1    0        +13.3   0         0      52,931
+r08    port buffers at the pins, pair        sign-off    +28.7    0        +13.7   0         0      53,406
+r09    grid clearance at the memories        sign-off    +36.6    0        +11.3   0         0      52,913
 =====  ====================================  ==========  =======  =======  ======  ========  =====  =========
 
 Records:
@@ -31,3 +33,7 @@ Records:
 * ``r05_upright_memories_trial.rst`` (not reproducible from the repository)
 * ``r06_first_signoff.rst`` (drop at the banks, first full sign-off)
 * ``r07_signoff_pass.rst`` (SIGNOFF PASS of the block)
+* ``r08_pair.rst`` (port buffers, views, the pair's first sign-off, flat
+  timing)
+* ``r09_pair_signoff.rst`` (the block's grid mended, both levels signed off
+  as far as they go)

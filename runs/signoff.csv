@@ -14,16 +14,16 @@ nbldpc,setup_slack_ns,0.036562
 nbldpc,synth_cells,45292
 nbldpc,timed_endpoints,27169
 nbldpc,wire_length_um,446792
-nbldpc_pair,cell_area_um2,162.334
+nbldpc_pair,cell_area_um2,161.546
 nbldpc_pair,core_area_um2,62025.5
 nbldpc_pair,die_area_um2,63516.7
 nbldpc_pair,excepted_endpoints,2
 nbldpc_pair,exceptions,7
-nbldpc_pair,hold_slack_ns,0.026003
+nbldpc_pair,hold_slack_ns,0.026194
 nbldpc_pair,max_delays_ns,0.941
 nbldpc_pair,period_ns,0.941
-nbldpc_pair,power_mw,168.029
-nbldpc_pair,setup_slack_ns,-0.157759
+nbldpc_pair,power_mw,167.884
+nbldpc_pair,setup_slack_ns,-0.155961
 nbldpc_pair,synth_cells,2
 nbldpc_pair,timed_endpoints,948
-nbldpc_pair,wire_length_um,8158.92
+nbldpc_pair,wire_length_um,8097.05

@@ -47,6 +47,11 @@ step latency make latency
 step scan_flush make scan-flush
 step scan_flush_fails bash tests/test_scan_flush.sh
 
+# PAIR, FROM THE COMMITTED VIEWS
+step pair_function signoff run signoff/nbldpc_pair.toml -j 8 --only lock,design,bench --out build/signoff/pair_function
+step pair_place make pair-place
+step pair_early signoff run signoff/nbldpc_pair.toml -j 8 --early build/nbldpc_pair/place/placed.def --out build/signoff/pair_early
+
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

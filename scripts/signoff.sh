@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Rebuilds every level to GDS, runs the sign-off command on each and the own checks, and ends with a count.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff_logs
+cores=${SIGNOFF_CORES:-8}
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name: $*"
+  if "$@" >"build/signoff_logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $((SECONDS - start)) s; last lines:"
+    tail -n 20 "build/signoff_logs/$name.log"
+  fi
+  grep -E "^(SIGNOFF|FIGURE|PASS|FAIL|slvt_share_pct|clock report|macro access|floorplan check|flat timing|[0-9]+ passed|core_clk|fab_clk)" \
+    "build/signoff_logs/$name.log" | tail -n 20 || true
+}
+
+# BLOCK
+step block_flow make finish
+step block_signoff signoff run signoff/nbldpc.toml -j "$cores" --out build/signoff/nbldpc
+step clock_report make clock-report SIGNOFF_SPEF=build/signoff/nbldpc/parasitics/SS.spef
+step floorplan make check-floorplan
+step macro_access make check-macro-access
+step vt_share python3 scripts/vt_share.py build/nbldpc/finish/final.def
+step scan_flush make scan-flush SCAN_NETLIST=build/nbldpc/finish/final.v SCAN_FLUSH_DIR=build/scan_flush_final
+step reset_x make reset-x
+step latency make latency
+
+# PAIR
+step views make views
+step pair_flow make pair
+step pair_signoff signoff run signoff/nbldpc_pair.toml -j "$cores" --out build/signoff/nbldpc_pair
+step flat_timing make flat-timing
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -11,37 +11,41 @@ SRAM macros hold the check states and the intrinsic lists.
 
 ![final layout](doc/layout.png)
 
-The picture is the final layout (run r07): intrinsic memories upright at the
+The picture is the final layout (run r09): intrinsic memories upright at the
 west and east ends, check banks at mid-width of both long edges, logic
 between them, clock tree wires shown.
 
-**Status: the block passes its sign-off (SIGNOFF PASS, run r07); the design
-is not signed off.** The two-copy level `nbldpc_pair`, the block's timing
-views and the flat timing across the pair are not built yet, and the
-outline is 3.1:1 against the specification's 4:1 (design review I1).
+**Status: not signed off.** The block passes its own sign-off (SIGNOFF PASS,
+run r09). The two-copy level `nbldpc_pair` reaches GDS, and its sign-off
+ends OPEN: every check passes but slack at the pair's ports, which the
+sign-off command counts from the pair's clock port rather than from the
+copies' registers (`tool:` rows in `signoff/pending`). The flat timing
+across the pair misses the 10 ps agreement on one path, and the outline is
+3.1:1 against the specification's 4:1 (design review I1).
 
 ## Targets and results
 
-Figures come from the flow at commit `4afdc4c`, rebuilt from synthesis and
-signed off in run r07 (records in `runs/`), and from the own scripts named
-in each row. Slack, power and drop rest on the SRAMs' typical-only views and
+Figures come from the flow at commit `e5edbdc`, rebuilt from synthesis and
+signed off in run r09, and from the own scripts named in each row (records
+in `runs/`). Slack, power and drop rest on the SRAMs' typical-only views and
 are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0625 GHz at SS, 0.63 V, 100 C | +17.1 ps setup (SS), +13.3 ps hold (FF), both modes, all corners met | r07 |
+| core clock | 1.0625 GHz at SS, 0.63 V, 100 C | +36.6 ps setup (SS), +11.3 ps hold (FF), both modes, all corners met | r09 |
 | throughput | 1,152 cycles an iteration, no stall | 1,152 (`FIGURE iteration_cycles`) | bench `test=workload` |
 | frame | -- | 2,454 cycles for a one-iteration frame (`FIGURE frame_cycles`) | bench `test=workload` |
 | read-to-write latency | at most 9 cycles | 7 cycles at the bank pins | `make latency` |
-| cells | about 48,000 | 45,292 synthesized, 52,931 placed and routed | r07 |
+| cells | about 48,000 | 45,292 synthesized, 52,913 placed and routed | r09 |
 | candidates | 3 to 5 | 5 | r01 |
-| outline | about 4:1, long side east-west, 54% | 3.1:1, die 283.2 x 91.5 um, 54% at floorplan, 55.9% final | r07, open |
+| outline | about 4:1, long side east-west, 54% | 3.1:1, die 283.2 x 91.5 um, 54% at floorplan, 56.1% final | r09, open |
 | SLVT share | at most 28% | 0% | `scripts/vt_share.py` on the final layout |
-| routing layers | signals M1 to M7, grid M8 and M9 | as set; 0 router violations | r07 |
-| static IR drop | 2% in the block | 1.97% VDD, 1.81% VSS, 25 um bump array | r07 |
-| insertion delay, skew | 350 ps, 80 ps at SS | `core_clk` 261 ps, 30 ps; `fab_clk` 111 ps, 3 ps | `make clock-report` on r07 |
-| power | -- | 83.4 mW at the workload (61.4 mW macros) | r07 |
-| timing models and the pair | within 10 ps flat | not built | -- |
+| routing layers | signals M1 to M7, grid M8 and M9 | as set; 0 router violations | r09 |
+| static IR drop | 2% in the block, 1% at the pair | 1.97% VDD, 1.81% VSS in the block, with a 25 um bump array | r09 |
+| insertion delay, skew | 350 ps, 80 ps at SS | `core_clk` 257 ps, 32 ps; `fab_clk` 112 ps, 3 ps | `make clock-report` on r09 |
+| power | -- | 83.9 mW at the workload (61.4 mW macros) | r09 |
+| timing models | within 10 ps of flat timing, setup and hold met at SS and FF | every east-west path met by 105 ps or more; one of 136 path checks 12.9 ps apart | `make flat-timing`, r09 |
+| pair | both levels signed off | block SIGNOFF PASS; pair SIGNOFF OPEN, 28 checks passed, slack open on two `tool:` rows | r09 |
 
 ## What is closed and what is open
 
@@ -51,31 +55,46 @@ Closed:
   tests (`model/`), the bench vectors (`tests/cases/`, generated)
 * the whole RTL at full size (`rtl/`), the unit benches and the self-checking
   top-level testbench (`tb/`), all passing
+* RTL freeze: the RTL of commit `0d33998`, which r09 was built from; any
+  later change to `rtl/` needs a reason from a report, a review or a failing
+  test
 * constraints by mode (`constraints/`) and the flow from synthesis to GDS
   (`flow/`): floorplan, grid, scan, placement, clock trees, routing, a repair
   round on extracted wires, fill and the GDS merge
-* the block's full sign-off in both modes at SS, TT and FF (run r07)
-* mutants (26 of 30 caught, 18 of 20 in control logic) and coverage, in the
-  landing gate; the six survivors are explained in `doc/verification.rst`
+* the block's full sign-off in both modes at SS, TT and FF (run r09)
+* the hand-off views: LEF abstract and Liberty at SS, TT and FF (`views/`,
+  written by `make views`, released by `make release-views`)
+* the two-copy level `nbldpc_pair` to GDS, its bench, its sign-off run and
+  the flat timing script
+* mutants (26 of 30 caught, 18 of 20 in control logic) and coverage (99.7%
+  of lines, 99.5% of branches), in the landing gate; the six survivors are
+  explained in `doc/verification.rst`
 * own checks: floorplan and scan targets, router pin access and grid hookup
   of every macro, insertion delay and skew, SLVT share, read-to-write
-  latency, scan shift through all eight chains, four-state reset simulation
+  latency, scan shift through all eight chains, four-state reset simulation,
+  flat timing
 
 Open (each is listed in `signoff/pending`):
 
+* the pair's port budgets and the north inputs' setup, which the sign-off
+  counts from the pair's clock port (`tool:`); the flat timing of every
+  east-west path (`make flat-timing`) and each copy's own port budgets in
+  the block's sign-off stand in
 * the outline's aspect (3.1:1 for about 4:1), until the chip's floorplan
   accepts it
-* Liberty views, the LEF abstract, the two-copy level `nbldpc_pair` and its
-  flat timing
-* RTL freeze
+* flat timing of `u_east/west_tag[1]` at SS, 18.3 ps apart from the views
+  (at most 10), which carry the slower arc of the strap compare
+* the west pins' load on an abutting copy (up to 6.3 fF against 4 fF)
 
 Known weaknesses:
 
-* The drop stands 0.03 points under its limit, at a bank, and most of it is
-  in the bank's own hookup (run r07). About one macro rail in ten lies under
+* The block's drop stands 0.03 points under its limit, at a bank, and most
+  of it is in the bank's own hookup. About one macro rail in ten lies under
   an M8 strap of the other net and has no stack (`make check-macro-access`
   lists them).
-* The sign-off's DRC deck runs on a sample of 58 of the die's 290 windows.
+* The sign-off's DRC deck runs on a sample of 58 of the block's 290 windows.
+  Two draws were run on the final block (default and `--seed 2`).
+* The pair's drop is judged fed over its pins, not from a bump map.
 
 ## Building and testing
 
@@ -93,14 +112,18 @@ It runs the model tests, the unit benches, the sign-off command's lock,
 design, bench, coverage and mutants checks, the flow through placement,
 equivalence of the placed netlist with the RTL, the early sign-off on the
 placed DEF, the floorplan and scan check, the macro access check (each with
-its failing cases), the SLVT share and the latency measurement, and ends
-with a line `N passed, M failed`.
+its failing cases), the SLVT share and the latency measurement, and for the
+pair the lock, design and bench checks, its placement from the committed
+views and its early sign-off. It ends with a line `N passed, M failed`.
 
 Other targets:
 
 | target | does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | one stage each, under `build/nbldpc/` |
+| `make views`, `make release-views` | the hand-off views, and their copy into `views/` |
+| `make pair`, `make flat-timing` | the two-copy level to GDS, and its flat timing |
+| `make signoff` | both levels and every check |
 | `make bench` | the twelve testbench runs |
 | `make reset-x`, `make scan-flush`, `make latency`, `make vt-share` | own checks |
 | `make check-floorplan`, `make check-macro-access`, `make clock-report` | own layout checks |
@@ -109,10 +132,10 @@ Other targets:
 | `make model-test`, `make unit` | model tests, unit benches |
 | `make signoff-function`, `make signoff-early` | parts of the sign-off |
 
-The full sign-off of the block is
-`signoff run signoff/nbldpc.toml -j 8 --out build/signoff/full` after
-`make finish`. `build/` is where every result goes; nothing in it is
-committed.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+sign-off command on each, writes the views, and runs the own checks and the
+flat timing; it ends with a line `N passed, M failed`. `build/` is where
+every result goes; nothing in it is committed.
 
 ## Repository
 
