@@ -29,8 +29,8 @@ pin order                  ``views/nbldpc_pins.txt``, written by
 The Liberty views carry no derates, because the model writer drops them.
 The chip's timing applies its own 5% to their arcs, as ``nbldpc_pair`` does.
 The views are written with ``strap_id`` free, so paths that depend on the
-strap carry the slower arc of the compare (18 ps on ``west_tag`` at SS,
-run r09).
+strap carry the slower arc of the compare (up to 18 ps on ``west_tag`` at
+SS, run r09).
 
 Abutment
 ========

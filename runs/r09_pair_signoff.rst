@@ -45,8 +45,12 @@ flat timing, worst slack           105.8 ps hold   112.1 ps hold
 =================================  ==============  ==============
 
 ``make flat-timing`` on r09 passes at FF in both modes (largest difference
-6.5 ps) and fails at SS in both modes on ``u_east/west_tag[1]``, 280.3 ps
-flat against 262.0 ps through the views. Every path closes setup and hold.
+8.6 ps) and fails at SS in both modes on two paths: ``u_east/west_tag[1]``,
+280.3 ps flat against 262.0 ps through the views (-18.3 ps), and
+``u_east/west_tag[0]`` (-12.0 ps). Every path closes setup and hold, with
+at least 112 ps. The flat timing now runs in the layout tool, which takes
+30 s for the four cases. OpenSTA had found the same tag[1] miss and kept
+tag[0] within 10 ps.
 
 Not checked: the pair's drop is judged fed over its pins, not from a bump
 map, and the DRC deck samples windows at both levels.

@@ -108,5 +108,5 @@ $(FLAT_DIR)/%.pass: scripts/flat_timing.tcl $(PAIR_DIR)/route/routed.odb $(FLAT_
 	    FLAT_LIB_FILES="$(FLAT_LIB_FILES_$(word 2,$(subst _, ,$*)))" FLAT_BLOCK_VIEW=$(FLAT_VIEW_$(word 2,$(subst _, ,$*))) \
 	    FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_SIGNOFF)/layout/final.v FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SIGNOFF)/parasitics/$$corner.spef \
 	    FLAT_PAIR_NETLIST=$(PAIR_DIR)/route/$(PAIR_NAME).v FLAT_PAIR_SPEF=$(FLAT_PAIR_SPEF) \
-	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*/summary.txt 2>&1; status=$$?; \
+	    $(RUN_LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/$*/summary.txt 2>&1; status=$$?; \
 	    tail -1 $(FLAT_DIR)/$*/summary.txt; test $$status -eq 0 && touch $@

@@ -20,7 +20,7 @@ run r09). The two-copy level `nbldpc_pair` reaches GDS, and its sign-off
 ends OPEN: every check passes but slack at the pair's ports, which the
 sign-off command counts from the pair's clock port rather than from the
 copies' registers (`tool:` rows in `signoff/pending`). The flat timing
-across the pair misses the 10 ps agreement on one path, and the outline is
+across the pair misses the 10 ps agreement on two paths, and the outline is
 3.1:1 against the specification's 4:1 (design review I1).
 
 ## Targets and results
@@ -44,7 +44,7 @@ are estimates.
 | static IR drop | 2% in the block, 1% at the pair | 1.97% VDD, 1.81% VSS in the block, with a 25 um bump array | r09 |
 | insertion delay, skew | 350 ps, 80 ps at SS | `core_clk` 257 ps, 32 ps; `fab_clk` 112 ps, 3 ps | `make clock-report` on r09 |
 | power | -- | 83.9 mW at the workload (61.4 mW macros) | r09 |
-| timing models | within 10 ps of flat timing, setup and hold met at SS and FF | every east-west path met by 105 ps or more; one of 136 path checks 12.9 ps apart | `make flat-timing`, r09 |
+| timing models | within 10 ps of flat timing, setup and hold met at SS and FF | every east-west path met by 112 ps or more; two of 136 path checks at SS 12.0 and 18.3 ps apart | `make flat-timing`, r09 |
 | pair | both levels signed off | block SIGNOFF PASS; pair SIGNOFF OPEN, 28 checks passed, slack open on two `tool:` rows | r09 |
 
 ## What is closed and what is open
@@ -82,8 +82,9 @@ Open (each is listed in `signoff/pending`):
   the block's sign-off stand in
 * the outline's aspect (3.1:1 for about 4:1), until the chip's floorplan
   accepts it
-* flat timing of `u_east/west_tag[1]` at SS, 18.3 ps apart from the views
-  (at most 10), which carry the slower arc of the strap compare
+* flat timing of `u_east/west_tag[1]` and `[0]` at SS, 18.3 and 12.0 ps
+  apart from the views (at most 10), which carry the slower arc of the strap
+  compare
 * the west pins' load on an abutting copy (up to 6.3 fF against 4 fF)
 
 Known weaknesses:
