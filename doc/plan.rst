@@ -497,6 +497,11 @@ every run.
   clocks are at the centre of the south edge on M7, the core's control and
   scan pins to their west and the AHB-Lite pins to their east. The pin pitch
   is 0.192 um.
-* Power grid. Signals use M1 to M7. The grid uses M8 and M9 at a pitch of
-  5.4 um and reaches the rails through stacked vias and the straps that the
-  macros need. It runs to the die edges, so that abutted copies join.
+* Power grid. Signals use M1 to M7. The grid uses M8 straps of each net
+  every 5.4 um (0.4 um wide, each on a rail of its own net) and M9 straps of
+  each net every 2.7 um (1.0 um wide), and reaches the cell rails and the
+  macros' M4 rails through stacked vias. It runs to the die edges, so that
+  abutted copies join. The banks draw about 6.9 mW each at the workload
+  through short rails, which is why M9 is that dense. Halving the M9 pitch
+  from 5.4 to 2.7 um took the drop at a bank from 4.4% to 2.8% with the
+  same feed points (run r06).
