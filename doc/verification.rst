@@ -108,8 +108,16 @@ check                what it does
 ``latency``          read-to-write latency at the bank pins over four frames
 ``vt-share``         SLVT share of the placed cells
 ``check-floorplan``  outline, utilization, keep-outs, pin sides, east and
-                     west pin offsets, macro rows and orientation, scan chains,
-                     routing layers
+                     west pin offsets, the four macro groups, their
+                     orientation and pin edges, scan chains, routing layers
+``check-macro-       router pin access on every macro pin, and a via stack
+access``             to the grid for every macro supply pin
+``clock-report``     insertion delay and skew of each clock at SS over every
+                     register and macro clock pin, on the sign-off's
+                     parasitics
+``flat-timing``      every east-west path of the pair, flat and through the
+                     views, at SS and FF in both modes; setup and hold met,
+                     and agreement within 10 ps
 ===================  =========================================================
 
 Each is seen to fail on a broken input by a test in ``tests/``.
@@ -128,5 +136,10 @@ Known weaknesses
   timing, and does not simulate capture mode.
 * The link-reset handshake's survivor-catching case needs a core clock slower
   than the fabric clock; the specification states no frequency ratio.
-* No gate-level run of the bench has been made yet (the sign-off gate
-  simulation is part of the full run).
+* The gate-level runs of the bench are those of the sign-off's gate
+  simulation (runs r07 to r09), on the synthesized and the final netlist.
+* The pair's bench (``tb/nbldpc_pair_tb.sv``) sends two frames, one to each
+  copy, with back-pressure, register traffic and each reset alone. It covers
+  the pair's connections; the decoding core's coverage comes from the
+  block's own bench, as ``[[coverage.exclude]]`` in the pair's configuration
+  says.
