@@ -42,7 +42,7 @@ step latency make latency
 step views make views
 step pair_flow make pair
 step pair_signoff signoff run signoff/nbldpc_pair.toml -j "$cores" --out build/signoff/nbldpc_pair
-step flat_timing make flat-timing
+step flat_timing make -k flat-timing
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -94,7 +94,8 @@ Known weaknesses:
   an M8 strap of the other net and has no stack (`make check-macro-access`
   lists them).
 * The sign-off's DRC deck runs on a sample of 58 of the block's 290 windows.
-  Two draws were run on the final block (default and `--seed 2`).
+  Three draws were run on the final block (default, `--seed 2` and
+  `--seed 3`), all clean.
 * The pair's drop is judged fed over its pins, not from a bump map.
 
 ## Building and testing
@@ -135,7 +136,11 @@ Other targets:
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on each, writes the views, and runs the own checks and the
-flat timing; it ends with a line `N passed, M failed`. `build/` is where
+flat timing; it ends with a line `N passed, M failed`. On a clean checkout of
+commit `5d3c262` it took about 30 minutes and gave 12 passed, 1 failed: the
+block SIGNOFF PASS (with its recorded figures matched), the pair SIGNOFF
+OPEN, every own check passing, and the flat timing failing on the two
+listed `west_tag` paths. `build/` is where
 every result goes; nothing in it is committed.
 
 ## Repository
