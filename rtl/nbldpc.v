@@ -80,7 +80,7 @@ module nbldpc #(
 
     nbldpc_clock_gate u_input_clock_gate (
         .clk         (core_clk),
-        .enable      (input_busy | west_valid | core_rst),
+        .enable      (input_busy | east_valid | core_rst),
         .test_enable (scan_en),
         .gated_clk   (input_clk)
     );
@@ -138,11 +138,12 @@ module nbldpc #(
 
     nbldpc_input u_input (
         .clk             (input_clk),
+        .free_clk        (core_clk),
         .rst             (core_rst),
-        .west_data       (west_data),
-        .west_tag        (west_tag),
-        .west_sof        (west_sof),
-        .west_valid      (west_valid),
+        .word_data       (east_data),
+        .word_tag        (east_tag),
+        .word_sof        (east_sof),
+        .word_valid      (east_valid),
         .strap_id        (strap_id),
         .accept          (dec_idle),
         .frame_start     (frame_start),

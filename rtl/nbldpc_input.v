@@ -1,11 +1,12 @@
 // Ingress stage: own-word filter, frame tracking, intrinsic sort and group staging.
 module nbldpc_input (
     input  wire         clk,
+    input  wire         free_clk,
     input  wire         rst,
-    input  wire [63:0]  west_data,
-    input  wire [1:0]   west_tag,
-    input  wire         west_sof,
-    input  wire         west_valid,
+    input  wire [63:0]  word_data,           // forwarding register outputs
+    input  wire [1:0]   word_tag,
+    input  wire         word_sof,
+    input  wire         word_valid,
     input  wire [1:0]   strap_id,
     input  wire         accept,
     output wire         frame_start,
@@ -26,22 +27,19 @@ module nbldpc_input (
 
     localparam [9:0] LAST_WORD = 10'd575;
 
-    // INGRESS REGISTER
-    reg        word_own;
-    reg        word_sof;
-    reg        word_accept;
-    reg [63:0] word_data;
+    // INGRESS WORD
+    // The word is filtered at the forwarding register's outputs, so that no west port reaches a second register.
+    // live drops a word that entered in the last cycle of reset. Both flops run on the free clock, since the gate
+    // opens only once a word is there.
+    reg live;
+    reg word_accept;
 
-    always @(posedge clk) begin
-        if (rst) begin
-            word_own <= 1'b0;
-        end else begin
-            word_own <= west_valid & (west_tag == strap_id);
-        end
-        word_sof    <= west_sof;
+    always @(posedge free_clk) begin
+        live        <= ~rst;
         word_accept <= accept;
-        word_data   <= west_data;
     end
+
+    wire word_own = live & word_valid & (word_tag == strap_id);
 
     // FRAME STATE
     reg [1:0] state;
