@@ -82,3 +82,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 1152
+
+# OUTLINE
+# The die that 54% starting utilization gives for the frozen netlist (cells at scan area and the ten macros).
+[[goal]]
+figure = "die_area_um2"
+max = 26400
