@@ -122,6 +122,24 @@ place_group $block $::env(MACROS_NORTH) [expr {$middle - $north_width / 2}] top 
 set south_width [group_width $block $::env(MACROS_SOUTH) $channel]
 place_group $block $::env(MACROS_SOUTH) [expr {$middle - $south_width / 2}] bottom $channel
 
+# PIN EDGES BETWEEN M9 STRAPS
+# The M9 straps of both nets stand every half M9 pitch from the core's west edge. A stack from a macro rail up to a
+# strap has a 0.64 um pad on M4, which breaks the M4 spacing to the pin wires when it comes within 40 nm of the pins.
+# Each macro therefore moves along its row until its pin edge lies midway between two straps, and every rail keeps
+# its stacks.
+set strap_step [expr {$::env(PDN_M9_PITCH) / 2.0}]
+foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    set box [$inst getBBox]
+    set edge_x [expr {[pins_face [$inst getOrient]] eq "west" ? [$box xMin] : [$box xMax]}]
+    set edge [expr {double($edge_x) / $dbu - $core_left}]
+    set target [expr {(round($edge / $strap_step - 0.5) + 0.5) * $strap_step}]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + round(($target - $edge) * $dbu)}] $y
+    $inst setPlacementStatus FIRM
+}
+
 # MACRO PINS ON TRACKS
 # The memories' M4 pins lie at the M4 pitch along the edge. Every macro is moved by a few nanometres, toward the
 # core's inside, until each pin sits on an M4 track and its centre under an M5 track.

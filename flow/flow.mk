@@ -49,7 +49,9 @@ export CORE_ASPECT_RATIO = 0.25
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 2.16
 export CORE_BAND_OVER_MACROS = 3
-export MACRO_EDGE_CHANNEL = 2.16
+# A column of rows between the die edge and the outer memories holds the port buffers, beside the halo. At 3.78 um it
+# is wide enough for an M9 strap of each net to cross its rails.
+export MACRO_EDGE_CHANNEL = 5.94
 export MACRO_PIN_CHANNEL = 20
 export MACROS_WEST = u_intrinsic0 MY u_intrinsic2 MY
 export MACROS_EAST = u_intrinsic3 R0 u_intrinsic1 R0
@@ -72,7 +74,7 @@ export PINS_SOUTH_FABRIC = fab_rst_n scan_in[7] scan_out[7] irq ahb_hsel ahb_hre
 FLOORPLAN_SETTINGS = $(LAYOUT_VERSION) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) \
     $(CORE_BAND_OVER_MACROS) $(MACRO_EDGE_CHANNEL) $(MACRO_PIN_CHANNEL) $(MACROS_WEST) $(MACROS_EAST) $(MACROS_NORTH) $(MACROS_SOUTH) $(PIN_PITCH) \
     $(PIN_CLOCK_GAP) $(PIN_LAYERS_WEST_EAST) $(PIN_LAYERS_NORTH) $(PIN_LAYERS_SOUTH) $(PIN_LAYERS_CLOCK) $(PINS_WEST) \
-    $(PINS_EAST) $(PINS_NORTH) $(PINS_SOUTH_CLOCKS) $(PINS_SOUTH_CORE) $(PINS_SOUTH_FABRIC)
+    $(PDN_M9_PITCH) $(PINS_EAST) $(PINS_NORTH) $(PINS_SOUTH_CLOCKS) $(PINS_SOUTH_CORE) $(PINS_SOUTH_FABRIC)
 
 # POWER GRID
 # Rails alternate at every row boundary, VSS on the even ones from the core's edge. Each M8 strap is centred on a rail
@@ -83,7 +85,7 @@ export PDN_M8_PITCH = 5.4
 export PDN_M8_OFFSET = 1.62
 export PDN_M9_WIDTH = 1.0
 export PDN_M9_PITCH = 2.7
-export PDN_M9_OFFSET = 2.7
+export PDN_M9_OFFSET = 1.35
 PDN_SETTINGS = $(LAYOUT_VERSION) $(PDN_M8_WIDTH) $(PDN_M8_SPACING) $(PDN_M8_PITCH) $(PDN_M8_OFFSET) $(PDN_M9_WIDTH) \
     $(PDN_M9_PITCH) $(PDN_M9_OFFSET) $(MACRO_HALO)
 
@@ -98,7 +100,7 @@ export SCAN_COLUMN_WIDTH = 6
 export MAX_FANOUT = 24
 export PLACE_UTILIZATION_GROWTH = 8
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
-PLACE_SETTINGS = $(LAYOUT_VERSION) $(PORT_BUFFER) $(TAP_CELL_NAME) $(TAP_DISTANCE) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) \
+PLACE_SETTINGS = $(LAYOUT_VERSION) $(PORT_BUFFER) $(MACRO_EDGE_CHANNEL) $(MACRO_HALO) $(TAP_CELL_NAME) $(TAP_DISTANCE) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) \
     $(MAX_ROUTING_LAYER) $(SCAN_CHAINS_CORE) $(SCAN_COLUMN_WIDTH) $(MAX_FANOUT)
 
 # CLOCK TREE

@@ -20,6 +20,88 @@ add_pdn_stripe -grid mesh -layer M9 -width $::env(PDN_M9_WIDTH) -pitch $::env(PD
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
 pdngen
 
+# M8 CLEAR OF THE MACROS
+# An M8 strap along a macro rail of the other net keeps that rail's stack out, so the M8 straps stop at the macros
+# and every macro rail reaches M9 through stacks of its own. A piece of strap that keeps no M9 strap of its net is
+# dropped with its vias.
+proc via_bottom {box} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} { set via [$box getBlockVia] }
+    return [[$via getBottomLayer] getName]
+}
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps_m8 {}
+    set straps_m9 {}
+    set vias {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                if {[via_bottom $box] eq "M8"} { lappend vias $box }
+                continue
+            }
+            switch [[$box getTechLayer] getName] {
+                M8 { lappend straps_m8 $box }
+                M9 { lappend straps_m9 [list [$box xMin] [$box xMax]] }
+            }
+        }
+    }
+    set wire [odb::dbSWire_create $net ROUTED]
+    set kept {}
+    set cut 0
+    foreach strap $straps_m8 {
+        set pieces [list [list [$strap xMin] [$strap xMax]]]
+        foreach macro $macro_boxes {
+            if {[$macro yMin] >= [$strap yMax] || [$macro yMax] <= [$strap yMin]} continue
+            set next {}
+            foreach piece $pieces {
+                lassign $piece x0 x1
+                if {[$macro xMax] <= $x0 || [$macro xMin] >= $x1} { lappend next $piece; continue }
+                if {[$macro xMin] > $x0} { lappend next [list $x0 [$macro xMin]] }
+                if {[$macro xMax] < $x1} { lappend next [list [$macro xMax] $x1] }
+            }
+            set pieces $next
+        }
+        if {[llength $pieces] == 1 && $pieces eq [list [list [$strap xMin] [$strap xMax]]]} {
+            lappend kept [list [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax]]
+            continue
+        }
+        incr cut
+        set layer [$strap getTechLayer]
+        set y0 [$strap yMin]
+        set y1 [$strap yMax]
+        odb::dbSBox_destroy $strap
+        foreach piece $pieces {
+            lassign $piece x0 x1
+            set reaches 0
+            foreach m9 $straps_m9 {
+                if {[lindex $m9 0] >= $x0 && [lindex $m9 1] <= $x1} { set reaches 1 }
+            }
+            if {!$reaches} continue
+            odb::dbSBox_create $wire $layer $x0 $y0 $x1 $y1 STRIPE
+            lappend kept [list $x0 $y0 $x1 $y1]
+        }
+    }
+    set dropped 0
+    foreach via $vias {
+        lassign [$via getViaXY] x y
+        set covered 0
+        foreach box $kept {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set covered 1; break }
+        }
+        if {!$covered} { odb::dbSBox_destroy $via; incr dropped }
+    }
+    puts "pdn: $cut $net_name M8 straps cut at the macros, $dropped M8 to M9 vias dropped"
+}
+
 # RAILS AND MACRO HOOKUP
 # Rails on M1 and M2 reach the M9 straps through stacked vias, held to two cuts across so that they leave most of the
 # tracks under the straps to the signals on M3 to M7.
@@ -45,13 +127,6 @@ pdngen
 # pdngen puts no stack on a rail that runs under an M8 strap of its own net, so such a rail would reach the mesh only
 # at the row's far ends. Each of those rails gets a copy of a finished stack, up to M8, wherever an M9 strap of its
 # net crosses it.
-proc via_bottom {box} {
-    set via [$box getTechVia]
-    if {$via eq "NULL"} { set via [$box getBlockVia] }
-    return [[$via getBottomLayer] getName]
-}
-
-set block [ord::get_db_block]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set stacks {}
@@ -126,14 +201,13 @@ foreach net_name {VDD VSS} {
 }
 
 # TIES FROM THE MACRO RAILS
-# pdngen leaves out the stack where a macro's M4 rail runs under an M8 strap of its own net, as it does on the cell
-# rails. Each such crossing with an M9 strap gets a copy of a finished macro stack up to M8, where the strap's own
-# vias carry on to M9.
+# pdngen leaves some macro rails without a stack, in a pattern that follows no shape of the grid: a third or so of
+# the rails on the intrinsic memories. Each crossing of such a rail with an M9 strap of its net gets a copy of a
+# finished macro stack, so that every rail carries its share of the current.
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set stacks {}
     set patches {}
-    set straps_m8 {}
     set straps_m9 {}
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -145,34 +219,24 @@ foreach net_name {VDD VSS} {
                 dict lappend patches [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $box
                 continue
             }
-            switch [[$box getTechLayer] getName] {
-                M8 { if {[$box dx] > [$box dy]} { lappend straps_m8 [list [$box yMin] [$box yMax]] } }
-                M9 { if {[$box dy] > [$box dx]} { lappend straps_m9 [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box dx] / 2}]] } }
+            if {[[$box getTechLayer] getName] eq "M9" && [$box dy] > [$box dx]} {
+                lappend straps_m9 [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box dx] / 2}]]
             }
         }
     }
 
+    # a finished stack from M4 to M9, with the patches that pdngen laid over its pads
     set template {}
     dict for {place vias} $stacks {
         set bottoms [lmap via $vias { via_bottom $via }]
-        if {"M4" in $bottoms && "M7" in $bottoms && "M2" ni $bottoms} {
-            set template [lmap via $vias { expr {[via_bottom $via] in {M4 M5 M6 M7} ? $via : [continue]} }]
+        if {"M4" in $bottoms && "M8" in $bottoms && "M2" ni $bottoms} {
+            set template $vias
             set template_place $place
             break
         }
     }
     if {![llength $template]} { error "no macro stack on $net_name to copy" }
-    # the tie's pad on M8 must lie wholly on the strap, or it leaves a sliver under the deck's minimum length
-    set pad 0
-    foreach via $template {
-        if {[via_bottom $via] eq "M7"} { set pad [expr {([$via yMax] - [$via yMin]) / 2}] }
-    }
-    set template_patches {}
-    if {[dict exists $patches $template_place]} {
-        foreach patch [dict get $patches $template_place] {
-            if {[[$patch getTechLayer] getName] ne "M8"} { lappend template_patches $patch }
-        }
-    }
+    set template_patches [expr {[dict exists $patches $template_place] ? [dict get $patches $template_place] : {}}]
 
     set wire [odb::dbSWire_create $net ROUTED]
     set ties 0
@@ -188,11 +252,6 @@ foreach net_name {VDD VSS} {
                 $rail init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
                 $transform apply $rail
                 set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
-                set covered 0
-                foreach strap $straps_m8 {
-                    if {$y - $pad >= [lindex $strap 0] && $y + $pad <= [lindex $strap 1]} { set covered 1 }
-                }
-                if {!$covered} continue
                 foreach strap $straps_m9 {
                     lassign $strap x half
                     if {$x - $half < [$rail xMin] || $x + $half > [$rail xMax]} continue
@@ -215,57 +274,41 @@ foreach net_name {VDD VSS} {
             }
         }
     }
-    puts "pdn: $ties ties from $net_name macro rails to the M8 straps above them"
+    puts "pdn: $ties ties from $net_name macro rails to the M9 straps above them"
 }
 
 # CLEARANCE AT THE MACRO PINS
 # A macro's signal pins end 24 nm from its edge, level with its rails. A stack whose M4 pad reaches within 40 nm of
-# the pins breaks the deck's M4 spacing against the wire that meets each pin, so such stacks are taken out.
+# the pins breaks the deck's M4 spacing against the wire that meets each pin. The floorplan puts every pin edge
+# between two M9 straps, so no stack may lie there.
 set clearance [expr {round(0.064 * [$block getDbUnitsPerMicron])}]
-set removed 0
-foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
+set crowded 0
+foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    set box [$inst getBBox]
     set zones {}
-    foreach inst [$block getInsts] {
-        if {![$inst isBlock]} continue
-        set box [$inst getBBox]
-        set west 0
-        set east 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND}} continue
-            set pin [$iterm getBBox]
-            if {[$pin xMin] == [$box xMin]} { incr west }
-            if {[$pin xMax] == [$box xMax]} { incr east }
-        }
-        if {$west} { lappend zones [list [$box xMin] [expr {[$box xMin] + $clearance}] [$box yMin] [$box yMax]] }
-        if {$east} { lappend zones [list [expr {[$box xMax] - $clearance}] [$box xMax] [$box yMin] [$box yMax]] }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMin] == [$box xMin]} { dict set zones west [list [$box xMin] [expr {[$box xMin] + $clearance}]] }
+        if {[$pin xMax] == [$box xMax]} { dict set zones east [list [expr {[$box xMax] - $clearance}] [$box xMax]] }
     }
-    set doomed {}
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] || [via_bottom $box] ne "M4"} continue
-            foreach zone $zones {
-                lassign $zone x0 x1 y0 y1
-                if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-                    dict set doomed [$box getViaXY] 1
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach via [$swire getWires] {
+                if {![$via isVia] || [via_bottom $via] ne "M4"} continue
+                dict for {side zone} $zones {
+                    lassign $zone x0 x1
+                    if {[$via xMin] < $x1 && [$via xMax] > $x0 && [$via yMin] < [$box yMax] && [$via yMax] > [$box yMin]} {
+                        puts "pdn: a $net_name stack at [$via getViaXY] lies at the pins of [$inst getName]"
+                        incr crowded
+                    }
                 }
             }
         }
     }
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia]} {
-                set place [$box getViaXY]
-            } else {
-                set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-                if {[$box getWireShapeType] ne "DRCFILL"} continue
-            }
-            if {[dict exists $doomed $place]} { odb::dbSBox_destroy $box }
-        }
-    }
-    incr removed [dict size $doomed]
 }
-puts "pdn: $removed macro stacks taken out beside the signal pins"
+if {$crowded} { error "$crowded macro stacks lie at the macro pins" }
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -11,6 +11,26 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -en
     -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 global_connect
 
+# PORT COLUMNS
+# The rows between the die edge and the outer memories, level with the west and east pins, are kept for the port
+# buffers, which move to their pins further down and are legalized there. Global placement leaves them empty.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set column [expr {round(($::env(MACRO_EDGE_CHANNEL) - $::env(MACRO_HALO)) * $dbu)}]
+set reach [expr {round(5.0 * $dbu)}]
+set pins_low [$core yMax]
+set pins_high [$core yMin]
+foreach bterm [$block getBTerms] {
+    if {![string match {west_*} [$bterm getName]] && ![string match {east_*} [$bterm getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pins_low [expr {min($pins_low, [$box yMin] - $reach)}]
+    set pins_high [expr {max($pins_high, [$box yMax] + $reach)}]
+}
+foreach {x0 x1} [list [$core xMin] [expr {[$core xMin] + $column}] [expr {[$core xMax] - $column}] [$core xMax]] {
+    set blockage [odb::dbBlockage_create $block $x0 $pins_low $x1 $pins_high]
+    $blockage setSoft
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
@@ -22,23 +42,28 @@ global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 # PORT BUFFERS
 # Every port that switches meets a buffer of its own, so that the outside sees one known load or drive. The wire
 # from the pin to that buffer is left alone by every later repair, which adds its hold and repair buffers behind
-# the port buffer instead. Otherwise the next copy's east outputs see a hold buffer tens of microns inside as the
-# load of a west pin. Left to choose, buffer_ports takes the smallest hold cell.
+# the port buffer instead, and the buffer itself keeps its cell and place. Otherwise the next copy's east outputs see a
+# hold buffer tens of microns inside as the load of a west pin. Left to choose, buffer_ports takes the smallest hold
+# cell.
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
+set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
 set held_ports 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set iterms [$net getITerms]
     if {[llength $iterms] != 1} continue
-    if {![string match {BUF*} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    if {![regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
     $net setDoNotTouch 1
     incr held_ports
 
-    # synthesis's own port buffers were placed by their fan-out, so every one moves to its pin to be legalized there
+    # buffers that placement put on a port already stand where their fan-out pulled them, and some are hold cells, so
+    # every one becomes the port buffer and moves to its pin to be legalized there
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     set buffer [[lindex $iterms 0] getInst]
     $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    $buffer swapMaster $port_buffer
+    $buffer setDoNotTouch 1
 }
 puts "place: $held_ports port nets held between the pin and its buffer"
 

@@ -70,7 +70,8 @@ proc check {} {
 
     # MACROS
     # Each group is listed from west to east as instance names and orientations. The floorplan then moves every macro
-    # by less than one track pitch to put its pins on tracks, so edges and channels are held to within that pitch.
+    # by up to a quarter of the M9 pitch to put its pin edge between two M9 straps, and by less than one track pitch to
+    # put its pins on tracks, so edges and channels are held to within that sum.
     set tech [[ord::get_db] getTech]
     set nudge 0
     set macros {}
@@ -85,6 +86,7 @@ proc check {} {
             break
         }
     }
+    set nudge [expr {$nudge + round([setting PDN_M9_PITCH] / 4.0 * [$block getDbUnitsPerMicron])}]
     set edge_channel [expr {round([setting MACRO_EDGE_CHANNEL] * [$block getDbUnitsPerMicron])}]
     set pin_channel [expr {round([setting MACRO_PIN_CHANNEL] * [$block getDbUnitsPerMicron])}]
 

@@ -140,14 +140,13 @@ proc check {} {
                     }
                 }
             }
-            # The macro joins the shapes of one pin inside, so the pin reaches the grid through any shape that does.
-            # Shapes left off are listed, since they carry none of the current.
+            # Every rail must carry its share of the current through a stack of its own.
             set unhooked [expr {[llength $open] + [llength $short]}]
             dict set supply $pin [list $shapes $unhooked]
             if {$unhooked == $shapes} {
                 fail "$name/$pin reaches the $net_name grid through none of its $shapes shapes"
             } elseif {$unhooked} {
-                puts "note: $name/$pin has $unhooked of $shapes shapes off the $net_name grid: [join [lrange [concat $open $short] 0 3] {, }]"
+                fail "$name/$pin has $unhooked of $shapes shapes off the $net_name grid: [join [lrange [concat $open $short] 0 3] {, }]"
             }
         }
         if {![dict size $supply]} { fail "$name has no power pin" }

@@ -55,6 +55,12 @@ def inside(line):
     point = re.search(r"\( (\d+) (\d+) \) \S+\s*$", line)
     return point and x0 <= int(point.group(1)) <= x1 and y0 <= int(point.group(2)) <= y1
 
+def drop_rail(text):
+    lines = text.splitlines(True)
+    stacks = [line for line in lines if line.lstrip().startswith("NEW M4 ") and inside(line)]
+    lowest = min(int(re.search(r"\( \d+ (\d+) \)", line).group(1)) for line in stacks)
+    return "".join(line for line in lines if not (line in stacks and " %d ) " % lowest in line))
+
 changed = eval(change)
 if changed == text:
     sys.exit("the change did nothing")
@@ -83,6 +89,10 @@ damage cut_stacks u_check_bank0 '"".join(line for line in text.splitlines(True) 
 run_check cut_stacks "$work/cut_stacks.def" fail \
     'u_check_bank0.u_macro/VDD reaches the VDD grid through none of its' \
     'u_check_bank0.u_macro/VSS reaches the VSS grid through none of its'
+
+# one rail of a south bank loses its stacks
+damage one_rail u_check_bank4 'drop_rail(text)'
+run_check one_rail "$work/one_rail.def" fail 'u_check_bank4.u_macro/V[DS]* has 1 of 1[89] shapes off the'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
