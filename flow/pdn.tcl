@@ -20,10 +20,12 @@ add_pdn_stripe -grid mesh -layer M9 -width $::env(PDN_M9_WIDTH) -pitch $::env(PD
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
 pdngen
 
-# M8 CLEAR OF THE MACROS
-# An M8 strap along a macro rail of the other net keeps that rail's stack out, so the M8 straps stop at the macros
-# and every macro rail reaches M9 through stacks of its own. A piece of strap that keeps no M9 strap of its net is
-# dropped with its vias.
+# M8 OVER THE MACROS
+# An M8 strap that runs along a macro rail of the other net keeps that rail's stack out, and so does one whose edge
+# comes within a pad and a spacing of a rail of its own net. Over such a macro the strap moves onto the nearest rail
+# of its own net, with a square joint at each end in the halo, and takes its M9 vias along. The rails wholly under a
+# strap are tied further down. The straps keep crossing the macros, because the banks draw their current sideways
+# through them.
 proc via_bottom {box} {
     set via [$box getTechVia]
     if {$via eq "NULL"} { set via [$box getBlockVia] }
@@ -32,10 +34,42 @@ proc via_bottom {box} {
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-set macro_boxes {}
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set pad [expr {round(0.02 * $dbu)}]
+set spacing [expr {round(0.1 * $dbu)}]
+set macros {}
 foreach inst [$block getInsts] {
-    if {[$inst isBlock]} { lappend macro_boxes [$inst getBBox] }
+    if {![$inst isBlock]} continue
+    set rails {}
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[[$geometry getTechLayer] getName] ne "M4"} continue
+                set rail [odb::Rect]
+                $rail init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+                $transform apply $rail
+                lappend rails [list [[$iterm getNet] getName] [expr {([$rail yMin] + [$rail yMax]) / 2}]]
+            }
+        }
+    }
+    lappend macros [list [$inst getBBox] $rails]
 }
+
+proc blocks_rails {net_name y0 y1 rails pad spacing} {
+    set half [expr {($y1 - $y0) / 2}]
+    set centre [expr {($y0 + $y1) / 2}]
+    foreach rail $rails {
+        lassign $rail rail_net y
+        set distance [expr {abs($y - $centre)}]
+        if {$distance >= $half + $pad + $spacing} continue
+        if {$rail_net ne $net_name || $distance > $half - $pad} { return 1 }
+    }
+    return 0
+}
+
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set straps_m8 {}
@@ -44,7 +78,7 @@ foreach net_name {VDD VSS} {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia]} {
-                if {[via_bottom $box] eq "M8"} { lappend vias $box }
+                if {[via_bottom $box] eq "M8"} { dict set vias [$box getViaXY] $box }
                 continue
             }
             switch [[$box getTechLayer] getName] {
@@ -55,51 +89,92 @@ foreach net_name {VDD VSS} {
     }
     set wire [odb::dbSWire_create $net ROUTED]
     set kept {}
-    set cut 0
+    set moved 0
     foreach strap $straps_m8 {
-        set pieces [list [list [$strap xMin] [$strap xMax]]]
-        foreach macro $macro_boxes {
-            if {[$macro yMin] >= [$strap yMax] || [$macro yMax] <= [$strap yMin]} continue
-            set next {}
-            foreach piece $pieces {
-                lassign $piece x0 x1
-                if {[$macro xMax] <= $x0 || [$macro xMin] >= $x1} { lappend next $piece; continue }
-                if {[$macro xMin] > $x0} { lappend next [list $x0 [$macro xMin]] }
-                if {[$macro xMax] < $x1} { lappend next [list [$macro xMax] $x1] }
-            }
-            set pieces $next
-        }
-        if {[llength $pieces] == 1 && $pieces eq [list [list [$strap xMin] [$strap xMax]]]} {
-            lappend kept [list [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax]]
-            continue
-        }
-        incr cut
         set layer [$strap getTechLayer]
+        set x0 [$strap xMin]
+        set x1 [$strap xMax]
         set y0 [$strap yMin]
         set y1 [$strap yMax]
-        odb::dbSBox_destroy $strap
-        foreach piece $pieces {
-            lassign $piece x0 x1
-            set reaches 0
-            foreach m9 $straps_m9 {
-                if {[lindex $m9 0] >= $x0 && [lindex $m9 1] <= $x1} { set reaches 1 }
+        set half [expr {($y1 - $y0) / 2}]
+        set centre [expr {($y0 + $y1) / 2}]
+
+        # spans of the strap over the macros whose rails it blocks, each with the nearest rail of its own net
+        set spans {}
+        foreach macro $macros {
+            lassign $macro box rails
+            if {[$box yMin] >= $y1 || [$box yMax] <= $y0} continue
+            if {![blocks_rails $net_name $y0 $y1 $rails $pad $spacing]} continue
+            set target ""
+            foreach rail $rails {
+                lassign $rail rail_net y
+                if {$rail_net ne $net_name} continue
+                if {$target eq "" || abs($y - $centre) < abs($target - $centre)} { set target $y }
             }
-            if {!$reaches} continue
-            odb::dbSBox_create $wire $layer $x0 $y0 $x1 $y1 STRIPE
+            lappend spans [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] $target]
+        }
+        if {![llength $spans]} {
             lappend kept [list $x0 $y0 $x1 $y1]
+            continue
+        }
+        set merged {}
+        foreach span [lsort -integer -index 0 $spans] {
+            if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1]} {
+                if {[lindex $span 2] != [lindex $merged end 2]} { error "macros side by side want the $net_name strap at [expr {$centre / double($dbu)}] at two heights" }
+                lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+            } else {
+                lappend merged $span
+            }
+        }
+
+        # the strap runs along the rail over each span, with a square joint at each end in the halo
+        incr moved
+        odb::dbSBox_destroy $strap
+        set from $x0
+        foreach span $merged {
+            lassign $span span_x0 span_x1 target
+            if {$span_x0 > $from} {
+                odb::dbSBox_create $wire $layer $from $y0 $span_x0 $y1 STRIPE
+                lappend kept [list $from $y0 $span_x0 $y1]
+            }
+            odb::dbSBox_create $wire $layer $span_x0 [expr {$target - $half}] $span_x1 [expr {$target + $half}] STRIPE
+            lappend kept [list $span_x0 [expr {$target - $half}] $span_x1 [expr {$target + $half}]]
+            set joint_y0 [expr {min($y0, $target - $half)}]
+            set joint_y1 [expr {max($y1, $target + $half)}]
+            odb::dbSBox_create $wire $layer $span_x0 $joint_y0 [expr {$span_x0 + 2 * $half}] $joint_y1 STRIPE
+            odb::dbSBox_create $wire $layer [expr {$span_x1 - 2 * $half}] $joint_y0 $span_x1 $joint_y1 STRIPE
+            dict for {place via} $vias {
+                lassign $place x y
+                if {$y != $centre || $x <= $span_x0 || $x >= $span_x1} continue
+                set definition [expr {[$via getTechVia] ne "NULL" ? [$via getTechVia] : [$via getBlockVia]}]
+                odb::dbSBox_destroy $via
+                dict unset vias $place
+                odb::dbSBox_create $wire $definition $x $target STRIPE
+            }
+            set from $span_x1
+        }
+        if {$from < $x1} {
+            odb::dbSBox_create $wire $layer $from $y0 $x1 $y1 STRIPE
+            lappend kept [list $from $y0 $x1 $y1]
         }
     }
-    set dropped 0
-    foreach via $vias {
-        lassign [$via getViaXY] x y
-        set covered 0
-        foreach box $kept {
-            lassign $box x0 y0 x1 y1
-            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set covered 1; break }
+
+    # the mesh's pins on M8 follow the pieces
+    set bterm [$block findBTerm $net_name]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "M8" && [$box getDX] > [$box getDY]} {
+                odb::dbBPin_destroy $bpin
+                break
+            }
         }
-        if {!$covered} { odb::dbSBox_destroy $via; incr dropped }
     }
-    puts "pdn: $cut $net_name M8 straps cut at the macros, $dropped M8 to M9 vias dropped"
+    foreach piece $kept {
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer M8] {*}$piece
+        $bpin setPlacementStatus FIRM
+    }
+    puts "pdn: $moved $net_name M8 straps moved onto macro rails of their net"
 }
 
 # RAILS AND MACRO HOOKUP
@@ -201,13 +276,14 @@ foreach net_name {VDD VSS} {
 }
 
 # TIES FROM THE MACRO RAILS
-# pdngen leaves some macro rails without a stack, in a pattern that follows no shape of the grid: a third or so of
-# the rails on the intrinsic memories. Each crossing of such a rail with an M9 strap of its net gets a copy of a
-# finished macro stack, so that every rail carries its share of the current.
+# pdngen leaves out the stack where a macro's M4 rail runs under an M8 strap of its own net, as it does on the cell
+# rails. Each such crossing with an M9 strap gets a copy of a finished macro stack up to M8, where the strap's own
+# vias carry on to M9.
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set stacks {}
     set patches {}
+    set straps_m8 {}
     set straps_m9 {}
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -219,24 +295,34 @@ foreach net_name {VDD VSS} {
                 dict lappend patches [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $box
                 continue
             }
-            if {[[$box getTechLayer] getName] eq "M9" && [$box dy] > [$box dx]} {
-                lappend straps_m9 [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box dx] / 2}]]
+            switch [[$box getTechLayer] getName] {
+                M8 { if {[$box dx] > [$box dy]} { lappend straps_m8 [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] } }
+                M9 { if {[$box dy] > [$box dx]} { lappend straps_m9 [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box dx] / 2}]] } }
             }
         }
     }
 
-    # a finished stack from M4 to M9, with the patches that pdngen laid over its pads
     set template {}
     dict for {place vias} $stacks {
         set bottoms [lmap via $vias { via_bottom $via }]
-        if {"M4" in $bottoms && "M8" in $bottoms && "M2" ni $bottoms} {
-            set template $vias
+        if {"M4" in $bottoms && "M7" in $bottoms && "M2" ni $bottoms} {
+            set template [lmap via $vias { expr {[via_bottom $via] in {M4 M5 M6 M7} ? $via : [continue]} }]
             set template_place $place
             break
         }
     }
     if {![llength $template]} { error "no macro stack on $net_name to copy" }
-    set template_patches [expr {[dict exists $patches $template_place] ? [dict get $patches $template_place] : {}}]
+    # the tie's pad on M8 must lie wholly on the strap, or it leaves a sliver under the deck's minimum length
+    set pad 0
+    foreach via $template {
+        if {[via_bottom $via] eq "M7"} { set pad [expr {([$via yMax] - [$via yMin]) / 2}] }
+    }
+    set template_patches {}
+    if {[dict exists $patches $template_place]} {
+        foreach patch [dict get $patches $template_place] {
+            if {[[$patch getTechLayer] getName] ne "M8"} { lappend template_patches $patch }
+        }
+    }
 
     set wire [odb::dbSWire_create $net ROUTED]
     set ties 0
@@ -252,10 +338,18 @@ foreach net_name {VDD VSS} {
                 $rail init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
                 $transform apply $rail
                 set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+                set covers {}
+                foreach strap $straps_m8 {
+                    if {$y - $pad >= [lindex $strap 0] && $y + $pad <= [lindex $strap 1]} { lappend covers [lrange $strap 2 3] }
+                }
+                if {![llength $covers]} continue
                 foreach strap $straps_m9 {
                     lassign $strap x half
                     if {$x - $half < [$rail xMin] || $x + $half > [$rail xMax]} continue
-                    if {[dict exists $stacks [list $x $y]]} continue
+                    set under 0
+                    foreach span $covers { if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { set under 1 } }
+                    if {!$under} continue
+                    if {[dict exists $stacks [list $x $y]] && "M4" in [lmap via [dict get $stacks [list $x $y]] { via_bottom $via }]} continue
                     lassign $template_place x_from y_from
                     foreach patch $template_patches {
                         odb::dbSBox_create $wire [$patch getTechLayer] [expr {[$patch xMin] + $x - $x_from}] \
@@ -274,7 +368,7 @@ foreach net_name {VDD VSS} {
             }
         }
     }
-    puts "pdn: $ties ties from $net_name macro rails to the M9 straps above them"
+    puts "pdn: $ties ties from $net_name macro rails to the M8 straps above them"
 }
 
 # CLEARANCE AT THE MACRO PINS
