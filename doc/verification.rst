@@ -32,12 +32,16 @@ run                 what it shows
 ``stops``           stops in each decision-word slot and in block column 0,
                     discarded columns whose new decision differs (R2)
 ``back_to_back``    frames after converged and capped frames (R3)
-``ingress``         stray bursts, restart, busy drop, counter saturation (R9)
+``ingress``         stray bursts, restart, busy drop, counter saturation (R9),
+                    interrupt latency of a stray word with the status link
+                    idle, at 24 phases of the two clocks
 ``core_reset``      core reset alone during load, decode and read-out, one
                     cycle and long, first frame as soon as ``dec_idle`` rises
                     with a non-default cap (R5, S2, S3)
 ``fab_reset``       fabric reset alone with ``irq`` pending, one cycle and
-                    long, a transfer in the first cycle after it (R4, R5, R6)
+                    long, a transfer in the first cycle after it (R4, R5, R6),
+                    fabric resets cutting a transfer of ``CONFIG`` with the
+                    core clock at 21.3 ns, each followed by a restart
 ``registers``       reset values, access types, unused addresses, AHB-Lite
                     idle and busy transfers
 ``test_mode``       the tester's direct core reset in test mode
@@ -46,53 +50,115 @@ run                 what it shows
                     clock slower than the fabric clock (S3)
 ==================  ==========================================================
 
-All twelve runs pass on the RTL in about 3.5 s of simulation.
+All twelve runs pass on the RTL in about 2.8 s of simulation (run r12).
+
+The interface specification gives the lag of the status registers only as a
+few fabric cycles. The ``ingress`` run holds ``irq`` to at most two core
+cycles and four fabric cycles (11.9 ns) after the edge that takes a stray
+word, when no status change is pending. The RTL takes at most 10.6 ns.
+
+Memory models
+-------------
+
+``tb/models`` holds the simulation models of the two macros, which the bench,
+the sign-off's gate-level runs and ``reset-x`` use. They follow the macros'
+own views rather than a convenient hold:
+
+* ``fakeram_256x128``: a write replaces the whole word and puts the old word
+  of its address on ``rd_out``, as the kit's Verilog model does (its OR of the
+  new word into the old one aside). An edge with ``ce_in`` low leaves
+  ``rd_out`` unknown. The Liberty view drives ``rd_out`` from every rising
+  edge of ``clk`` with no enable.
+* ``fakeregfile_64x64``: the kit's Verilog model has the pins of a
+  single-port macro and does not match the Liberty view, so the model follows
+  the Liberty view, in which ``rdata_out`` is driven from every rising edge of
+  ``rclk``. An edge with ``ren_in`` low leaves it unknown. A read of the word
+  written at the same edge returns the old word, which the router never uses.
+
+With these models the twelve runs pass in the four-state simulator, and in
+the two-state one with unknowns set to zeros, to ones and to random values.
+No part of the design uses a macro output after a write or a disabled edge.
 
 Unit benches
 ------------
 
 ``make unit`` runs the lane and check-update benches against 5,000 model
 vectors each at ``CANDIDATES`` 3, 4 and 5 (random, traced from a decode, and
-edge cases), and the periphery benches: the ingress table, the intrinsic sort
-against all 65,536 inputs, the output packing under back-pressure, and the
-link with each reset alone at odd and even transfer counts over several clock
-ratios. ``tb/unit/pipeline_tb.sv`` decodes every bench frame through the top
+edge cases), and the periphery benches: the ingress table with a forwarding
+register in front of the stage as in the top, the intrinsic sort against all
+65,536 inputs, the output packing under back-pressure, and the link with each
+reset alone at odd and even transfer counts over several clock ratios. ``tb/unit/pipeline_tb.sv`` decodes every bench frame through the top
 and measures the read-to-write latency at the bank pins (``make latency``);
 it reaches inside the design and is not part of the sign-off bench.
 
 Mutants
 =======
 
-The sign-off command's mutation check (run at commit ``0d33998``) catches 26
-of 30 mutants drawn over all modules (85% needed) and 18 of 20 in control
-logic (70% needed). The survivors below change no port behaviour that we
-could find:
+The sign-off command's mutation check (run r12) catches 27 of 30 mutants drawn over all modules (85% needed) and
+20 of 20 in control logic (70% needed). The draw is that of run r09, which
+caught 26 and 18. Three of the r09 survivors are now caught:
+
+=====================================  ==============  =======================================
+mutant                                 caught by       test
+=====================================  ==============  =======================================
+``config_send`` ignores the fabric     ``fab_reset``   a restart behind a fabric reset that
+end's hold                                             cuts a transfer of ``CONFIG``
+snapshot ``resend`` stuck at 1         ``ingress``     interrupt latency with the status link
+                                                       idle
+decision buffer ``odd_capture``        ``registers``   the memory models above
+inverted
+=====================================  ==============  =======================================
+
+* ``config_send`` ignoring the hold reloads the held configuration while the
+  fabric end is held. A fabric reset that cuts a transfer then lets the core
+  take the register's reset value, or a value written after the reset, before
+  the link reset reaches it. The ``fab_reset`` run writes ``CONFIG`` with the
+  cap of ``cap2`` twice, cuts the second transfer with a one-cycle fabric
+  reset 0 to 15 fabric cycles behind the write (core clock 21.3 ns), writes
+  ``CONFIG`` with 0 in the first cycle after the reset, and restarts a load at
+  once. The configuration sent after the link reset cannot have arrived, so
+  the restarted frame must decode with the cap of ``cap2``. The mutant fails
+  at the second of the six reset positions.
+* ``resend`` stuck at 1 sends snapshots back to back, so an event waits for a
+  transfer that carries nothing new. The mutant takes 12.0 to 21.8 ns to
+  raise ``irq`` after a stray word, against the bound of 11.9 ns.
+* ``odd_capture`` inverted takes slots 1 and 2 of a word from the memory
+  output two cycles after the read. The earlier model held its output, so the
+  word was the same. With the models above the output is then unknown or the
+  old word of a write, and the first read-out word is wrong.
+
+The three survivors change no port behaviour:
 
 =====================================  ========================================
 mutant                                 why no port shows it
 =====================================  ========================================
-``config_send`` ignores the fabric     the configuration register reloads while
-end's hold                             the fabric end is held, but its request
-                                       is low then, and the value it can show
-                                       is the reset value that the
-                                       specification requires anyway
-lane 1 clock gate always open          only power changes; lane outputs are
-                                       used only under the router's valid flags
-bank 5 write clock inverted            the write lands mid-cycle with the same
-                                       address and data; the one read that
-                                       could see it is replaced by the
-                                       router's own copy of the result
-reset value of a lane C4 register      masked by its valid flag
-snapshot ``resend`` stuck at 1         repeats values the fabric already holds;
-                                       only latency changes
-decision buffer ``odd_capture``        the memory output it loads changes only
-inverted                               on a read of that memory, so the word
-                                       held at the next use is the same; this
-                                       rests on the macro holding its output
-                                       through writes
+lane 1 clock gate test enable stuck    the gate closes only when no valid
+at 1                                   column is in C2 to C6, and every lane
+                                       output is used under its valid flag,
+                                       which is low and stays low in those
+                                       cycles with the gate open as well
+bank 5 write clock inverted            the write lands at the falling edge
+                                       with the same address, data and enable,
+                                       which come from registers. Only the
+                                       read at the next rising edge sees it
+                                       earlier, and the router replaces that
+                                       read with its delayed copy of the same
+                                       result
+reset value of a lane C4 register      the lane gate opens with the first
+                                       column in C2, and that edge overwrites
+                                       the register two cycles before the
+                                       column reaches C4. Until then it feeds
+                                       only data whose valid flag is low
 =====================================  ========================================
 
-26 of 30 is exactly the bar, so another draw may fail it.
+To check these, each mutant was built into a copy of the RTL (the write
+clock inverted at all six banks and the reset value changed in both lanes,
+which covers the drawn ones) and all twelve runs were repeated with every
+output port compared against the RTL in every core and fabric cycle. No port
+differed. The sign-off's proof ran out of time on the first and the third,
+and stops at the macro pin on the second. Its gate-level runs take no
+mutants, and with zero delays a falling-edge write would pass them too, so a
+write-clock fault of this kind is left to static timing.
 
 Own checks
 ==========

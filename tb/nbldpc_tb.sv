@@ -308,6 +308,8 @@ module nbldpc_tb;
   bit       events_unsure = 1'b0;   // set around resets, where events may be lost with the link
   bit       irq_watch = 1'b0;
   longint   irq_model_at = 0;       // fabric cycle of the last change of the expected interrupt
+  realtime  event_at = 0;           // time of the core edge that takes the last event's cause
+  int       event_total = 0;
 
   function automatic int sat(int value, int limit);
     return value >= limit ? limit : value + 1;
@@ -316,6 +318,8 @@ module nbldpc_tb;
   // An event is never reported once the fabric is in reset. Near a reset it may or may not be.
   function automatic void raise_event(int index);
     irq_model_at = fab_cyc;
+    event_at = $realtime + core_high;
+    event_total++;
     if (fab_rst_n !== 1'b1)
       return;
     if (events_unsure)
@@ -1435,6 +1439,39 @@ module nbldpc_tb;
     check_regs("after the sequence");
   endtask
 
+  // INTERRUPT LATENCY
+  // Each stray word meets an idle status link, so its snapshot must leave at once. The bound allows two core cycles
+  // to raise the request and four fabric cycles to synchronize it, take the snapshot and drive irq. The wait before
+  // each word moves it across the phases of the two clocks.
+  task automatic irq_latency(int trials);
+    int      events;
+    realtime bound;
+    realtime latency;
+    realtime worst;
+    bound = 2.0 * period_ns + 8.0 * FAB_HALF;
+    worst = 0;
+    ahb_write(REG_IRQ_ENABLE, 32'h4);
+    for (int i = 0; i < trials; i++) begin
+      clear_irq();
+      settle();
+      idle_cycles(1 + i % 8);
+      events = event_total;
+      core_post(CMD_SEND_WORDS, CLEAN, 400 + i, 1, 1'b0, 0, 0);
+      wait (event_total != events);
+      while (irq !== 1'b1 && $realtime - event_at <= bound)
+        @(negedge fab_clk);
+      latency = $realtime - event_at;
+      core_wait();
+      if (irq !== 1'b1)
+        fail($sformatf("irq still low %0.3f ns after a stray word with the status link idle (at most %0.3f)",
+                       latency, bound));
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("INFO irq follows a stray word within %0.3f ns over %0d phases", worst, trials);
+    clear_irq();
+  endtask
+
   // INGRESS ERRORS
   task automatic test_ingress();
     ahb_write(REG_IRQ_ENABLE, 32'h4);
@@ -1447,6 +1484,8 @@ module nbldpc_tb;
     send_words(CLEAN, 200, 1, 1'b0, 0, 0);
     check_regs("after one more stray word");
     clear_irq();
+
+    irq_latency(24);
 
     // restart inside a load
     start_frame(CLEAN, 1'b1, EXPECT_ACCEPT);
@@ -1560,6 +1599,8 @@ module nbldpc_tb;
   task automatic test_fab_reset();
     if (case_max[CAP2_FULL] != 8 || case_max[CAP2] == 8 || case_fits(CAP2_FULL, case_max[CAP2]))
       bench_error("cap2_full must need the reset cap and fail under the cap of cap2");
+    if (case_max[ZERO_ITER] == case_max[CAP2])
+      bench_error("zero_iter and cap2 must be made with different caps");
 
     // with irq pending
     ahb_write(REG_IRQ_ENABLE, 32'h7);
@@ -1640,6 +1681,32 @@ module nbldpc_tb;
     settle();
     events_unsure = 1'b0;
     check_regs("after stray words into a fabric reset");
+    clear_irq();
+
+    // A fabric reset cuts the transfer of a write of CONFIG, with the core clock below the fabric clock, and CONFIG
+    // is written again in the first cycle after it. A restart soon after the reset cannot yet have the configuration
+    // sent after the link reset, so it takes the cap that the core held, which both the write and the one before it
+    // set to that of cap2. The resets move across the transfer.
+    for (int j = 0; j < 16; j += 3) begin
+      set_config(case_max[CAP2]);
+      start_frame(CLEAN, 1'b1, EXPECT_ACCEPT);
+      send_words(CLEAN, 1, 40, 1'b0, 0, 0);
+      set_core_period(21.3);
+      idle_cycles(1);
+      ahb_write(REG_CONFIG, 32'(case_max[CAP2]));
+      fab_do(CMD_SETTLE, j, 0, 0, 0);
+      fab_reset(1, 1, 32'(case_max[ZERO_ITER]), 1'b0);
+      core_cap = case_max[CAP2];
+      send_words(CAP2, 0, 1, 1'b1, 0, 0);
+      core_cap = fab_config;
+      set_core_period(period_ns);
+      send_words(CAP2, 1, WORDS_IN - 1, 1'b0, 0, 0);
+      wait_all_done(40000);
+      settle();
+      events_unsure = 1'b0;
+      check_regs($sformatf("after a restart behind a fabric reset %0d cycles into a transfer of CONFIG", j));
+      clear_irq();
+    end
   endtask
 
   // REGISTERS

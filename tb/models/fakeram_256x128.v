@@ -10,13 +10,16 @@ module fakeram_256x128 (
 
     reg [127:0] memory [0:255];
 
-    // Writes replace the whole word, and the output keeps the last word read.
+    // A write replaces the whole word and puts the old word of its address on the output. An edge with the macro
+    // disabled leaves the output unknown, because the macro's views hold it only from one enabled edge to the next.
     always @(posedge clk) begin
-        if (ce_in & we_in) begin
-            memory[addr_in] <= wd_in;
-        end
-        if (ce_in & ~we_in) begin
+        if (ce_in) begin
+            if (we_in) begin
+                memory[addr_in] <= wd_in;
+            end
             rd_out <= memory[addr_in];
+        end else begin
+            rd_out <= {128{1'bx}};
         end
     end
 

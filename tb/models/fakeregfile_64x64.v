@@ -13,10 +13,13 @@ module fakeregfile_64x64 (
 
     reg [63:0] memory [0:63];
 
-    // A read of the word written at the same edge returns the old word.
+    // A read of the word written at the same edge returns the old word. A read clock edge with the read port
+    // disabled leaves the output unknown, because the macro's timing view drives it from every read clock edge.
     always @(posedge rclk) begin
         if (ren_in) begin
             rdata_out <= memory[raddr_in];
+        end else begin
+            rdata_out <= {64{1'bx}};
         end
     end
 

@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/unit
+build=${BUILD_DIR:-$root/build/unit}
 count=${UNIT_VECTOR_COUNT:-3000}
 threads=${UNIT_THREADS:-4}
 mkdir -p "$build"

@@ -56,7 +56,7 @@ if compile tb_misc "$rtl/nbldpc_forward.v" "$rtl/nbldpc_sync.v" "$rtl/nbldpc_clo
 fi
 
 # INPUT STAGE
-if compile tb_input "$rtl/nbldpc_input.v" "$rtl/nbldpc_input_sort.v" "$rtl/nbldpc_clock_gate.v" "$model"; then
+if compile tb_input "$rtl/nbldpc_forward.v" "$rtl/nbldpc_input.v" "$rtl/nbldpc_input_sort.v" "$rtl/nbldpc_clock_gate.v" "$model"; then
     run tb_input input_seed1 +seed=1
     run tb_input input_seed2 +seed=2 +frames=60
 fi

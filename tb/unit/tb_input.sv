@@ -41,21 +41,39 @@ module tb_input;
     wire          event_restart;
     wire          busy;
     wire          input_clk;
+    wire  [63:0]  word_data;
+    wire  [1:0]   word_tag;
+    wire          word_sof;
+    wire          word_valid;
+
+    // The stage reads the forwarding register's outputs, as in the top.
+    nbldpc_forward u_forward (
+        .clk        (clk),
+        .west_data  (west_data),
+        .west_tag   (west_tag),
+        .west_sof   (west_sof),
+        .west_valid (west_valid),
+        .east_data  (word_data),
+        .east_tag   (word_tag),
+        .east_sof   (word_sof),
+        .east_valid (word_valid)
+    );
 
     nbldpc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (rst | west_valid | busy),
+        .enable      (rst | word_valid | busy),
         .test_enable (1'b0),
         .gated_clk   (input_clk)
     );
 
     nbldpc_input u_input (
         .clk             (input_clk),
+        .free_clk        (clk),
         .rst             (rst),
-        .west_data       (west_data),
-        .west_tag        (west_tag),
-        .west_sof        (west_sof),
-        .west_valid      (west_valid),
+        .word_data       (word_data),
+        .word_tag        (word_tag),
+        .word_sof        (word_sof),
+        .word_valid      (word_valid),
         .strap_id        (STRAP),
         .accept          (accept),
         .frame_start     (frame_start),
