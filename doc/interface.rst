@@ -89,7 +89,9 @@ Own words of a frame that was cut by the reset are then counted as stray.
 
 The east outputs repeat the west inputs one cycle later, for every word and
 whatever the tag. The forwarding register has no reset and keeps forwarding
-while the instance is in reset.
+while the instance is in reset. It is the only register behind the west
+pins. The ingress filters the words at its outputs, so a west word reaches
+the ingress one cycle after the pins.
 
 North port
 ==========
@@ -140,8 +142,10 @@ offset   name            access  reset      fields
 * A write of 1 to an ``IRQ_STATUS`` bit clears it. An event that arrives in
   the same cycle as its clearing write sets the bit again.
 * ``FRAMES``, ``ERRORS``, ``LAST`` and ``STATUS`` show the last snapshot from
-  the core. They lag the core by a few fabric cycles. The counters are kept in
-  the core and are reset only by the core reset.
+  the core. They lag the core by a few fabric cycles. When no status transfer
+  is pending, an event reaches ``IRQ_STATUS`` and ``irq`` within two core
+  cycles and four fabric cycles. The counters are kept in the core and are
+  reset only by the core reset.
 * The frame done event is raised when the last word of a frame leaves the
   north port, and the not-converged event with it for a frame that hit the
   iteration cap.
@@ -162,9 +166,10 @@ core reset alone    load, decode and read-out end at once with no output; the ba
                     keep their values
 fabric reset alone  registers return to their reset values and ``irq`` falls; the link
                     resets, so the core receives ``CONFIG``'s reset value before its next
-                    frame; a frame in progress in the core continues with the
-                    configuration it captured; the first transfer after the reset ends
-                    is accepted
+                    accepted frame; a frame in progress in the core continues with the
+                    configuration it captured, and a restart before the value arrives
+                    takes the configuration the core holds; the first transfer after
+                    the reset ends is accepted
 both                each as above
 ==================  ===================================================================
 
