@@ -110,7 +110,7 @@ export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 25
 # The estimates before extraction miss a few port drivers' slew by some percent, so repair keeps a margin in hand.
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
