@@ -57,11 +57,30 @@ signoff-early: $(PLACE_DIR)/placed.def
 	signoff run signoff/nbldpc.toml -j $(SIGNOFF_CORES) --early $(PLACE_DIR)/placed.def --out build/signoff/early
 
 # HAND-OFF
-# The pin order comes from the final routed layout.
-PIN_DEF ?= $(FINISH_DIR)/final.def
+# GDS, abstract, Liberty at each corner, netlist, parasitics, constraints of each mode and pin order, from the
+# signed-off database into build/nbldpc/handoff (rules in flow/views.mk).
+.PHONY: handoff check-lef-pins check-pin-load check-insertion
+handoff: $(HANDOFF_FILES)
+	@ls -l $(HANDOFF_FILES)
 
-pin-order: $(PIN_DEF)
-	$(PYTHON) scripts/pin_order.py $(PIN_DEF) --output views/nbldpc_pins.txt
+# The pin order comes from the final routed layout.
+pin-order: $(HANDOFF_PINS)
+
+# east pins against their west twins in the released abstract
+RELEASED_LEF ?= $(HANDOFF_DIR)/$(DESIGN_NAME).lef
+check-lef-pins:
+	$(PYTHON) scripts/check_lef_pins.py $(RELEASED_LEF)
+
+# load on the east outputs in every constraint file of the block against the west pins of the released slow view
+RELEASED_SLOW_LIB ?= $(HANDOFF_DIR)/$(DESIGN_NAME)_ss.lib
+PIN_LOAD_SDC ?= $(filter-out constraints/$(DESIGN_NAME)_pair_%,$(wildcard constraints/$(DESIGN_NAME)_*.sdc))
+check-pin-load:
+	$(PYTHON) scripts/check_pin_load.py --lib $(RELEASED_SLOW_LIB) $(PIN_LOAD_SDC)
+
+# clock tree arcs of the views just built against the clock report of each corner
+check-insertion: $(VIEW_LIBS) $(CLOCK_CORNER_REPORTS)
+	$(PYTHON) scripts/check_insertion.py --slow ss --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKEW) \
+	    $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(CLOCK_CORNER_DIR)/clock_report_$(corner).txt)
 
 vt-share: $(PLACE_DIR)/placed.def
 	$(PYTHON) scripts/vt_share.py $(PLACE_DIR)/placed.def

@@ -50,4 +50,71 @@ $(VIEW_LEF) $(VIEW_NETLIST): $(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib ;
 views-trial:
 	$(MAKE) views VIEW_SOURCE=$(CTS_DIR)/cts.odb VIEW_PARASITICS=estimate VIEWS_DIR=$(BUILD_DIR)/views_trial
 
+# HAND-OFF
+# What the integrator receives, gathered in one folder from the signed-off database: the views of the rules above,
+# the GDS, the sign-off's parasitics, the constraints of each mode and the pin order. make handoff builds it.
+HANDOFF_BUILD_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_GDS ?= $(FINISH_DIR)/final.gds
+PIN_DEF ?= $(FINISH_DIR)/final.def
+HANDOFF_MODES = func shift
+HANDOFF_PINS = $(HANDOFF_BUILD_DIR)/$(DESIGN_NAME)_pins.txt
+HANDOFF_FILES = $(addprefix $(HANDOFF_BUILD_DIR)/$(DESIGN_NAME), .gds .lef .v \
+    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
+    $(HANDOFF_PINS)
+
+$(HANDOFF_BUILD_DIR)/$(DESIGN_NAME).gds: $(HANDOFF_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_BUILD_DIR)/$(DESIGN_NAME).lef: $(VIEW_LEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_BUILD_DIR)/$(DESIGN_NAME).v: $(VIEW_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_BUILD_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Parasitics older than the database are those of an earlier layout, so they are refused.
+$(HANDOFF_BUILD_DIR)/$(DESIGN_NAME)_%.spef: $(VIEW_SPEF_ss) $(VIEW_SPEF_tt) $(VIEW_SPEF_ff) $(VIEW_SOURCE)
+	@mkdir -p $(@D)
+	@test $(VIEW_SPEF_$*) -nt $(VIEW_SOURCE) || { echo "handoff: $(VIEW_SPEF_$*) is older than $(VIEW_SOURCE)"; exit 1; }
+	cp $(VIEW_SPEF_$*) $@
+
+# one session writes the mode's constraints on the slow corner, a second reads them back on the netlist
+$(HANDOFF_BUILD_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc $(BLOCK_SDC) scripts/handoff_sdc.tcl \
+        $(VIEW_SOURCE) $(VIEW_SPEF_ss) $(HANDOFF_BUILD_DIR)/$(DESIGN_NAME).v
+	@mkdir -p $(@D)
+	HANDOFF_STEP=write HANDOFF_DB=$(VIEW_SOURCE) HANDOFF_SPEF=$(VIEW_SPEF_ss) HANDOFF_MODE_SDC=$< HANDOFF_SDC=$@ \
+	    NUM_CORES=$(VIEW_CORES) $(RUN_LAYOUT) scripts/handoff_sdc.tcl > $(@D)/sdc_$*.log 2>&1 || { tail -20 $(@D)/sdc_$*.log; exit 1; }
+	$(call unmatched,$(@D)/sdc_$*.log)
+	HANDOFF_STEP=read HANDOFF_NETLIST=$(HANDOFF_BUILD_DIR)/$(DESIGN_NAME).v HANDOFF_SDC=$@ NUM_CORES=$(VIEW_CORES) \
+	    $(RUN_LAYOUT) scripts/handoff_sdc.tcl > $(@D)/sdc_$*_read.log 2>&1 || { tail -20 $(@D)/sdc_$*_read.log; exit 1; }
+	grep '^handoff:' $(@D)/sdc_$*_read.log
+
+$(HANDOFF_PINS): $(PIN_DEF) scripts/pin_order.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_order.py $(PIN_DEF) --output $@
+
+# CLOCK REPORT AT EACH CORNER
+# The clock report of the final layout once for each corner, each in a session of its own on the sign-off's
+# parasitics of that corner. The clock pins see what the timing views saw, so the views' clock tree arcs can be
+# compared with these reports. make clock-report writes them beside its own.
+CLOCK_CORNER_DIR ?= $(FINISH_DIR)
+CLOCK_CORNER_DEF ?= $(FINISH_DIR)/final.def
+CLOCK_CORNER_REPORTS = $(foreach corner,$(VIEW_CORNERS),$(CLOCK_CORNER_DIR)/clock_report_$(corner).txt)
+
+clock-report: $(CLOCK_CORNER_REPORTS)
+
+$(CLOCK_CORNER_DIR)/clock_report_%.txt: $(CLOCK_CORNER_DEF) $(VIEW_SPEF_ss) $(VIEW_SPEF_tt) $(VIEW_SPEF_ff) \
+        scripts/clock_report.tcl $(VIEW_SDC) $(BLOCK_SDC)
+	@mkdir -p $(@D)
+	DEF_FILE=$(CLOCK_CORNER_DEF) SPEF_FILE=$(VIEW_SPEF_$*) LIB_FILES="$(VIEW_LIB_FILES_$*)" CLOCK_REPORT_SDC=$(VIEW_SDC) \
+	    CLOCK_REPORT_CORNER=$* $(CLOCK_REPORT) > $(@D)/clock_report_$*.log 2>&1; status=$$?; \
+	    grep -E '^(FAIL|clock|core_clk|fab_clk|[0-9]+ sinks)' $(@D)/clock_report_$*.log; test $$status -eq 0
+	cp $(@D)/clock_report_$*.log $@
+
 include flow/pair/pair.mk

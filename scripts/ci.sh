@@ -31,6 +31,10 @@ step unit make unit
 step reset_x make reset-x
 step reset_x_fails bash tests/test_reset_x.sh
 
+# HAND-OFF, FROM THE COMMITTED VIEWS
+step lef_pins make check-lef-pins
+step pin_load make check-pin-load
+
 # FUNCTION
 step function make signoff-function
 

@@ -23,7 +23,7 @@ proc read_checked {args} {
 proc report {} {
     global failures
 
-    # LAYOUT AT THE SLOW CORNER
+    # LAYOUT AT ONE CORNER
     read_lef [setting TECH_LEF]
     foreach lef [concat [setting SC_LEF] [setting ADDITIONAL_LEFS]] { read_lef $lef }
     foreach lib [setting LIB_FILES] { read_liberty $lib }
@@ -68,6 +68,7 @@ proc report {} {
     # The insertion delay is the latest rising arrival at a sink, and the skew is the spread of those arrivals over all
     # sinks of the clock.
     set arrivals {}
+    set clock_sinks {}
     foreach pin $sinks {
         set clocks [get_property $pin clocks]
         if {[llength $clocks] != 1} {
@@ -80,12 +81,14 @@ proc report {} {
             continue
         }
         dict lappend arrivals [get_name $clocks] [list $arrival [get_full_name $pin]]
+        dict lappend clock_sinks [get_name $clocks] $pin
     }
 
     set insertion_limit [setting CLOCK_MAX_INSERTION]
     set skew_limit [setting CLOCK_MAX_SKEW]
     set clock_names [setting CLOCK_REPORT_CLOCKS]
-    puts "clock report on [file tail [setting DEF_FILE]], slow corner, propagated clocks, $source"
+    set constraints [file tail [setting CLOCK_REPORT_SDC]]
+    puts "clock report on [file tail [setting DEF_FILE]], corner $::corner, $constraints, propagated clocks, $source"
     puts "[llength $sinks] sinks, $macro_sinks of them macro clock pins"
     foreach clock [dict keys $arrivals] {
         if {$clock ni $clock_names} { fail "$clock reaches [llength [dict get $arrivals $clock]] sinks but is not reported" }
@@ -108,6 +111,38 @@ proc report {} {
         if {$latest > $insertion_limit} { fail "$clock insertion delay [picoseconds $latest] ps is over $insertion_limit ps" }
         if {$skew > $skew_limit} { fail "$clock skew [picoseconds $skew] ps is over $skew_limit ps" }
     }
+
+    # FIGURES FOR THE TIMING VIEWS
+    # The views carry the tree's latest and earliest arrivals without derates, counted from the clock pin, so the
+    # derates are removed here and the arrivals are taken from the port. The earliest is the early arrival, as in
+    # the views.
+    unset_timing_derate
+    foreach clock $clock_names {
+        if {![dict exists $clock_sinks $clock]} continue
+        set ports [get_property [get_clocks $clock] sources]
+        if {[llength $ports] != 1} {
+            fail "$clock has [llength $ports] sources"
+            continue
+        }
+        set port [lindex $ports 0]
+        set port_late [get_property $port arrival_max_rise]
+        set port_early [get_property $port arrival_min_rise]
+        set transition [get_property $port slew_max_rise]
+        set latest -1e9
+        set earliest 1e9
+        foreach pin [dict get $clock_sinks $clock] {
+            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+            set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
+        }
+        puts [format "%s model latest %.2f ps earliest %.2f ps transition %.2f ps (without derates)" \
+            $clock [expr {$latest - $port_late}] [expr {$earliest - $port_early}] $transition]
+    }
+}
+
+# The flow's Liberty files are those of the slow corner, unless a corner is named with its own files.
+set corner SS
+if {[info exists ::env(CLOCK_REPORT_CORNER)] && $::env(CLOCK_REPORT_CORNER) ne ""} {
+    set corner [string toupper $::env(CLOCK_REPORT_CORNER)]
 }
 
 if {[catch report message]} {

@@ -44,6 +44,9 @@ step pair_flow make pair
 step pair_signoff signoff run signoff/nbldpc_pair.toml -j "$cores" --out build/signoff/nbldpc_pair
 step flat_timing make -k flat-timing
 
+# RELEASE
+step insertion make check-insertion
+
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -37,3 +37,235 @@ def test_pin_order_fails_without_pins(tmp_path):
     result = run("pin_order.py", CASES / "vt_ok.def", "--output", tmp_path / "pins.txt")
     assert result.returncode == 1
     assert "FAIL pin_order" in result.stdout
+
+
+# EAST AND WEST PINS OF THE ABSTRACT
+def test_lef_pins_pass_on_matching_twins():
+    result = run("check_lef_pins.py", CASES / "lef_pins_ok.lef")
+    assert result.returncode == 0
+    assert "PASS check_lef_pins: 3 east_ pins" in result.stdout
+
+
+def test_lef_pins_fail_on_offset():
+    result = run("check_lef_pins.py", CASES / "lef_pins_offset.lef")
+    assert result.returncode == 1
+    assert "east_data[1] (M6 2.224-2.256 depth 0.070) differs from west_data[1]" in result.stdout
+
+
+def test_lef_pins_fail_on_layer():
+    result = run("check_lef_pins.py", CASES / "lef_pins_layer.lef")
+    assert result.returncode == 1
+    assert "east_valid (M6" in result.stdout
+
+
+def test_lef_pins_fail_on_width():
+    result = run("check_lef_pins.py", CASES / "lef_pins_shape.lef")
+    assert result.returncode == 1
+    assert "east_data[0] (M4 2.000-2.018" in result.stdout
+
+
+def test_lef_pins_fail_on_depth():
+    result = run("check_lef_pins.py", CASES / "lef_pins_depth.lef")
+    assert result.returncode == 1
+    assert "east_valid (M4 2.384-2.408 depth 0.050)" in result.stdout
+
+
+def test_lef_pins_fail_on_order():
+    result = run("check_lef_pins.py", CASES / "lef_pins_order.lef")
+    assert result.returncode == 1
+    assert "order differs at position 0" in result.stdout
+
+
+def test_lef_pins_fail_without_twin():
+    result = run("check_lef_pins.py", CASES / "lef_pins_twin.lef")
+    assert result.returncode == 1
+    assert "west_valid has no twin east_valid" in result.stdout
+    assert "east_ready has no twin west_ready" in result.stdout
+
+
+def test_lef_pins_fail_off_the_edge():
+    result = run("check_lef_pins.py", CASES / "lef_pins_edge.lef")
+    assert result.returncode == 1
+    assert "east_data[1] has no shape on the east edge" in result.stdout
+
+
+def test_lef_pins_fail_on_unread_shape():
+    result = run("check_lef_pins.py", CASES / "lef_pins_polygon.lef")
+    assert result.returncode == 1
+    assert "cannot read 'POLYGON" in result.stdout
+
+
+def test_lef_pins_fail_without_macro():
+    result = run("check_lef_pins.py", CASES / "vt_ok.def")
+    assert result.returncode == 1
+    assert "0 macros" in result.stdout
+
+
+def test_lef_pins_fail_on_missing_file():
+    result = run("check_lef_pins.py", CASES / "absent.lef")
+    assert result.returncode == 1
+    assert "FAIL check_lef_pins" in result.stdout
+
+
+# INSERTION DELAY OF THE VIEWS
+def insertion(library=None, report=None):
+    corner = ["--corner", "ss", library or CASES / "view_ss.lib", report or CASES / "clock_report_ss.txt"]
+    return run("check_insertion.py", "--slow", "ss", "--max-insertion", "350", "--max-skew", "80", *corner)
+
+
+def edited(tmp_path, name, old, new):
+    text = (CASES / name).read_text()
+    assert text.count(old) == 1
+    path = tmp_path / name
+    path.write_text(text.replace(old, new))
+    return path
+
+
+def test_insertion_passes_when_view_and_report_agree():
+    result = insertion()
+    assert result.returncode == 0
+    assert "PASS check_insertion: 2 clock and corner pairs" in result.stdout
+
+
+def test_insertion_reads_the_view_at_the_port_transition(tmp_path):
+    report = edited(tmp_path, "clock_report_ss.txt",
+                    "core_clk model latest 130.00 ps earliest 100.00 ps transition 0.00 ps",
+                    "core_clk model latest 135.00 ps earliest 105.00 ps transition 5.00 ps")
+    assert insertion(report=report).returncode == 0
+
+
+def test_insertion_fails_when_view_and_report_differ(tmp_path):
+    report = edited(tmp_path, "clock_report_ss.txt", "core_clk model latest 130.00", "core_clk model latest 128.00")
+    result = insertion(report=report)
+    assert result.returncode == 1
+    assert "SS core_clk: the view's latest arrival is +2.00 ps from the report" in result.stdout
+
+
+def test_insertion_fails_over_the_limit():
+    result = run("check_insertion.py", "--slow", "ss", "--max-insertion", "120", "--max-skew", "80",
+                 "--corner", "ss", CASES / "view_ss.lib", CASES / "clock_report_ss.txt")
+    assert result.returncode == 1
+    assert "SS core_clk: report insertion delay 136.5 ps is over 120 ps" in result.stdout
+    assert "SS core_clk: view insertion delay 130.0 ps is over 120 ps" in result.stdout
+
+
+def test_insertion_fails_over_the_skew_limit():
+    result = run("check_insertion.py", "--slow", "ss", "--max-insertion", "350", "--max-skew", "10",
+                 "--corner", "ss", CASES / "view_ss.lib", CASES / "clock_report_ss.txt")
+    assert result.returncode == 1
+    assert "SS core_clk: report skew 20.0 ps is over 10 ps" in result.stdout
+    assert "SS core_clk: view skew 30.0 ps is over 10 ps" in result.stdout
+
+
+def test_insertion_fails_when_the_view_has_no_tree_arc(tmp_path):
+    library = edited(tmp_path, "view_ss.lib", "timing_type : max_clock_tree_path;\n        cell_rise(tree) {\n"
+                     "          values(\"52,57,62\");", "timing_type : combinational;\n        cell_rise(tree) {\n"
+                     "          values(\"52,57,62\");")
+    result = insertion(library=library)
+    assert result.returncode == 1
+    assert "fab_clk has no max_clock_tree_path arc, so the view carries no insertion delay" in result.stdout
+
+
+def test_insertion_fails_outside_the_table(tmp_path):
+    report = edited(tmp_path, "clock_report_ss.txt", "transition 0.00 ps (without derates)\nfab_clk",
+                    "transition 25.00 ps (without derates)\nfab_clk")
+    result = insertion(report=report)
+    assert result.returncode == 1
+    assert "transition 25.0 ps is outside the table" in result.stdout
+
+
+def test_insertion_fails_on_an_unread_report_line(tmp_path):
+    report = edited(tmp_path, "clock_report_ss.txt", "fab_clk mean 54.0 ps", "fab_clk mean about 54 ps")
+    result = insertion(report=report)
+    assert result.returncode == 1
+    assert "cannot read 'fab_clk mean about 54 ps'" in result.stdout
+
+
+def test_insertion_fails_on_an_unfinished_report(tmp_path):
+    report = edited(tmp_path, "clock_report_ss.txt", "clock report: 0 failures\n", "")
+    result = insertion(report=report)
+    assert result.returncode == 1
+    assert "no verdict line" in result.stdout
+
+
+def test_insertion_fails_on_a_failed_report(tmp_path):
+    report = edited(tmp_path, "clock_report_ss.txt", "clock report: 0 failures", "clock report: 1 failures")
+    result = insertion(report=report)
+    assert result.returncode == 1
+    assert "the clock report itself failed" in result.stdout
+
+
+def test_insertion_fails_on_a_missing_figure(tmp_path):
+    report = edited(tmp_path, "clock_report_ss.txt",
+                    "fab_clk model latest 52.00 ps earliest 50.00 ps transition 0.00 ps (without derates)\n", "")
+    result = insertion(report=report)
+    assert result.returncode == 1
+    assert "fab_clk has no model line" in result.stdout
+
+
+def test_insertion_fails_on_the_wrong_corner():
+    result = run("check_insertion.py", "--slow", "tt", "--max-insertion", "350", "--max-skew", "80",
+                 "--corner", "tt", CASES / "view_ss.lib", CASES / "clock_report_ss.txt")
+    assert result.returncode == 1
+    assert "the report is of corner SS, not TT" in result.stdout
+
+
+def test_insertion_fails_on_a_missing_report():
+    result = insertion(report=CASES / "absent.txt")
+    assert result.returncode == 1
+    assert "FAIL check_insertion" in result.stdout
+
+
+def test_insertion_fails_on_a_broken_view(tmp_path):
+    library = edited(tmp_path, "view_ss.lib", "capacitance : 2.5;", "capacitance : 2.5")
+    result = insertion(library=library)
+    assert result.returncode == 1
+    assert "capacitance runs into" in result.stdout
+
+
+# LOAD OF THE EAST OUTPUTS
+def pin_load(*sdc):
+    return run("check_pin_load.py", "--lib", CASES / "view_ss.lib", *[CASES / name for name in sdc])
+
+
+def test_pin_load_passes_over_the_west_capacitance():
+    result = pin_load("pin_load_ok.sdc")
+    assert result.returncode == 0
+    assert "largest west_ pin capacitance 7.140 fF at west_data[1]" in result.stdout
+    assert "least east load 8.000 fF" in result.stdout
+
+
+def test_pin_load_fails_under_the_west_capacitance():
+    result = pin_load("pin_load_ok.sdc", "pin_load_low.sdc")
+    assert result.returncode == 1
+    assert "pin_load_low.sdc: east_data[0] is loaded with 4.000 fF, under the 7.140 fF" in result.stdout
+
+
+def test_pin_load_fails_on_an_unloaded_output():
+    result = pin_load("pin_load_partial.sdc")
+    assert result.returncode == 1
+    assert "east_valid is loaded with 0.000 fF" in result.stdout
+
+
+def test_pin_load_fails_on_a_low_early_load():
+    result = pin_load("pin_load_min.sdc")
+    assert result.returncode == 1
+    assert "loaded with 2.000 fF" in result.stdout
+
+
+def test_pin_load_fails_on_an_unread_command():
+    result = pin_load("pin_load_variable.sdc")
+    assert result.returncode == 1
+    assert "cannot read 'set_load $east_load" in result.stdout
+
+
+def test_pin_load_fails_on_a_missing_source():
+    result = pin_load("pin_load_missing.sdc")
+    assert result.returncode == 1
+    assert "pin_load_absent.sdc" in result.stdout
+
+
+def test_pin_load_fails_on_a_missing_view():
+    result = run("check_pin_load.py", "--lib", CASES / "absent.lib", CASES / "pin_load_ok.sdc")
+    assert result.returncode == 1
+    assert "FAIL check_pin_load" in result.stdout

@@ -1,0 +1,3 @@
+source pin_load_common.sdc
+# EAST LOAD
+set_load -min 2 [get_ports east_*]

@@ -1,0 +1,2 @@
+# EAST LOAD
+set_load 8 [get_ports east_data*]
