@@ -7,8 +7,6 @@ set corner $::env(VIEW_CORNER)
 # Each corner is written in a session of its own. With several corners loaded, every view gets the slow
 # clock-to-output, which hides hold misses at the next level.
 foreach lib $::env(VIEW_LIB_FILES) { read_liberty $lib }
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
@@ -35,6 +33,11 @@ switch $::env(VIEW_PARASITICS) {
     }
     default { error "views: VIEW_PARASITICS must be signoff, extract or estimate" }
 }
+
+# The port budgets count from the mean clock arrival, which the constraints take when they are read, so they follow
+# the parasitics.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
 
 # TIMING VIEW
 set name $::env(DESIGN_NAME)
