@@ -5,39 +5,57 @@ Integration notes
 ``nbldpc`` is delivered as a hard macro for the controller's decoder strip.
 Four copies abut east to west between the hard-decision decoder row (south)
 and the buffer manager (north). These notes cover what the chip integrator
-connects and balances. The ports and registers are in the interface
-specification.
+places, connects and balances. The ports and registers are in the interface
+specification. Every figure below is from run r12 unless another run is
+named, and every slack, power and drop figure rests on the SRAMs'
+typical-only views and is an estimate.
 
 Hand-off
 ========
 
+``make handoff`` writes the set into ``build/nbldpc/handoff/`` from the
+signed-off database, each timing view in a session of its own corner.
+
 =========================  ==================================================
-view                       source
+view                       file
 =========================  ==================================================
-GDS                        ``make finish``, final routed layout with fill
-LEF abstract               ``views/nbldpc.lef``, written by ``make views``
-Liberty at SS, TT and FF   ``views/nbldpc_ss.lib``, ``_tt.lib``, ``_ff.lib``,
-                           one corner per session, on the sign-off's
+GDS                        ``nbldpc.gds``, final routed layout with fill; the
+                           memories are black boxes, as the kit has no
+                           layout for them
+LEF abstract               ``nbldpc.lef``, also committed as
+                           ``views/nbldpc.lef``
+Liberty at SS, TT and FF   ``nbldpc_ss.lib``, ``_tt.lib``, ``_ff.lib``, also
+                           committed in ``views/``, on the sign-off's
                            parasitics, from an SDC without driving cells
-netlist, SPEF, SDC         ``make views`` (``build/nbldpc/views/``),
-                           ``constraints/nbldpc_func.sdc`` and
-                           ``constraints/nbldpc_shift.sdc``
-pin order                  ``views/nbldpc_pins.txt``, written by
-                           ``make pin-order``
+netlist                    ``nbldpc.v``, without taps and fill
+SPEF                       ``nbldpc_ss.spef``, ``_tt.spef``, ``_ff.spef``
+SDC                        ``nbldpc_func.sdc`` and ``nbldpc_shift.sdc``, one
+                           self-contained file per mode
+pin order                  ``nbldpc_pins.txt``
 =========================  ==================================================
 
-The Liberty views carry no derates, because the model writer drops them.
-The chip's timing applies its own 5% to their arcs, as ``nbldpc_pair`` does.
-The views are written with ``strap_id`` free, so paths that depend on the
-strap carry the slower arc of the compare (up to 18 ps on ``west_tag`` at
-SS, run r09).
+Use the functional SDC for the chip's own timing of the block's ports, and
+the shift SDC for scan. The Liberty views carry no derates, because the model
+writer drops them, so the chip's timing applies its own 5% to their arcs, as
+``nbldpc_pair`` does.
+
+Three exit checks run on the released views:
+
+* ``make check-lef-pins``: every ``east_`` pin has its ``west_`` twin's
+  offset, order, layer and shape (68 pairs on M4 and M6).
+* ``make flat-timing``: the pair timed flat and through the views, at SS and
+  FF in both modes.
+* ``make check-insertion``: the views' clock tree arcs against the clock
+  report of the signed-off database at each corner, within 1 ps.
 
 Abutment
 ========
 
 * The copies abut with no gap. The ``east_*`` pins of one copy lie at the
-  same offsets, in the same order and on the same layers (M4 and M6) as the
-  ``west_*`` pins of the next, so the buses join pin to pin.
+  same offsets, in the same order and on the same layers as the ``west_*``
+  pins of the next, so the buses join pin to pin.
+* Each west pin meets one port buffer within 7 um, and presents at most
+  1.16 fF in the slow view. The east outputs are timed with 4 fF.
 * Tie ``strap_id`` of each copy to its position (0 to 3). A copy takes only
   frames whose tag equals its strap.
 * The ingress bus enters the westmost copy. Each copy repeats it after one
@@ -53,9 +71,22 @@ Clocks and resets
   the south edge on M7. They are asynchronous to each other.
 * Balance the copies' clock pins against each other. Port budgets count from
   the mean clock arrival at the registers, so the insertion delay of two
-  identical copies cancels across their boundary. The insertion delay inside
-  the block (at most 350 ps at SS, with at most 80 ps of skew) is given by
-  the Liberty views once they are built.
+  identical copies cancels across their boundary. The views carry the
+  insertion delay as clock tree path arcs:
+
+  ======  ============  ==============  =======  ===============
+  corner  clock         insertion, max  skew     arcs (min, max)
+  ======  ============  ==============  =======  ===============
+  SS      ``core_clk``  232.0 ps        29.5 ps  182.7, 221.0 ps
+  SS      ``fab_clk``   75.1 ps         5.2 ps   60.8, 71.5 ps
+  TT      ``core_clk``  170.4 ps        20.6 ps  136.1, 162.3 ps
+  TT      ``fab_clk``   56.9 ps         4.0 ps   46.5, 54.2 ps
+  FF      ``core_clk``  137.3 ps        16.9 ps  109.9, 130.8 ps
+  FF      ``fab_clk``   47.0 ps         3.6 ps   38.4, 44.7 ps
+  ======  ============  ==============  =======  ===============
+
+  The arcs are taken without the clock port's driving cell, which the chip
+  supplies. The specification's limits are 350 ps and 80 ps at SS.
 * ``core_rst_n`` is asynchronous and is synchronized inside the block.
   ``fab_rst_n`` is the AHB-Lite HRESETn and must be released in step with
   ``fab_clk``. Either may be pulsed alone, for any width.
@@ -65,7 +96,8 @@ Clocks and resets
 Port budgets
 ============
 
-The block closes its ports with 60 ps of margin on core ports and 70 ps on
+Budgets count from the mean clock arrival at the block's registers. The
+block closes its ports with 60 ps of margin on core ports and 70 ps on
 AHB-Lite ports against the specification, for the strip's port buffers and
 the clock mismatch between copies (see the specification, Port budgets).
 
@@ -80,6 +112,13 @@ ports           what the integrator may assume
 ``ahb_*``       1.25 ns in and out of the 2.5 ns fabric period
 ==============  ===========================================================
 
+The chip needs no delay on these ports. The two-copy level ``nbldpc_pair``
+is judged by the sign-off command from the pair's own clock port instead of
+the copies' registers, which adds the copies' insertion delay to every port
+and turns the north inputs' zero hold budget into a miss. The pair's flow
+leaves that hold unrepaired, and the items stand open as ``tool:`` rows in
+``signoff/pending``.
+
 Power
 =====
 
@@ -88,23 +127,48 @@ The static drop limit of 3% per rail is shared as 2% inside the block and
 straps under an area array of 16 um bumps at a 25 um pitch, VDD and VSS in a
 checkerboard, four points along each strap under a bump
 (``scripts/bump_sources.py`` writes them into the sign-off configuration).
-The chip must feed the strip at least that densely. Two rows of bumps 46 um
+The chip must feed the strip at least that densely. The block's worst drop
+is 1.69% on VDD and 1.65% on VSS, both at a bank. Two rows of bumps 46 um
 apart gave about 2.9% at the banks (run r06).
 
+* M9 straps of each net stand every 2.7 um (1.0 um wide) and M8 straps every
+  5.4 um (0.4 um wide, on a rail of their own net). Every macro rail reaches
+  M9 through stacks of its own (``make check-macro-access``).
 * At the workload each bank draws 5.9 mW by its typical-only Liberty view
   and the specification's 1.0 mW on top, and each intrinsic memory 3.0 mW
-  and 2.0 mW. The macros take 61 of the block's 84 mW, so power and drop are
-  estimates.
-* M9 straps of each net stand every 2.7 um (1.0 um wide) and M8 straps every
-  5.4 um (0.4 um wide, on a rail of their own net).
-* About one rail in ten on each macro lies under an M8 strap of the other
-  net and gets no stack. The macro joins its rails inside, so those rails
-  carry no current of their own.
+  and 2.0 mW. The macros take 61.5 of the block's 85.3 mW.
 
 Scan
 ====
 
 Eight chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 on
-``core_clk`` (871 or 872 flops) and chain 7 on ``fab_clk`` (99 flops). Every
+``core_clk`` (862 or 863 flops) and chain 7 on ``fab_clk`` (99 flops). Every
 flop inverts, so a chain of odd length returns the pattern inverted. Shift at
 100 MHz with ``scan_en`` and ``test_mode`` high.
+
+Outline
+=======
+
+The die is 282.4 x 91.5 um (3.1:1) at 54% starting utilization, against the
+specification's about 4:1. The upright memories (84 um) set the core's
+height. The other outlines that were tried:
+
+==========================  ==============  ==========================================
+outline                     die             result
+==========================  ==============  ==========================================
+all macros turned, 4:1      319.7 x 81.3    1,036 memory pins without access (r10)
+upright memories, 4:1       366.1 x 91.5    41.7%, 6 to 7% more wire, 13 to 23 ps
+                                            less slack on global routes (r11)
+upright memories, 3.1:1     282.4 x 91.5    released
+==========================  ==============  ==========================================
+
+A strip of four copies is 1,129.5 um long.
+
+Open items
+==========
+
+These are listed in ``signoff/pending`` with their figures:
+
+* ``outline``: 3.1:1 rather than 4:1, for the reason above.
+* the pair's port budgets, counted by the sign-off command from the pair's
+  clock port (``tool:``).

@@ -469,13 +469,16 @@ Floorplan
 =========
 
 The outline is derived from the netlist: standard cells at the area of their
-scan twins (6,541 um2) plus the ten macros (7,022 um2), at 54% starting
+scan twins (6,502 um2) plus the ten macros (7,022 um2), at 54% starting
 utilization. The core must be at least as tall as an upright memory (84 um)
 with its halo and a band of rows above it, so it is 89.4 um tall, and the
-area then sets its width to 281.1 um. With the 1.08 um margin the die is
-283.2 x 91.5 um, an aspect of 3.1:1 rather than the specification's 4:1
-(finding I1 of the design review). The numbers are recomputed by query at
-every run.
+area then sets its width to 280.2 um. With the 1.08 um margin the die is
+282.4 x 91.5 um (25,845 um2), an aspect of 3.1:1 rather than the
+specification's 4:1 (finding I1 of the design review). The numbers are
+recomputed by query at every run. Runs r10 and r11 give the two other
+outlines: all macros turned (4:1 at 54%) leaves 1,036 memory pins without
+access, and 4:1 with upright memories (366 x 91.5 um, 41.7%) costs 6 to 7%
+more wire and 13 to 23 ps of slack on global routes.
 
 * Macros. No macro is turned, because the memories' M4 pins are reached only
   along M4 tracks. Intrinsic memories 0 and 2 stand side by side at the west
@@ -489,8 +492,14 @@ every run.
   the middle and the east memories, and the router and the four check-update
   units between the north and south banks, so the forwarding loop stays
   short.
+* Port columns. A column of rows 3.78 um wide runs between each short edge
+  and its outer memory. It holds the west and east port buffers, fixed at
+  their pins, so a west pin presents one buffer input and a few microns of
+  wire (at most 1.16 fF in the slow view). The column is wide enough for an M9
+  strap of each net to cross its rails.
 * Keep-outs. Rows are cut 2.16 um around every macro, and a band of 3 um of
-  rows runs above the memories.
+  rows runs above the memories. Every macro moves by up to 0.68 um along its
+  row so that its pin edge lies midway between two M9 straps.
 * Pins. ``west_`` and ``east_`` pins alternate between M4 and M6 at the same
   offsets and in the same order on both short edges. ``dec_`` pins are at
   mid-width of the north edge on M5 and M7, between the north banks. The
@@ -505,3 +514,9 @@ every run.
   through short rails, which is why M9 is that dense. Halving the M9 pitch
   from 5.4 to 2.7 um took the drop at a bank from 4.4% to 2.8% with the
   same feed points (run r06).
+* Macro hookup. Every macro rail reaches M9 through stacks of its own. Over a
+  macro, an M8 strap that would lie along a rail of the other net, or whose
+  edge would come close to a rail of its own, runs along the nearest rail of
+  its own net instead, joined to the rest of the strap in the halo. A rail under a
+  strap of its own net is tied up to M8. The straps keep crossing the banks,
+  which draw their current sideways through them (run r12).

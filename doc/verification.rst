@@ -163,28 +163,35 @@ write-clock fault of this kind is left to static timing.
 Own checks
 ==========
 
-===================  =========================================================
-check                what it does
-===================  =========================================================
-``reset-x``          four-state simulation of the RTL from unknown flops and
-                     memories; no control output may be unknown after both
-                     resets, or after each alone
-``scan-flush``       traces the eight chains of a netlist and shifts a pattern
-                     through each, at the traced length
-``latency``          read-to-write latency at the bank pins over four frames
-``vt-share``         SLVT share of the placed cells
-``check-floorplan``  outline, utilization, keep-outs, pin sides, east and
-                     west pin offsets, the four macro groups, their
-                     orientation and pin edges, scan chains, routing layers
-``check-macro-       router pin access on every macro pin, and a via stack
-access``             to the grid for every macro supply pin
-``clock-report``     insertion delay and skew of each clock at SS over every
-                     register and macro clock pin, on the sign-off's
-                     parasitics
-``flat-timing``      every east-west path of the pair, flat and through the
-                     views, at SS and FF in both modes; setup and hold met,
-                     and agreement within 10 ps
-===================  =========================================================
+======================  =========================================================
+check                   what it does
+======================  =========================================================
+``reset-x``             four-state simulation of the RTL from unknown flops and
+                        memories; no control output may be unknown after both
+                        resets, or after each alone
+``scan-flush``          traces the eight chains of a netlist and shifts a pattern
+                        through each, at the traced length
+``latency``             read-to-write latency at the bank pins over four frames
+``vt-share``            SLVT share of the placed cells
+``check-floorplan``     outline, utilization, keep-outs, pin sides, east and west
+                        pin offsets, the four macro groups, their orientation and
+                        pin edges, scan chains, routing layers
+``check-macro-access``  router pin access on every macro pin, and a via stack to
+                        the grid for every shape of every macro supply pin
+``clock-report``        insertion delay and skew of each clock at SS, TT and FF
+                        over every register and macro clock pin, on the sign-
+                        off's parasitics
+``check-insertion``     the views' clock tree arcs against the clock report at
+                        each corner, within 1 ps, and the limits of 350 ps and 80
+                        ps at SS
+``check-lef-pins``      every ``east_`` pin of the released abstract against its
+                        ``west_`` twin: offset, order, layer and shape
+``check-pin-load``      the load on the east outputs in every block SDC against
+                        the largest west pin capacitance of the slow view
+``flat-timing``         every east-west path of the pair, flat and through the
+                        views, at SS and FF in both modes; setup and hold met,
+                        and agreement within 10 ps
+======================  =========================================================
 
 Each is seen to fail on a broken input by a test in ``tests/``.
 
@@ -203,7 +210,7 @@ Known weaknesses
 * The link-reset handshake's survivor-catching case needs a core clock slower
   than the fabric clock; the specification states no frequency ratio.
 * The gate-level runs of the bench are those of the sign-off's gate
-  simulation (runs r07 to r09), on the synthesized and the final netlist.
+  simulation (runs r07 to r12), on the synthesized and the final netlist.
 * The pair's bench (``tb/nbldpc_pair_tb.sv``) sends two frames, one to each
   copy, with back-pressure, register traffic and each reset alone. It covers
   the pair's connections; the decoding core's coverage comes from the

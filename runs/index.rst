@@ -21,6 +21,10 @@ r06    upright macros, denser grid           sign-off    +2.9     0        +4.9 
 r07    stack width, east drivers             sign-off    +17.1    0        +13.3   0         0      52,931
 r08    port buffers at the pins, pair        sign-off    +28.7    0        +13.7   0         0      53,406
 r09    grid clearance at the memories        sign-off    +36.6    0        +11.3   0         0      52,913
+r10    turned memories, pins under M5        pin access  --       --       --      --        --     45,302
+r11    4:1 outline, upright memories, 41.7%  global      -10.2    -24.5    --      0         --     --
+                                             route       to +0.2  to 0
+r12    ingress register, port columns, grid  sign-off    +47.6    0        +10.9   0         0      53,914
 =====  ====================================  ==========  =======  =======  ======  ========  =====  =========
 
 Records:
@@ -37,3 +41,9 @@ Records:
   timing)
 * ``r09_pair_signoff.rst`` (the block's grid mended, both levels signed off
   as far as they go)
+* ``r10_outline_turned_access.rst`` (why a turned memory pin has no access
+  point; 4:1 at 54% fails at pin access)
+* ``r11_outline_upright_4to1.rst`` (what the 4:1 outline with upright
+  memories costs)
+* ``r12_closure.rst`` (RTL change for the flat timing, port columns, every
+  macro rail tied, block sign-off)
