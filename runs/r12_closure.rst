@@ -60,7 +60,10 @@ The insertion delay is taken from ``make clock-report`` over every register
 and macro clock pin with the view constraints (``make check-insertion``
 compares it with the views at each corner, within 0.07 ps). The DRC deck
 samples windows, and was run again on the final layout with ``--seed 2``
-and ``--seed 3``.
+and ``--seed 3``::
+
+    PASS  drc          3 of 3 items passed, 465 s   (--seed 2)
+    PASS  drc          3 of 3 items passed, 473 s   (--seed 3)
 
 What was not checked: slack, power and drop rest on the memories'
 typical-only views and are estimates. The sign-off's SS, TT and FF
