@@ -46,8 +46,12 @@ foreach inst [$block getInsts] {
 }
 set tallest [expr {$tallest + $::env(MACRO_HALO) + $::env(CORE_BAND_OVER_MACROS)}]
 set core_height [expr {$row_height * ceil(max(sqrt($core_area * $::env(CORE_ASPECT_RATIO)), $tallest) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
 set margin $::env(CORE_MARGIN)
+# The die's width is a whole number of pin steps, so that the pins of a copy placed east of another lie on the same
+# tracks as its own.
+set sites [expr {round($core_area / $core_height / $site_width)}]
+while {abs(fmod(($sites * $site_width + 2 * $margin) / $::env(DIE_WIDTH_STEP) + 0.5, 1.0) - 0.5) > 1e-6} { incr sites }
+set core_width [expr {$site_width * $sites}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "cells %.1f um2 (scan), macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]

@@ -47,6 +47,8 @@ export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.25
 export CORE_MARGIN = 1.08
+# the common pitch of M4 to M7
+export DIE_WIDTH_STEP = 0.192
 export MACRO_HALO = 2.16
 export CORE_BAND_OVER_MACROS = 3
 # A column of rows between the die edge and the outer memories holds the port buffers, beside the halo. At 3.78 um it
@@ -71,7 +73,7 @@ export PINS_SOUTH_CORE = core_rst_n strap_id* test_mode scan_en scan_in[0] scan_
     scan_in[2] scan_out[2] scan_in[3] scan_out[3] scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6]
 export PINS_SOUTH_FABRIC = fab_rst_n scan_in[7] scan_out[7] irq ahb_hsel ahb_hready ahb_htrans* ahb_hwrite ahb_hsize* \
     ahb_haddr* ahb_hreadyout ahb_hresp ahb_hwdata* ahb_hrdata*
-FLOORPLAN_SETTINGS = $(LAYOUT_VERSION) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) \
+FLOORPLAN_SETTINGS = $(LAYOUT_VERSION) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(DIE_WIDTH_STEP) $(MACRO_HALO) \
     $(CORE_BAND_OVER_MACROS) $(MACRO_EDGE_CHANNEL) $(MACRO_PIN_CHANNEL) $(MACROS_WEST) $(MACROS_EAST) $(MACROS_NORTH) $(MACROS_SOUTH) $(PIN_PITCH) \
     $(PIN_CLOCK_GAP) $(PIN_LAYERS_WEST_EAST) $(PIN_LAYERS_NORTH) $(PIN_LAYERS_SOUTH) $(PIN_LAYERS_CLOCK) $(PINS_WEST) \
     $(PDN_M9_PITCH) $(PINS_EAST) $(PINS_NORTH) $(PINS_SOUTH_CLOCKS) $(PINS_SOUTH_CORE) $(PINS_SOUTH_FABRIC)

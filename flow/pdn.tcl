@@ -159,15 +159,25 @@ foreach net_name {VDD VSS} {
         }
     }
 
-    # the mesh's pins on M8 follow the pieces
+    # the mesh's pins on M8 follow the pieces, and its pins on M9 stay
     set bterm [$block findBTerm $net_name]
     foreach bpin [$bterm getBPins] {
+        set others {}
+        set long 0
         foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getName] eq "M8" && [$box getDX] > [$box getDY]} {
-                odb::dbBPin_destroy $bpin
-                break
+            set layer [$box getTechLayer]
+            if {[$layer getName] eq "M8" && [$box getDX] > [$box getDY]} {
+                set long 1
+            } else {
+                lappend others [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
+        if {!$long} continue
+        odb::dbBPin_destroy $bpin
+        if {![llength $others]} continue
+        set bpin [odb::dbBPin_create $bterm]
+        foreach other $others { odb::dbBox_create $bpin {*}$other }
+        $bpin setPlacementStatus FIRM
     }
     foreach piece $kept {
         set bpin [odb::dbBPin_create $bterm]

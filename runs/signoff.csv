@@ -1,19 +1,19 @@
 name,figure,value
 nbldpc,bench_frame_cycles,2454
 nbldpc,bench_iteration_cycles,1152
-nbldpc,cell_area_um2,6970.84
-nbldpc,core_area_um2,25119.2
-nbldpc,die_area_um2,25924
-nbldpc,excepted_endpoints,340
+nbldpc,cell_area_um2,7054.29
+nbldpc,core_area_um2,25133.7
+nbldpc,die_area_um2,25938.9
+nbldpc,excepted_endpoints,710
 nbldpc,exceptions,11
-nbldpc,hold_slack_ns,0.011299
+nbldpc,hold_slack_ns,0.01341
 nbldpc,max_delays_ns,13.441
 nbldpc,period_ns,0.941
-nbldpc,power_mw,83.8648
-nbldpc,setup_slack_ns,0.036562
-nbldpc,synth_cells,45292
-nbldpc,timed_endpoints,27169
-nbldpc,wire_length_um,446792
+nbldpc,power_mw,84.9837
+nbldpc,setup_slack_ns,0.044972
+nbldpc,synth_cells,45067
+nbldpc,timed_endpoints,26909
+nbldpc,wire_length_um,439828
 nbldpc_pair,cell_area_um2,161.546
 nbldpc_pair,core_area_um2,62025.5
 nbldpc_pair,die_area_um2,63516.7

@@ -316,7 +316,7 @@ proc scan_fanout {net scan_out} {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend found $inst
-            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] { if {[$output isOutputSignal]} { lappend nets [$output getNet] } }
             }
         }
