@@ -256,12 +256,11 @@ export CLOCK_REPORT_CLOCKS = core_clk fab_clk
 export CLOCK_REPORT_SDC = constraints/nbldpc_func.sdc
 CLOCK_REPORT = openroad -exit -no_init -threads 4 scripts/clock_report.tcl
 
-# on the final layout, with the sign-off's extracted parasitics at the slow corner where they are newer than the
-# layout, else with estimates
-SIGNOFF_SPEF ?= build/signoff/full/parasitics/SS.spef
+# on the final layout, with the sign-off's extracted parasitics at the slow corner, which must be newer than the layout
+SIGNOFF_SPEF ?= build/signoff/nbldpc/parasitics/SS.spef
 clock-report: $(FINISH_DIR)/final.odb
-	DEF_FILE=$(FINISH_DIR)/final.def \
-	SPEF_FILE=$$(test $(SIGNOFF_SPEF) -nt $(FINISH_DIR)/final.def && echo $(SIGNOFF_SPEF)) $(CLOCK_REPORT) > $(FINISH_DIR)/clock_report.txt 2>&1; \
+	@test $(SIGNOFF_SPEF) -nt $(FINISH_DIR)/final.def || { echo "FAIL no sign-off parasitics newer than the layout at $(SIGNOFF_SPEF)"; exit 1; }
+	DEF_FILE=$(FINISH_DIR)/final.def SPEF_FILE=$(SIGNOFF_SPEF) $(CLOCK_REPORT) > $(FINISH_DIR)/clock_report.txt 2>&1; \
 	    status=$$?; grep -E '^(FAIL|clock|core_clk|fab_clk|[0-9]+ sinks)' $(FINISH_DIR)/clock_report.txt; exit $$status
 
 clock-report-cts: $(CTS_DIR)/cts.odb
