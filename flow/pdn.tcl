@@ -159,7 +159,8 @@ foreach net_name {VDD VSS} {
         }
     }
 
-    # the mesh's pins on M8 follow the pieces, and its pins on M9 stay
+    # The mesh's pins on M8 keep only their stubs at the die's west and east edges, where the next copy or the pair
+    # joins them. A pin along the strap over the die would draw vias of the level above onto the moved pieces.
     set bterm [$block findBTerm $net_name]
     foreach bpin [$bterm getBPins] {
         set others {}
@@ -177,11 +178,6 @@ foreach net_name {VDD VSS} {
         if {![llength $others]} continue
         set bpin [odb::dbBPin_create $bterm]
         foreach other $others { odb::dbBox_create $bpin {*}$other }
-        $bpin setPlacementStatus FIRM
-    }
-    foreach piece $kept {
-        set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin [$tech findLayer M8] {*}$piece
         $bpin setPlacementStatus FIRM
     }
     puts "pdn: $moved $net_name M8 straps moved onto macro rails of their net"
@@ -380,6 +376,70 @@ foreach net_name {VDD VSS} {
     }
     puts "pdn: $ties ties from $net_name macro rails to the M8 straps above them"
 }
+
+# STACKS AT THE MACRO EDGES
+# Where an M9 strap reaches only partly over a macro's rails, pdngen puts a narrow stack at the rail's end, whose M4
+# pad breaks the deck's M4 width rules. Those stacks are taken out, since every rail keeps stacks under the straps
+# that lie wholly over it.
+set partial 0
+foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    set box [$inst getBBox]
+    set rail_x0 [$box xMax]
+    set rail_x1 [$box xMin]
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                set rail [odb::Rect]
+                $rail init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+                $transform apply $rail
+                set rail_x0 [expr {min($rail_x0, [$rail xMin])}]
+                set rail_x1 [expr {max($rail_x1, [$rail xMax])}]
+            }
+        }
+    }
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        set straps_m9 {}
+        set places {}
+        foreach swire [$net getSWires] {
+            foreach wire_box [$swire getWires] {
+                if {[$wire_box isVia]} {
+                    if {[via_bottom $wire_box] eq "M4"} {
+                        lassign [$wire_box getViaXY] x y
+                        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { dict set places [list $x $y] 1 }
+                    }
+                } elseif {[[$wire_box getTechLayer] getName] eq "M9" && [$wire_box getDY] > [$wire_box getDX]} {
+                    lappend straps_m9 [list [$wire_box xMin] [$wire_box xMax]]
+                }
+            }
+        }
+        set doomed {}
+        dict for {place unused} $places {
+            lassign $place x y
+            foreach strap $straps_m9 {
+                lassign $strap x0 x1
+                if {$x < $x0 || $x > $x1} continue
+                if {$x0 < $rail_x0 || $x1 > $rail_x1} { dict set doomed $place 1 }
+            }
+        }
+        foreach swire [$net getSWires] {
+            foreach wire_box [$swire getWires] {
+                if {[$wire_box isVia]} {
+                    set place [$wire_box getViaXY]
+                } else {
+                    set place [list [expr {([$wire_box xMin] + [$wire_box xMax]) / 2}] [expr {([$wire_box yMin] + [$wire_box yMax]) / 2}]]
+                    if {[$wire_box getWireShapeType] ne "DRCFILL"} continue
+                }
+                if {[dict exists $doomed $place]} { odb::dbSBox_destroy $wire_box }
+            }
+        }
+        incr partial [dict size $doomed]
+    }
+}
+puts "pdn: $partial stacks taken out where an M9 strap reaches partly over the macro rails"
 
 # CLEARANCE AT THE MACRO PINS
 # A macro's signal pins end 24 nm from its edge, level with its rails. A stack whose M4 pad reaches within 40 nm of
