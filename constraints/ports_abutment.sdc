@@ -1,6 +1,6 @@
 # EAST LOAD
 # The next copy's west pins sit right at the east pins, so the east outputs see 4 fF in place of 10 fF. The load
-# must stay at least the largest west pin capacitance of the slow view (1.16 fF), which make check-pin-load holds.
+# must stay at least the largest west pin capacitance of the slow view (1.17 fF), which make check-pin-load holds.
 set_load 4 [get_ports east_*]
 
 set core_outside [at_mean_arrival core_clk]

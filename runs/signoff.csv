@@ -14,16 +14,16 @@ nbldpc,setup_slack_ns,0.045616
 nbldpc,synth_cells,45067
 nbldpc,timed_endpoints,26909
 nbldpc,wire_length_um,441613
-nbldpc_pair,cell_area_um2,52.8088
+nbldpc_pair,cell_area_um2,52.5609
 nbldpc_pair,core_area_um2,55641.9
 nbldpc_pair,die_area_um2,57104.6
 nbldpc_pair,excepted_endpoints,2
 nbldpc_pair,exceptions,7
-nbldpc_pair,hold_slack_ns,-0.214074
+nbldpc_pair,hold_slack_ns,-0.215
 nbldpc_pair,max_delays_ns,0.941
 nbldpc_pair,period_ns,0.941
-nbldpc_pair,power_mw,170.058
-nbldpc_pair,setup_slack_ns,-0.178005
+nbldpc_pair,power_mw,169.953
+nbldpc_pair,setup_slack_ns,-0.163391
 nbldpc_pair,synth_cells,2
 nbldpc_pair,timed_endpoints,948
-nbldpc_pair,wire_length_um,5211.41
+nbldpc_pair,wire_length_um,5214.86

@@ -36,13 +36,11 @@ foreach clock {core_clk fab_clk} {
 close $summary
 puts [exec cat $reports/clock_arrival.rpt]
 
-# HOLD REPAIR
-# The ports' budgets count from the clock at the pair's own port, while the copies' registers see the tree and
-# the block's insertion, so every input needs delay in the band to hold.
-set_max_fanout $::env(MAX_FANOUT) [current_design]
-set_dont_use [get_lib_cells $::env(PAIR_HOLD_DONT_USE)]
-repair_timing -hold -hold_margin $::env(PAIR_HOLD_SLACK_MARGIN) -max_buffer_percent $::env(PAIR_HOLD_MAX_BUFFER_PERCENT)
-global_connect
+# NO HOLD REPAIR
+# Every hold check that the pair can repair runs from one of its input ports into a copy. Counted from the pair's
+# clock port, as the constraints must with no register of the pair's own, each misses by the tree and the block's
+# insertion. Counted from the copies' mean arrival, as on the chip, each copy's own sign-off holds it, so the pair
+# puts no delay on its inputs.
 
 # LEGALIZE
 detailed_placement

@@ -15,14 +15,30 @@ set east [$block findInst u_east]
 
 # OUTLINE
 # The copies abut in the middle of a band of rows that holds the port buffers, the tie cells and the clock tree.
+# The west and south bands put u_west on the pin tracks, and the east and north bands are cut so that the rows
+# end on whole sites and the north band holds as many whole rows as the south one.
 set master [$west getMaster]
 set width [expr {double([$master getWidth]) / $dbu}]
 set height [expr {double([$master getHeight]) / $dbu}]
-set band $::env(PAIR_BAND)
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} break
+}
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
 set margin $::env(CORE_MARGIN)
-set die_width [expr {2 * $width + 2 * $band}]
-set die_height [expr {$height + 2 * $band}]
-puts [format "pair: copies %.3f x %.3f um, die %.3f x %.3f um" $width $height $die_width $die_height]
+set halo $::env(PAIR_HALO)
+set rows $::env(PAIR_BAND_ROWS)
+set step $::env(PAIR_TRACK_STEP)
+set band_end $::env(PAIR_BAND_END)
+set band_south [expr {ceil(($margin + $rows * $row_height + $halo) / $step - 1e-6) * $step}]
+set first_north_row [expr {ceil(($band_south + $height + $halo - $margin) / $row_height - 1e-6)}]
+set core_sites [expr {ceil((2 * $width + 2 * $band_end - 2 * $margin) / $site_width - 1e-6)}]
+set die_width [expr {2 * $margin + $core_sites * $site_width}]
+set die_height [expr {2 * $margin + ($first_north_row + $rows) * $row_height}]
+puts [format "pair: copies %.3f x %.3f um, die %.3f x %.3f um, bands %.3f west, %.3f east, %.3f south, %.3f north" \
+    $width $height $die_width $die_height $band_end [expr {$die_width - $band_end - 2 * $width}] $band_south \
+    [expr {$die_height - $band_south - $height}]]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 $die_width $die_height] \
@@ -31,16 +47,16 @@ source $::env(MAKE_TRACKS)
 
 # COPIES
 # u_east starts exactly where u_west ends, so that each east pin of u_west touches the west pin of u_east.
-place_macro -macro_name u_west -location [list $band $band] -orientation R0 -exact
-place_macro -macro_name u_east -location [list [expr {$band + $width}] $band] -orientation R0 -exact
+place_macro -macro_name u_west -location [list $band_end $band_south] -orientation R0 -exact
+place_macro -macro_name u_east -location [list [expr {$band_end + $width}] $band_south] -orientation R0 -exact
 foreach inst [list $west $east] { $inst setPlacementStatus FIRM }
 if {[[$west getBBox] xMax] != [[$east getBBox] xMin]} { error "pair: u_west and u_east do not abut" }
 cut_rows -halo_width_x $::env(PAIR_HALO) -halo_width_y $::env(PAIR_HALO)
 
 # PIN TRACKS
 # A pin of a copy that lies off the tracks of its layer has no access point for the router. Each track grid of
-# the layer is in phase with u_west, whose origin is a multiple of every pitch; u_east is in phase only where the
-# block's width is a multiple of the pitch too, so its off-track pins get a second track grid of their own.
+# the pin layers M4 to M7 is in phase with u_west, whose origin is a multiple of their pitches; u_east is in phase
+# only where the block's width is a multiple of the pitch too, so its off-track pins get a second track grid.
 proc track_grid {block layer axis} {
     set grid [$block findTrackGrid $layer]
     set tracks [expr {$axis eq "y" ? [$grid getGridY] : [$grid getGridX]}]

@@ -9,8 +9,14 @@ PAIR_BLOCK_LIB ?= $(HANDOFF_DIR)/$(DESIGN_NAME)_ss.lib
 PAIR_BLOCK_FAST_LIB ?= $(HANDOFF_DIR)/$(DESIGN_NAME)_ff.lib
 PAIR_BLOCK_GDS ?= $(FINISH_DIR)/final.gds
 
-# the band is a multiple of every routing pitch and of the row, so that u_west lies on every track
-export PAIR_BAND = 8.64
+# BANDS
+# Four rows take a copy's 69 north port buffers, the densest pin group (13 um wide), at 50% utilization.
+export PAIR_BAND_ROWS = 4
+# The south band (rows, core margin and halo) goes in steps of the pitches of M4 to M7, to keep u_west's pins on track.
+export PAIR_TRACK_STEP = 0.192
+# The end bands fit two pairs of M9 straps between the core margin and the halo, 0.5 um apart for M9's wide-metal
+# spacing; the west one goes in the same steps, and the east one up to whole sites.
+export PAIR_BAND_END = 7.104
 export PAIR_HALO = 1.08
 # Each end band holds two pairs of M9 straps, VDD and VSS a step apart, whatever the block's own grid.
 export PAIR_M9_WIDTH = 0.8
@@ -18,12 +24,6 @@ export PAIR_M9_STEP = 1.35
 export PAIR_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PAIR_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export PAIR_PLACE_DENSITY = 0.3
-export PAIR_HOLD_MAX_BUFFER_PERCENT = 100
-# dec_ready must be padded by some 160 ps at FF and still meet setup at SS, so hold is repaired with a small margin.
-export PAIR_HOLD_SLACK_MARGIN = 5
-# The delay cells are three times slower at SS than at FF, against about twice for buffers, so padding the ports'
-# narrow windows with them breaks setup at SS.
-export PAIR_HOLD_DONT_USE = */HB*
 # tied off inside the block and held constant by the pair's constraints, so they never switch and need no buffer
 export PAIR_CONSTANT_OUTPUTS = ahb0_hreadyout ahb0_hresp ahb1_hreadyout ahb1_hresp
 
@@ -78,6 +78,12 @@ $(PAIR_DIR)/final/$(PAIR_NAME).gds: $(PAIR_DIR)/route/routed.def $(PAIR_BLOCK_GD
 	    -rd lef_files="$(TECH_LEF) $(SC_LEF) $(PAIR_BLOCK_LEF)" -rd cell_gds="$(GDS_FILES)" \
 	    -rd block_gds=$(PAIR_BLOCK_GDS) > $(@D)/merge_gds.log 2>&1 || { tail -20 $(@D)/merge_gds.log; exit 1; }
 	grep '^merge_gds:' $(@D)/merge_gds.log
+
+# BUMP FEEDS
+# The pair's sign-off feeds its M9 straps from the block's bump array.
+.PHONY: pair-sources
+pair-sources: $(PAIR_DIR)/route/routed.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< --toml signoff/$(PAIR_NAME).toml
 
 # trial pair on the trial views, with no GDS of the block yet
 pair-trial:

@@ -32,29 +32,34 @@ set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
-set band [expr {round($::env(PAIR_BAND) * $dbu)}]
 set halo [expr {round($::env(PAIR_HALO) * $dbu)}]
 set width [expr {round($::env(PAIR_M9_WIDTH) * $dbu)}]
 set step [expr {round($::env(PAIR_M9_STEP) * $dbu)}]
+set west_edge [[[$block findInst u_west] getBBox] xMin]
+set east_edge [[[$block findInst u_east] getBBox] xMax]
 
 # The end bands get two pairs of M9 straps over their full height: the inner pair, next to the copy's keep-out,
 # takes the bridges from the copy's M8 straps, and the outer pair, clear of the bridges, feeds the rails.
 set margin [expr {round($::env(CORE_MARGIN) * $dbu)}]
-set inner [dict create $vdd [expr {$band - $halo - $width / 2}] $vss [expr {$band - $halo - $width / 2 - $step}]]
+set inner [dict create $vdd [expr {$halo + $width / 2}] $vss [expr {$halo + $width / 2 + $step}]]
 set outer [dict create $vss [expr {$margin + $width / 2}] $vdd [expr {$margin + $width / 2 + $step}]]
-foreach offsets [list $inner $outer] {
-    dict for {net offset} $offsets {
-        foreach x [list [expr {[$die xMin] + $offset}] [expr {[$die xMax] - $offset}]] {
-            strap $net $m9 [expr {$x - $width / 2}] [$die yMin] [expr {$x + $width / 2}] [$die yMax]
-        }
+dict for {net offset} $inner {
+    foreach x [list [expr {$west_edge - $offset}] [expr {$east_edge + $offset}]] {
+        strap $net $m9 [expr {$x - $width / 2}] [$die yMin] [expr {$x + $width / 2}] [$die yMax]
+    }
+}
+dict for {net offset} $outer {
+    foreach x [list [expr {[$die xMin] + $offset}] [expr {[$die xMax] - $offset}]] {
+        strap $net $m9 [expr {$x - $width / 2}] [$die yMin] [expr {$x + $width / 2}] [$die yMax]
     }
 }
 
-# BRIDGES TO THE COPIES
-# The copies' M9 straps end on the north and south edges and are carried on to the die's edge. Their M8 straps on
-# the pair's west and east ends are carried on to the inner M9 strap of their net; where the copies abut, their M8
-# straps meet end to end.
+# STRAPS OVER AND BESIDE THE COPIES
+# Each M9 strap of a copy is drawn again over the die's whole height, so that the bumps above the copies land on
+# the pair's own straps and the bands' rails are fed from them. The copies' M8 straps on the pair's west and east
+# ends are carried on to the inner M9 strap of their net; where the copies abut, their M8 straps meet end to end.
 set bridges 0
+set upright 0
 foreach inst [$block getInsts] {
     if {![$inst isBlock]} continue
     set outline [$inst getBBox]
@@ -62,7 +67,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ni {POWER GROUND}} continue
         set net [$iterm getNet]
-        set reach [expr {[dict get $inner $net] - $width / 2}]
+        set reach [expr {[dict get $inner $net] + $width / 2}]
         foreach mpin [[$iterm getMTerm] getMPins] {
             foreach geometry [$mpin getGeometry] {
                 set layer [$geometry getTechLayer]
@@ -74,14 +79,13 @@ foreach inst [$block getInsts] {
                 set y1 [$box yMin]
                 set x2 [$box xMax]
                 set y2 [$box yMax]
-                if {$layer eq $m8 && $x1 == [$outline xMin] && $x1 == [$die xMin] + $band} {
-                    set bridge [list [expr {[$die xMin] + $reach}] $y1 $x1 $y2]
-                } elseif {$layer eq $m8 && $x2 == [$outline xMax] && $x2 == [$die xMax] - $band} {
-                    set bridge [list $x2 $y1 [expr {[$die xMax] - $reach}] $y2]
-                } elseif {$layer eq $m9 && $y1 == [$outline yMin]} {
-                    set bridge [list $x1 [$die yMin] $x2 $y1]
-                } elseif {$layer eq $m9 && $y2 == [$outline yMax]} {
-                    set bridge [list $x1 $y2 $x2 [$die yMax]]
+                if {$layer eq $m8 && $x1 == $west_edge} {
+                    set bridge [list [expr {$west_edge - $reach}] $y1 $x1 $y2]
+                } elseif {$layer eq $m8 && $x2 == $east_edge} {
+                    set bridge [list $x2 $y1 [expr {$east_edge + $reach}] $y2]
+                } elseif {$layer eq $m9 && $y1 == [$outline yMin] && $y2 == [$outline yMax]} {
+                    set bridge [list $x1 [$die yMin] $x2 [$die yMax]]
+                    incr upright
                 } else continue
                 if {![dict exists $straps [list $net $layer {*}$bridge]]} {
                     strap $net $layer {*}$bridge
@@ -91,7 +95,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "pdn: $bridges straps of the copies carried across the band"
+puts "pdn: $bridges straps of the copies continued over the die or across the end bands"
+if {!$upright} { error "pdn: the copies' abstract has no M9 supply strap across its height for the bumps to land on" }
 
 # SUPPLY PINS
 # Every M9 strap that reaches the die's edge is a pin, where the next level feeds the pair.

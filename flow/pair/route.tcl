@@ -33,11 +33,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 global_route -congestion_report_file $reports/congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
-set_dont_use [get_lib_cells $::env(PAIR_HOLD_DONT_USE)]
+# Slew, capacitance and fanout only, with hold left as the clock tree stage leaves it.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin $::env(PAIR_HOLD_SLACK_MARGIN) -max_buffer_percent $::env(PAIR_HOLD_MAX_BUFFER_PERCENT)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 global_connect
