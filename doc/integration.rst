@@ -6,7 +6,7 @@ Integration notes
 Four copies abut east to west between the hard-decision decoder row (south)
 and the buffer manager (north). These notes cover what the chip integrator
 places, connects and balances. The ports and registers are in the interface
-specification. Every figure below is from run r12 unless another run is
+specification. Every figure below is from runs r12 and r13 unless another run is
 named, and every slack, power and drop figure rests on the SRAMs'
 typical-only views and is an estimate.
 
@@ -55,7 +55,7 @@ Abutment
   same offsets, in the same order and on the same layers as the ``west_*``
   pins of the next, so the buses join pin to pin.
 * Each west pin meets one port buffer within 7 um, and presents at most
-  1.16 fF in the slow view. The east outputs are timed with 4 fF.
+  1.17 fF in the slow view. The east outputs are timed with 4 fF.
 * Tie ``strap_id`` of each copy to its position (0 to 3). A copy takes only
   frames whose tag equals its strap.
 * The ingress bus enters the westmost copy. Each copy repeats it after one
@@ -77,12 +77,12 @@ Clocks and resets
   ======  ============  ==============  =======  ===============
   corner  clock         insertion, max  skew     arcs (min, max)
   ======  ============  ==============  =======  ===============
-  SS      ``core_clk``  232.0 ps        29.5 ps  182.7, 221.0 ps
-  SS      ``fab_clk``   75.1 ps         5.2 ps   60.8, 71.5 ps
-  TT      ``core_clk``  170.4 ps        20.6 ps  136.1, 162.3 ps
-  TT      ``fab_clk``   56.9 ps         4.0 ps   46.5, 54.2 ps
-  FF      ``core_clk``  137.3 ps        16.9 ps  109.9, 130.8 ps
-  FF      ``fab_clk``   47.0 ps         3.6 ps   38.4, 44.7 ps
+  SS      ``core_clk``  237.6 ps        30.1 ps  189.5, 226.2 ps
+  SS      ``fab_clk``   75.7 ps         4.8 ps   61.1, 72.1 ps
+  TT      ``core_clk``  175.3 ps        22.5 ps  140.3, 166.9 ps
+  TT      ``fab_clk``   56.8 ps         4.2 ps   45.9, 54.1 ps
+  FF      ``core_clk``  140.6 ps        18.4 ps  112.6, 133.9 ps
+  FF      ``fab_clk``   46.1 ps         3.6 ps   37.4, 43.9 ps
   ======  ============  ==============  =======  ===============
 
   The arcs are taken without the clock port's driving cell, which the chip
@@ -128,7 +128,7 @@ straps under an area array of 16 um bumps at a 25 um pitch, VDD and VSS in a
 checkerboard, four points along each strap under a bump
 (``scripts/bump_sources.py`` writes them into the sign-off configuration).
 The chip must feed the strip at least that densely. The block's worst drop
-is 1.69% on VDD and 1.65% on VSS, both at a bank. Two rows of bumps 46 um
+is 1.68% on VDD and 1.65% on VSS, both at a bank. Two rows of bumps 46 um
 apart gave about 2.9% at the banks (run r06).
 
 * M9 straps of each net stand every 2.7 um (1.0 um wide) and M8 straps every
@@ -136,7 +136,7 @@ apart gave about 2.9% at the banks (run r06).
   M9 through stacks of its own (``make check-macro-access``).
 * At the workload each bank draws 5.9 mW by its typical-only Liberty view
   and the specification's 1.0 mW on top, and each intrinsic memory 3.0 mW
-  and 2.0 mW. The macros take 61.5 of the block's 85.3 mW.
+  and 2.0 mW. The macros take 61.5 of the block's 84.9 mW.
 
 Scan
 ====
@@ -149,7 +149,7 @@ flop inverts, so a chain of odd length returns the pattern inverted. Shift at
 Outline
 =======
 
-The die is 282.4 x 91.5 um (3.1:1) at 54% starting utilization, against the
+The die is 283.4 x 91.5 um (3.1:1) at 54% starting utilization, against the
 specification's about 4:1. The upright memories (84 um) set the core's
 height. The other outlines that were tried:
 
@@ -159,16 +159,19 @@ outline                     die             result
 all macros turned, 4:1      319.7 x 81.3    1,036 memory pins without access (r10)
 upright memories, 4:1       366.1 x 91.5    41.7%, 6 to 7% more wire, 13 to 23 ps
                                             less slack on global routes (r11)
-upright memories, 3.1:1     282.4 x 91.5    released
+upright memories, 3.1:1     283.4 x 91.5    released
 ==========================  ==============  ==========================================
 
-A strip of four copies is 1,129.5 um long.
+A strip of four copies is 1,133.6 um long. The die's width is a whole
+number of 0.192 um steps, so the pins of every copy lie on the same
+tracks.
 
 Open items
 ==========
 
 These are listed in ``signoff/pending`` with their figures:
 
-* ``outline``: 3.1:1 rather than 4:1, for the reason above.
-* the pair's port budgets, counted by the sign-off command from the pair's
-  clock port (``tool:``).
+* ``outline``: 3.1:1 rather than 4:1, for the reasons above.
+* the pair's port budgets and the hold of its inputs, which the sign-off
+  command counts from the pair's clock port (``tool:``, run r13). The chip
+  needs no delay on the copies' inputs.

@@ -472,8 +472,9 @@ The outline is derived from the netlist: standard cells at the area of their
 scan twins (6,502 um2) plus the ten macros (7,022 um2), at 54% starting
 utilization. The core must be at least as tall as an upright memory (84 um)
 with its halo and a band of rows above it, so it is 89.4 um tall, and the
-area then sets its width to 280.2 um. With the 1.08 um margin the die is
-282.4 x 91.5 um (25,845 um2), an aspect of 3.1:1 rather than the
+area then sets its width to 280.2 um, rounded up to 281.2 um so that the die
+is a whole number of 0.192 um pin steps wide. With the 1.08 um margin the die
+is 283.4 x 91.5 um (25,939 um2), an aspect of 3.1:1 rather than the
 specification's 4:1 (finding I1 of the design review). The numbers are
 recomputed by query at every run. Runs r10 and r11 give the two other
 outlines: all macros turned (4:1 at 54%) leaves 1,036 memory pins without
@@ -495,7 +496,7 @@ more wire and 13 to 23 ps of slack on global routes.
 * Port columns. A column of rows 3.78 um wide runs between each short edge
   and its outer memory. It holds the west and east port buffers, fixed at
   their pins, so a west pin presents one buffer input and a few microns of
-  wire (at most 1.16 fF in the slow view). The column is wide enough for an M9
+  wire (at most 1.17 fF in the slow view). The column is wide enough for an M9
   strap of each net to cross its rails.
 * Keep-outs. Rows are cut 2.16 um around every macro, and a band of 3 um of
   rows runs above the memories. Every macro moves by up to 0.68 um along its

@@ -24,7 +24,8 @@ r09    grid clearance at the memories        sign-off    +36.6    0        +11.3
 r10    turned memories, pins under M5        pin access  --       --       --      --        --     45,302
 r11    4:1 outline, upright memories, 41.7%  global      -10.2    -24.5    --      0         --     --
                                              route       to +0.2  to 0
-r12    ingress register, port columns, grid  sign-off    +47.6    0        +10.9   0         0      53,914
+r12    ingress register, port columns, grid  sign-off    +45.6    0        +12.6   0         0      53,639
+r13    views, pair, exit checks              sign-off    --       --       --      0         0      518
 =====  ====================================  ==========  =======  =======  ======  ========  =====  =========
 
 Records:
@@ -47,3 +48,5 @@ Records:
   memories costs)
 * ``r12_closure.rst`` (RTL change for the flat timing, port columns, every
   macro rail tied, block sign-off)
+* ``r13_views_pair.rst`` (views, the pair's sign-off and the three exit
+  checks)

@@ -22,44 +22,51 @@ Four changes went into one rebuild from synthesis:
   (``make check-macro-access``, which now fails on any that does not).
 * Setup is repaired with a 25 ps margin at every stage.
 
-Two intermediate sign-offs decided the grid. With the M8 straps cut away
+Three intermediate sign-offs decided the grid. With the M8 straps cut away
 over every macro, the drop at ``u_check_bank1`` was 8.7% for VDD, because
 the sign-off's drop analysis feeds each bank's current sideways through the
 M8 straps over it. With the straps moved instead of cut, the drop was 1.69%.
 Without the setup margin the sign-off read +19.5 ps at SS on lane paths
-from C2 to C3.
+from C2 to C3. The pair's DRC then sampled windows of the copies that the
+block's own runs had not, and found two faults of the block's grid: narrow
+stacks where an M9 strap reaches only partly over a macro's back edge
+(M4.W.3, 176 markers), and vias that the pair's grid drew onto the moved M8
+pieces, which were pins of the block (V8.W.1 and V8.S.1-2). The narrow
+stacks (376) are taken out, and the M8 pins keep only their stubs at the
+west and east edges. A die width of 282.366 um also put the east copy's M7
+pins 2 nm beside the pair's tracks, so the die is now a whole number of
+0.192 um steps wide (283.392 um).
 
-The final run was ``signoff run signoff/nbldpc.toml -j 8`` on the layout of
-commit ``1c42f7f``::
+The final run was ``signoff run signoff/nbldpc.toml -j 8 --record`` on the
+layout of commit ``d1b1017``::
 
-    FAIL  record       16 of 17 items passed
-          fail excepted_endpoints: 710, recorded as 340 (within 0.02)
-    SIGNOFF FAIL nbldpc (not signed off): 28 passed; failed: record
+    SIGNOFF PASS nbldpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every other check passed. The one failure is the recorded figure of r09:
-the strap compare now feeds the input stage's state directly, so 710
-endpoints lie under the ``strap_id`` delay limit instead of 340. The
-clean-checkout run of ``make signoff`` records the new figures.
+The recorded ``excepted_endpoints`` rose from 340 to 710, because the strap
+compare now feeds the input stage's state directly and more endpoints lie
+under the ``strap_id`` delay limit.
 
 =================================  ==============  ==============
 figure                             r09             r12
 =================================  ==============  ==============
-setup slack, func SS               +36.6 ps        +47.6 ps
-hold slack, func FF                +11.3 ps        +10.9 ps
-core_clk insertion, skew (SS)      257, 32 ps      232, 30 ps
-static drop VDD / VSS              1.97 / 1.81 %   1.69 / 1.65 %
-die                                283.2 x 91.5    282.4 x 91.5
-placed cells, utilization          52,913, 56.1 %  53,914, 56.8 %
-power (workload)                   83.9 mW         85.3 mW
-largest west pin capacitance (SS)  7.14 fF         1.16 fF
+setup slack, func SS / TT / FF     +36.6 ps        +45.6 / +149 /
+                                                   +178 ps
+hold slack, func FF                +11.3 ps        +12.6 ps
+core_clk insertion, skew (SS)      257, 32 ps      254, 30 ps
+static drop VDD / VSS              1.97 / 1.81 %   1.68 / 1.65 %
+die                                283.2 x 91.5    283.4 x 91.5
+placed cells, utilization          52,913, 56.1 %  53,639, 56.4 %
+power (workload)                   83.9 mW         84.9 mW
+largest west pin capacitance (SS)  7.14 fF         1.17 fF
 mutants, all / control             26/30, 18/20    27/30, 20/20
 judged DRC markers                 0               0
 =================================  ==============  ==============
 
 The insertion delay is taken from ``make clock-report`` over every register
-and macro clock pin with the view constraints (``make check-insertion``
-compares it with the views at each corner, within 0.07 ps). The DRC deck
-samples windows, and was run again on the final layout with ``--seed 2``
+and macro clock pin with the functional constraints, which give the clock
+port a driving cell. ``make check-insertion`` compares the views with a
+report of each corner without it (237.6 ps at SS), within 0.06 ps. The DRC
+deck samples windows, and was run again on the final layout with ``--seed 2``
 and ``--seed 3``::
 
     PASS  drc          3 of 3 items passed, 465 s   (--seed 2)

@@ -11,41 +11,47 @@ SRAM macros hold the check states and the intrinsic lists.
 
 ![final layout](doc/layout.png)
 
-The picture is the final layout (run r09): intrinsic memories upright at the
-west and east ends, check banks at mid-width of both long edges, logic
-between them, clock tree wires shown.
+The picture is the final layout (run r12): intrinsic memories upright at the
+west and east ends with a column of rows for the port buffers outside them,
+check banks at mid-width of both long edges, logic between them, clock tree
+wires shown.
 
-**Status: not signed off.** The block passes its own sign-off (SIGNOFF PASS,
-run r09). The two-copy level `nbldpc_pair` reaches GDS, and its sign-off
-ends OPEN: every check passes but slack at the pair's ports, which the
-sign-off command counts from the pair's clock port rather than from the
-copies' registers (`tool:` rows in `signoff/pending`). The flat timing
-across the pair misses the 10 ps agreement on two paths, and the outline is
-3.1:1 against the specification's 4:1 (design review I1).
+**Status: not signed off.** The block passes its whole sign-off (SIGNOFF
+PASS, run r12). The two-copy level `nbldpc_pair` reaches GDS, and its
+sign-off ends OPEN on two `tool:` rows only: the sign-off command counts the
+pair's port budgets from the pair's clock port rather than from the copies'
+registers. The flat timing of every east-west path passes at SS and FF in
+both modes, within 0.7 ps of the views. The outline is 3.1:1 against the
+specification's 4:1 (design review I1, runs r10 and r11).
 
 ## Targets and results
 
-Figures come from the flow at commit `e5edbdc`, rebuilt from synthesis and
-signed off in run r09, and from the own scripts named in each row (records
-in `runs/`). Slack, power and drop rest on the SRAMs' typical-only views and
-are estimates.
+Figures come from the flow at commit `d1b1017` (block, run r12) and from
+the views, pair and own checks of run r13, unless a row names another run.
+Slack, power and drop rest on the SRAMs' typical-only views and are
+estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0625 GHz at SS, 0.63 V, 100 C | +36.6 ps setup (SS), +11.3 ps hold (FF), both modes, all corners met | r09 |
-| throughput | 1,152 cycles an iteration, no stall | 1,152 (`FIGURE iteration_cycles`) | bench `test=workload` |
-| frame | -- | 2,454 cycles for a one-iteration frame (`FIGURE frame_cycles`) | bench `test=workload` |
+| core clock | 1.0625 GHz at SS, 0.63 V, 100 C | +45.6 ps setup (SS), +12.6 ps hold (FF), both modes, all corners met | r12 |
+| throughput | 1,152 cycles an iteration, no stall | 1,152 (`FIGURE iteration_cycles`) | r12, bench `test=workload` |
+| frame | -- | 2,454 cycles for a one-iteration frame (`FIGURE frame_cycles`) | r12, bench `test=workload` |
 | read-to-write latency | at most 9 cycles | 7 cycles at the bank pins | `make latency` |
-| cells | about 48,000 | 45,292 synthesized, 52,913 placed and routed | r09 |
+| cells | about 48,000 | 45,067 synthesized, 53,639 placed and routed | r12 |
 | candidates | 3 to 5 | 5 | r01 |
-| outline | about 4:1, long side east-west, 54% | 3.1:1, die 283.2 x 91.5 um, 54% at floorplan, 56.1% final | r09, open |
-| SLVT share | at most 28% | 0% | `scripts/vt_share.py` on the final layout |
-| routing layers | signals M1 to M7, grid M8 and M9 | as set; 0 router violations | r09 |
-| static IR drop | 2% in the block, 1% at the pair | 1.97% VDD, 1.81% VSS in the block, with a 25 um bump array | r09 |
-| insertion delay, skew | 350 ps, 80 ps at SS | `core_clk` 257 ps, 32 ps; `fab_clk` 112 ps, 3 ps | `make clock-report` on r09 |
-| power | -- | 83.9 mW at the workload (61.4 mW macros) | r09 |
-| timing models | within 10 ps of flat timing, setup and hold met at SS and FF | every east-west path met by 112 ps or more; two of 136 path checks at SS 12.0 and 18.3 ps apart | `make flat-timing`, r09 |
-| pair | both levels signed off | block SIGNOFF PASS; pair SIGNOFF OPEN, 28 checks passed, slack open on two `tool:` rows | r09 |
+| outline | about 4:1, long side east-west, 54% | 3.1:1, die 283.4 x 91.5 um (25,939 um2, goal at most 26,400), 54% at floorplan, 56.4% final | r12, open |
+| SLVT share | at most 28% | 0% | `scripts/vt_share.py` on the placed layout |
+| routing layers | signals M1 to M7, grid M8 and M9 | as set; 0 router violations | r12 |
+| static IR drop | 2% in the block, 1% at the pair | 1.68% VDD, 1.65% VSS in the block; pair from the same 25 um bump array in r13 | r12, r13 |
+| insertion delay, skew | 350 ps, 80 ps at SS | `core_clk` 254 ps, 30 ps; `fab_clk` 110 ps, 5 ps (`make clock-report`) | r12 |
+| power | -- | 84.9 mW at the workload (61.5 mW macros) | r12 |
+| east and west pins match | exit criterion 1 | 68 pairs match in offset, order, layer and shape (`make check-lef-pins`) | r13 |
+| timing models | exit criterion 2: within 10 ps of flat timing, setup and hold met at SS and FF | every east-west path met by 125 ps or more; largest difference 0.6 ps | `make flat-timing`, r13 |
+| clock insertion in the views | exit criterion 3 | views within 0.06 ps of the clock report at SS, TT and FF (`make check-insertion`) | r13 |
+| west pin load | east outputs timed with at least the west pin capacitance | 1.17 fF at most, against 4 fF (`make check-pin-load`) | r13 |
+| mutants | 85% overall, 70% control | 27 of 30, 20 of 20 | r12 |
+| coverage | -- | 99.7% of lines, 99.5% of branches | r12 |
+| pair | both levels signed off | block SIGNOFF PASS; pair SIGNOFF OPEN on two `tool:` rows | r12, r13 |
 
 ## What is closed and what is open
 
@@ -55,48 +61,57 @@ Closed:
   tests (`model/`), the bench vectors (`tests/cases/`, generated)
 * the whole RTL at full size (`rtl/`), the unit benches and the self-checking
   top-level testbench (`tb/`), all passing
-* RTL freeze: the RTL of commit `0d33998`, which r09 was built from; any
-  later change to `rtl/` needs a reason from a report, a review or a failing
-  test
+* RTL freeze: the RTL of commit `838a186`. The freeze of `0d33998` was broken
+  once, by that commit, because the flat timing of run r09 failed on
+  `west_tag`: the input stage now takes its word from the forwarding
+  register, so every west pin meets exactly one register, with the same
+  cycles at the ports. Any later change to `rtl/` needs a reason from a
+  report, a review or a failing test.
 * constraints by mode (`constraints/`) and the flow from synthesis to GDS
-  (`flow/`): floorplan, grid, scan, placement, clock trees, routing, a repair
-  round on extracted wires, fill and the GDS merge
-* the block's full sign-off in both modes at SS, TT and FF (run r09)
-* the hand-off views: LEF abstract and Liberty at SS, TT and FF (`views/`,
-  written by `make views`, released by `make release-views`)
-* the two-copy level `nbldpc_pair` to GDS, its bench, its sign-off run and
-  the flat timing script
-* mutants (26 of 30 caught, 18 of 20 in control logic) and coverage (99.7%
-  of lines, 99.5% of branches), in the landing gate; the six survivors are
-  explained in `doc/verification.rst`
-* own checks: floorplan and scan targets, router pin access and grid hookup
-  of every macro, insertion delay and skew, SLVT share, read-to-write
-  latency, scan shift through all eight chains, four-state reset simulation,
-  flat timing
+  (`flow/`): floorplan with port columns, grid with every macro rail tied,
+  scan, placement, clock trees, routing, a repair round on extracted wires,
+  fill and the GDS merge
+* the block's full sign-off in both modes at SS, TT and FF (run r12), with
+  its DRC run on three window draws
+* the hand-off set (`make handoff`): GDS, LEF abstract and Liberty at SS, TT
+  and FF (the last two also committed in `views/`), netlist, SPEF at each
+  corner, an SDC per mode and the pin order; integration notes in
+  `doc/integration.rst`
+* the three exit checks: pin match, flat timing, clock insertion
+* the two-copy level `nbldpc_pair` to GDS, with its bench and its drop from
+  the bump array
+* mutants and coverage in the landing gate; the three survivors are argued
+  equivalent in `doc/verification.rst`
+* own checks: floorplan and scan targets, router pin access and the hookup of
+  every macro rail, insertion delay and skew at each corner, SLVT share,
+  read-to-write latency, scan shift through all eight chains, four-state
+  reset simulation, pin load, pin match, flat timing
 
 Open (each is listed in `signoff/pending`):
 
-* the pair's port budgets and the north inputs' setup, which the sign-off
-  counts from the pair's clock port (`tool:`); the flat timing of every
-  east-west path (`make flat-timing`) and each copy's own port budgets in
-  the block's sign-off stand in
-* the outline's aspect (3.1:1 for about 4:1), until the chip's floorplan
-  accepts it
-* flat timing of `u_east/west_tag[1]` and `[0]` at SS, 18.3 and 12.0 ps
-  apart from the views (at most 10), which carry the slower arc of the strap
-  compare
-* the west pins' load on an abutting copy (up to 6.3 fF against 4 fF)
+* the pair's port budgets and the hold of its inputs, which the sign-off
+  counts from the pair's clock port (`tool:`); each copy's own port budgets
+  and the flat timing of every east-west path stand in, and the chip needs no
+  delay on these ports
+* the outline's aspect (3.1:1 for about 4:1): turned memories have no pin
+  access with the kit's memory view (r10), and 4:1 with upright memories
+  needs 41.7% utilization and a die over the area goal (r11)
 
 Known weaknesses:
 
-* The block's drop stands 0.03 points under its limit, at a bank, and most
-  of it is in the bank's own hookup. About one macro rail in ten lies under
-  an M8 strap of the other net and has no stack (`make check-macro-access`
-  lists them).
-* The sign-off's DRC deck runs on a sample of 58 of the block's 290 windows.
-  Three draws were run on the final block (default, `--seed 2` and
-  `--seed 3`), all clean.
-* The pair's drop is judged fed over its pins, not from a bump map.
+* The sign-off's DRC deck runs on a sample of the block's windows. Three draws
+  were run on the final block (default, `--seed 2` and `--seed 3`), all
+  clean; the pair's draw found two faults of the block's grid that the
+  block's own draws had missed (run r12).
+* The drop analysis treats each copy in the pair as one node tied to its
+  pins, so the pair's figure is the drop through the pair's own straps and
+  bands.
+* The drop is 1.68% against 2%, on estimated macro power, and most of it is
+  in the hookup of one bank.
+* The own clock report and the views use different constraints at the clock
+  port (a driving cell in the functional SDC, none in the view SDC), so
+  their insertion delays differ by about 16 ps; each is compared like with
+  like.
 
 ## Building and testing
 
@@ -114,9 +129,10 @@ It runs the model tests, the unit benches, the sign-off command's lock,
 design, bench, coverage and mutants checks, the flow through placement,
 equivalence of the placed netlist with the RTL, the early sign-off on the
 placed DEF, the floorplan and scan check, the macro access check (each with
-its failing cases), the SLVT share and the latency measurement, and for the
-pair the lock, design and bench checks, its placement from the committed
-views and its early sign-off. It ends with a line `N passed, M failed`.
+its failing cases), the SLVT share and the latency measurement, the pin
+match and pin load checks on the committed views, and for the pair the lock,
+design and bench checks, its placement from the committed views and its
+early sign-off. It ends with a line `N passed, M failed`.
 
 Other targets:
 
@@ -129,19 +145,19 @@ Other targets:
 | `make bench` | the twelve testbench runs |
 | `make reset-x`, `make scan-flush`, `make latency`, `make vt-share` | own checks |
 | `make check-floorplan`, `make check-macro-access`, `make clock-report` | own layout checks |
-| `make pin-order` | the pin-order file for integration |
+| `make handoff` | the hand-off set into `build/nbldpc/handoff/` |
+| `make check-lef-pins`, `make check-pin-load`, `make check-insertion` | exit checks on the views |
+| `make pin-order` | the pin-order file alone |
+| `make -f flow/trial/trial.mk outline-trial-...` | the outline trials of r10 and r11 |
 | `make cases` | the bench vectors from the model |
 | `make model-test`, `make unit` | model tests, unit benches |
 | `make signoff-function`, `make signoff-early` | parts of the sign-off |
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-sign-off command on each, writes the views, and runs the own checks and the
-flat timing; it ends with a line `N passed, M failed`. On a clean checkout of
-commit `5d3c262` it took about 30 minutes and gave 12 passed, 1 failed: the
-block SIGNOFF PASS (with its recorded figures matched), the pair SIGNOFF
-OPEN, every own check passing, and the flat timing failing on the two
-listed `west_tag` paths. `build/` is where
-every result goes; nothing in it is committed.
+sign-off command on each, writes the views, and runs the own checks, the
+flat timing and the insertion check; it ends with a line `N passed, M
+failed`. Its result on the release commit is in the release note below.
+`build/` is where every result goes; nothing in it is committed.
 
 ## Repository
 
