@@ -46,6 +46,9 @@ step flat_timing make -k flat-timing
 
 # RELEASE
 step insertion make check-insertion
+step handoff make handoff
+step lef_pins make check-lef-pins RELEASED_LEF=build/nbldpc/handoff/nbldpc.lef
+step pin_load make check-pin-load RELEASED_SLOW_LIB=build/nbldpc/handoff/nbldpc_ss.lib
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
