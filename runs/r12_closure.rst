@@ -69,8 +69,8 @@ report of each corner without it (237.6 ps at SS), within 0.06 ps. The DRC
 deck samples windows, and was run again on the final layout with ``--seed 2``
 and ``--seed 3``::
 
-    PASS  drc          3 of 3 items passed, 465 s   (--seed 2)
-    PASS  drc          3 of 3 items passed, 473 s   (--seed 3)
+    PASS  drc          3 of 3 items passed, 611 s   (--seed 2)
+    PASS  drc          3 of 3 items passed, 617 s   (--seed 3)
 
 What was not checked: slack, power and drop rest on the memories'
 typical-only views and are estimates. The sign-off's SS, TT and FF
