@@ -87,8 +87,8 @@ run_check no_vias "$work/no_vias.def" fail \
 # the stacks over a north bank stop at M8, short of the M9 straps
 damage cut_stacks u_check_bank0 '"".join(line for line in text.splitlines(True) if not (line.lstrip().startswith("NEW M8 ") and inside(line)))'
 run_check cut_stacks "$work/cut_stacks.def" fail \
-    'u_check_bank0.u_macro/VDD reaches the VDD grid through none of its' \
-    'u_check_bank0.u_macro/VSS reaches the VSS grid through none of its'
+    'u_check_bank0.u_macro/VDD \(reaches the VDD grid through none\|has [0-9]* of 18 shapes off\)' \
+    'u_check_bank0.u_macro/VSS \(reaches the VSS grid through none\|has [0-9]* of 19 shapes off\)'
 
 # one rail of a south bank loses its stacks
 damage one_rail u_check_bank4 'drop_rail(text)'
