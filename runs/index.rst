@@ -26,6 +26,7 @@ r11    4:1 outline, upright memories, 41.7%  global      -10.2    -24.5    --   
                                              route       to +0.2  to 0
 r12    ingress register, port columns, grid  sign-off    +45.6    0        +12.6   0         0      53,639
 r13    views, pair, exit checks              sign-off    --       --       --      0         0      518
+r14    release 1.0, clean checkout           sign-off    +45.6    0        +12.6   0         0      53,639
 =====  ====================================  ==========  =======  =======  ======  ========  =====  =========
 
 Records:
@@ -50,3 +51,5 @@ Records:
   macro rail tied, block sign-off)
 * ``r13_views_pair.rst`` (views, the pair's sign-off and the three exit
   checks)
+* ``r14_release.rst`` (``make signoff`` and the release bars on the release
+  commit)

@@ -16,8 +16,8 @@ west and east ends with a column of rows for the port buffers outside them,
 check banks at mid-width of both long edges, logic between them, clock tree
 wires shown.
 
-**Status: not signed off.** The block passes its whole sign-off (SIGNOFF
-PASS, run r12). The two-copy level `nbldpc_pair` reaches GDS, and its
+**Status: release 1.0, not signed off.** The block passes its whole
+sign-off (SIGNOFF PASS, runs r12 and r14, also with the release bars). The two-copy level `nbldpc_pair` reaches GDS, and its
 sign-off ends OPEN on two `tool:` rows only: the sign-off command counts the
 pair's port budgets from the pair's clock port rather than from the copies'
 registers. The flat timing of every east-west path passes at SS and FF in
@@ -113,6 +113,37 @@ Known weaknesses:
   their insertion delays differ by about 16 ps; each is compared like with
   like.
 
+## Release 1.0
+
+Release 1.0 is commit `9e729cb`. On a clean checkout of it `make signoff`
+gave 17 passed, 0 failed in 29 minutes (run r14):
+
+| level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `nbldpc` | SIGNOFF PASS, 29 checks, recorded figures matched | SIGNOFF PASS |
+| `nbldpc_pair` | SIGNOFF OPEN, 29 checks passed, slack open on two `tool:` rows | SIGNOFF FAIL, 29 checks passed, slack failed on the two open `tool:` rows |
+
+The hand-off set comes from `make handoff` into `build/nbldpc/handoff/`:
+`nbldpc.gds`, `nbldpc.lef`, `nbldpc_ss.lib`, `nbldpc_tt.lib`,
+`nbldpc_ff.lib`, `nbldpc.v`, `nbldpc_ss.spef`, `nbldpc_tt.spef`,
+`nbldpc_ff.spef`, `nbldpc_func.sdc`, `nbldpc_shift.sdc` and
+`nbldpc_pins.txt`. The LEF and Liberty files are also committed in `views/`.
+`doc/integration.rst` says how to use them.
+
+Open items, from `signoff/pending`:
+
+* `nbldpc_pair:slack:output_setup/*` (`tool:`): the pair's outputs miss
+  their budget by up to 163 ps at SS (218 of 286), because the sign-off
+  counts it from the pair's clock port.
+* `nbldpc_pair:slack:hold/*` (`tool:`): for the same reason, 118 of 188 hold
+  endpoints miss, all of them reached from pair inputs, by up to 215 ps at SS
+  and 144 ps at FF.
+* `outline`: the die is 3.1:1 (283.4 x 91.5 um) against about 4:1.
+
+The design is therefore not signed off as a whole. The block's sign-off
+passes, the pair stays open on its two `tool:` rows, and the outline stays
+open as a deviation from the specification.
+
 ## Building and testing
 
 The project needs the installed `signoff` command (the sign-off), the
@@ -156,7 +187,7 @@ Other targets:
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on each, writes the views, and runs the own checks, the
 flat timing and the insertion check; it ends with a line `N passed, M
-failed`. Its result on the release commit is in the release note below.
+failed`. Its result on the release commit is in the release note above.
 `build/` is where every result goes; nothing in it is committed.
 
 ## Repository
