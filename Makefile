@@ -9,6 +9,7 @@ SIGNOFF_CORES ?= 8
 all: place
 
 include flow/flow.mk
+include flow/nbldpc_g1200/grade.mk
 
 # MODEL
 model-test:
