@@ -35,6 +35,7 @@ views: $(VIEW_LIBS)
 # built, so a block that changed needs them released again.
 HANDOFF_DIR ?= views
 release-views: $(VIEW_LIBS)
+	mkdir -p $(HANDOFF_DIR)
 	cp $(VIEW_LEF) $(VIEW_LIBS) $(HANDOFF_DIR)/
 
 # Each corner in a session of its own; the slow one also writes the abstract, the netlist and the parasitics.
@@ -85,7 +86,8 @@ $(HANDOFF_BUILD_DIR)/$(DESIGN_NAME)_%.spef: $(VIEW_SPEF_ss) $(VIEW_SPEF_tt) $(VI
 	cp $(VIEW_SPEF_$*) $@
 
 # one session writes the mode's constraints on the slow corner, a second reads them back on the netlist
-$(HANDOFF_BUILD_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc $(BLOCK_SDC) scripts/handoff_sdc.tcl \
+HANDOFF_SDC_PREFIX ?= constraints/$(DESIGN_NAME)_
+$(HANDOFF_BUILD_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_SDC_PREFIX)%.sdc $(BLOCK_SDC) scripts/handoff_sdc.tcl \
         $(VIEW_SOURCE) $(VIEW_SPEF_ss) $(HANDOFF_BUILD_DIR)/$(DESIGN_NAME).v
 	@mkdir -p $(@D)
 	HANDOFF_STEP=write HANDOFF_DB=$(VIEW_SOURCE) HANDOFF_SPEF=$(VIEW_SPEF_ss) HANDOFF_MODE_SDC=$< HANDOFF_SDC=$@ \

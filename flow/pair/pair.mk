@@ -30,11 +30,14 @@ export PAIR_CONSTANT_OUTPUTS = ahb0_hreadyout ahb0_hresp ahb1_hreadyout ahb1_hre
 PAIR_ENV = DESIGN_NAME=$(PAIR_NAME) NUM_CORES=$(PAIR_CORES) \
     PAIR_RTL=rtl/$(PAIR_NAME).v PAIR_BLOCK_LEF=$(PAIR_BLOCK_LEF) PAIR_BLOCK_LIB=$(PAIR_BLOCK_LIB) \
     PAIR_BLOCK_FAST_LIB=$(PAIR_BLOCK_FAST_LIB)
-PAIR_CONSTRAINTS = $(wildcard constraints/$(PAIR_NAME)_*.sdc) constraints/clocks_func.sdc constraints/mode_func.sdc
+# the pair's constraint files, by the prefix of their names, and the clocks that they read
+PAIR_SDC_PREFIX ?= constraints/$(PAIR_NAME)_
+PAIR_CLOCK_SDC ?= constraints/clocks_func.sdc
+PAIR_CONSTRAINTS = $(wildcard $(PAIR_SDC_PREFIX)*.sdc) $(PAIR_CLOCK_SDC) constraints/mode_func.sdc
 # Floorplan and placement read the constraints with the test controls free, so that their ports get buffers too;
 # the tree and the routing repair against the functional mode.
-PAIR_STAGE = $(PAIR_ENV) RESULTS_DIR=$(@D) INPUT_DB=$< SDC_FILE=constraints/$(PAIR_NAME)_flow.sdc $(RUN_LAYOUT)
-PAIR_LATE_STAGE = $(PAIR_ENV) RESULTS_DIR=$(@D) INPUT_DB=$< SDC_FILE=constraints/$(PAIR_NAME)_func.sdc $(RUN_LAYOUT)
+PAIR_STAGE = $(PAIR_ENV) RESULTS_DIR=$(@D) INPUT_DB=$< SDC_FILE=$(PAIR_SDC_PREFIX)flow.sdc $(RUN_LAYOUT)
+PAIR_LATE_STAGE = $(PAIR_ENV) RESULTS_DIR=$(@D) INPUT_DB=$< SDC_FILE=$(PAIR_SDC_PREFIX)func.sdc $(RUN_LAYOUT)
 
 .PHONY: pair pair-trial pair-floorplan pair-pdn pair-place pair-cts pair-route pair-gds
 
@@ -82,8 +85,9 @@ $(PAIR_DIR)/final/$(PAIR_NAME).gds: $(PAIR_DIR)/route/routed.def $(PAIR_BLOCK_GD
 # BUMP FEEDS
 # The pair's sign-off feeds its M9 straps from the block's bump array.
 .PHONY: pair-sources
+PAIR_SOURCES_TOML ?= signoff/$(PAIR_NAME)_common.toml
 pair-sources: $(PAIR_DIR)/route/routed.def scripts/bump_sources.py
-	python3 scripts/bump_sources.py $< --toml signoff/$(PAIR_NAME).toml
+	python3 scripts/bump_sources.py $< --toml $(PAIR_SOURCES_TOML)
 
 # trial pair on the trial views, with no GDS of the block yet
 pair-trial:
@@ -110,7 +114,7 @@ $(FLAT_DIR)/%.pass: scripts/flat_timing.tcl $(PAIR_DIR)/route/routed.odb $(FLAT_
         constraints/clocks_shift.sdc constraints/mode_shift.sdc
 	@mkdir -p $(FLAT_DIR)/$*
 	rm -f $@; mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_DIR)/$* FLAT_SDC=constraints/$(PAIR_NAME)_$$mode.sdc \
+	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_DIR)/$* FLAT_SDC=$(PAIR_SDC_PREFIX)$$mode.sdc \
 	    FLAT_LIB_FILES="$(FLAT_LIB_FILES_$(word 2,$(subst _, ,$*)))" FLAT_BLOCK_VIEW=$(FLAT_VIEW_$(word 2,$(subst _, ,$*))) \
 	    FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_SIGNOFF)/layout/final.v FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SIGNOFF)/parasitics/$$corner.spef \
 	    FLAT_PAIR_NETLIST=$(PAIR_DIR)/route/$(PAIR_NAME).v FLAT_PAIR_SPEF=$(FLAT_PAIR_SPEF) \
