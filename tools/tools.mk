@@ -37,3 +37,16 @@ SIM_FOUR_STATE = poppy sim --threads 4 --timescale 1ns/1ps -nospecify --top
 # CLOCK TREE
 # The tree builder spends skew on setup unless a limit bounds it.
 export CTS_ARGS = -max_skew 40 -no_inverters
+
+# FAILING PATHS
+# The released layout timed at the grade's period on its own sign-off parasitics, each failing register with its
+# time in logic, buffers, wire and skew, summed by stage of the design.
+.PHONY: grade-start-paths
+grade-start-paths: $(FINISH_DIR)/final.odb
+	@mkdir -p $(GRADE_DIR)/start
+	PATHS_DB=$(FINISH_DIR)/final.odb PATHS_SPEF=$(GRADE_START_SPEF_SLOW) PATHS_SDC=$(GRADE_SDC_DIR)/func.sdc \
+	    PATHS_OUT=$(GRADE_DIR)/start $(RUN_LAYOUT) tools/failing_paths.tcl > $(GRADE_DIR)/start/paths.log 2>&1 \
+	    || { tail -20 $(GRADE_DIR)/start/paths.log; exit 1; }
+	grep '^failing_paths:' $(GRADE_DIR)/start/paths.log
+	python3 scripts/failing_classes.py $(GRADE_DIR)/start/registers.tsv $(GRADE_DIR)/start/ends.tsv \
+	    | tee $(GRADE_DIR)/start/classes.tsv
