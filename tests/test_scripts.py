@@ -269,3 +269,34 @@ def test_pin_load_fails_on_a_missing_view():
     result = run("check_pin_load.py", "--lib", CASES / "absent.lib", CASES / "pin_load_ok.sdc")
     assert result.returncode == 1
     assert "FAIL check_pin_load" in result.stdout
+
+
+def test_failing_classes_sums_each_class():
+    result = run("failing_classes.py", CASES / "failing_registers.tsv", CASES / "failing_ends.tsv")
+    assert result.returncode == 0
+    assert "lanes C4 to C5, deviation adders\t" in result.stdout
+    assert "failing_classes: 4 ends in 3 register buses, 2 classes" in result.stdout
+
+
+def test_failing_classes_fails_on_a_register_of_no_class(tmp_path):
+    table = (CASES / "failing_registers.tsv").read_text().replace("u_lane1.c3_group_cost", "u_spare.q", 1)
+    registers = tmp_path / "registers.tsv"
+    registers.write_text(table)
+    result = run("failing_classes.py", registers, CASES / "failing_ends.tsv")
+    assert result.returncode == 1
+    assert "u_spare.q belongs to no class" in result.stderr
+
+
+def test_failing_classes_fails_on_a_missing_column(tmp_path):
+    registers = tmp_path / "registers.tsv"
+    registers.write_text("register\tslack\nu_lane0.c5_deviations_a\t-1\n")
+    result = run("failing_classes.py", registers, CASES / "failing_ends.tsv")
+    assert result.returncode == 1
+    assert "lacks a column" in result.stderr
+
+
+def test_failing_classes_fails_on_empty_tables(tmp_path):
+    empty = tmp_path / "empty.tsv"
+    empty.write_text("")
+    result = run("failing_classes.py", empty, empty)
+    assert result.returncode == 1
