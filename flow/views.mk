@@ -7,6 +7,8 @@ VIEW_SOURCE ?= $(FINISH_DIR)/final.odb
 VIEW_PARASITICS ?= signoff
 VIEW_SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
 VIEW_CORES ?= 4
+# the fill cells that the netlist of the views leaves out
+VIEW_FILL_CELLS ?= $(FILL_CELLS)
 VIEW_SDC = constraints/$(DESIGN_NAME)_view.sdc
 
 export TYPICAL_LIB_FILES = $(foreach vt,$(SYNTH_VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
@@ -42,6 +44,7 @@ release-views: $(VIEW_LIBS)
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_INPUTS)
 	@mkdir -p $(@D)
 	VIEW_DB=$(VIEW_SOURCE) VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIB_FILES_$*)" VIEW_SDC=$(VIEW_SDC) VIEW_LIB=$@ \
+	    FILL_CELLS="$(VIEW_FILL_CELLS)" \
 	    VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_CORNER_SPEF=$(VIEW_SPEF_$*) NUM_CORES=$(VIEW_CORES) \
 	    $(if $(filter ss,$*),VIEW_LEF=$(VIEW_LEF) VIEW_NETLIST=$(VIEW_NETLIST) VIEW_SPEF=$(VIEW_SPEF)) \
 	    $(RUN_LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }

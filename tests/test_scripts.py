@@ -300,3 +300,42 @@ def test_failing_classes_fails_on_empty_tables(tmp_path):
     empty.write_text("")
     result = run("failing_classes.py", empty, empty)
     assert result.returncode == 1
+
+
+def signed_off_case(tmp_path, text="layout\n", listed=None):
+    import hashlib
+    import json
+    layout = tmp_path / "layout.def"
+    layout.write_text(text)
+    report = tmp_path / "report.json"
+    report.write_text(json.dumps({"inputs": {listed or str(layout): hashlib.sha256(b"layout\n").hexdigest()}}))
+    return report, layout
+
+
+def test_signed_off_passes_on_the_judged_layout(tmp_path):
+    report, layout = signed_off_case(tmp_path)
+    result = run("check_signed_off.py", report, layout)
+    assert result.returncode == 0
+    assert "PASS signed_off" in result.stdout
+
+
+def test_signed_off_fails_on_a_changed_layout(tmp_path):
+    report, layout = signed_off_case(tmp_path, text="other\n")
+    result = run("check_signed_off.py", report, layout)
+    assert result.returncode == 1
+    assert "changed since" in result.stdout
+
+
+def test_signed_off_fails_on_an_unjudged_layout(tmp_path):
+    report, layout = signed_off_case(tmp_path, listed="elsewhere.def")
+    result = run("check_signed_off.py", report, layout)
+    assert result.returncode == 1
+    assert "did not judge" in result.stdout
+
+
+def test_signed_off_fails_on_an_unreadable_report(tmp_path):
+    report = tmp_path / "report.json"
+    report.write_text("{")
+    result = run("check_signed_off.py", report, tmp_path / "layout.def")
+    assert result.returncode == 1
+    assert "cannot read" in result.stderr

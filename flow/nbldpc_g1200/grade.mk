@@ -7,6 +7,8 @@ GRADE_ECO_DIR = $(GRADE_DIR)/eco
 GRADE_FINISH_DIR = $(GRADE_DIR)/finish
 GRADE_SDC_DIR = constraints/$(GRADE)
 GRADE_SDC = $(wildcard $(GRADE_SDC_DIR)/*.sdc)
+# the block-level files, without those of the pair and of the views
+GRADE_BLOCK_SDC = $(filter-out $(GRADE_SDC_DIR)/pair_% $(GRADE_SDC_DIR)/view.sdc,$(GRADE_SDC))
 
 # CELLS
 # The ECO may also take SLVT cells, whose abstract, layouts and timing come on top of the block's.
@@ -25,8 +27,8 @@ GRADE_FILL_CELLS = $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75
     DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # START
-# The released database, timed on the parasitics that the block's sign-off extracted from it. They must be newer
-# than the layout, or they belong to an earlier one.
+# The released database, timed on the parasitics that the block's sign-off extracted from it. That run must have
+# judged this very layout (scripts/check_signed_off.py compares the hash in its report), or they belong to another.
 GRADE_START_SIGNOFF ?= build/signoff/$(DESIGN_NAME)
 GRADE_START_SPEF_SLOW = $(GRADE_START_SIGNOFF)/parasitics/SS.spef
 GRADE_START_SPEF_FAST = $(GRADE_START_SIGNOFF)/parasitics/FF.spef
@@ -42,14 +44,13 @@ GRADE_ECO_SETTINGS = $(LAYOUT_VERSION) $(GRADE_VT) $(GRADE_SETUP_MARGIN) $(GRADE
     $(HOLD_MAX_BUFFER_PERCENT) $(MAX_FANOUT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) \
     $(GRADE_FILL_CELLS)
 GRADE_ECO_INPUTS = $(FINISH_DIR)/final.odb $(GRADE_START_SPEF_SLOW) $(GRADE_START_SPEF_FAST) flow/$(GRADE)/eco.tcl \
-    $(GRADE_SDC) $(BLOCK_SDC)
+    $(GRADE_BLOCK_SDC) $(BLOCK_SDC)
 GRADE_FINISH_INPUTS = $(GRADE_ECO_DIR)/eco.odb flow/finish.tcl
 
 .PHONY: grade grade-eco grade-finish grade-gds
 
 $(GRADE_ECO_DIR)/inputs.sha256: stamp-check $(FINISH_DIR)/final.odb
-	@test $(GRADE_START_SPEF_SLOW) -nt $(FINISH_DIR)/final.def && test $(GRADE_START_SPEF_FAST) -nt $(FINISH_DIR)/final.def \
-	    || { echo "grade: no sign-off parasitics newer than $(FINISH_DIR)/final.def in $(GRADE_START_SIGNOFF)"; exit 1; }
+	python3 scripts/check_signed_off.py $(GRADE_START_SIGNOFF)/report.json $(FINISH_DIR)/final.def
 	$(call stamp,$(GRADE_ECO_INPUTS),$(GRADE_ECO_SETTINGS))
 $(GRADE_FINISH_DIR)/inputs.sha256: stamp-check $(GRADE_ECO_DIR)/eco.odb
 	$(call stamp,$(GRADE_FINISH_INPUTS),$(LAYOUT_VERSION) $(TAP_CELL_NAME) $(GRADE_FILL_CELLS))
@@ -96,10 +97,9 @@ GRADE_SIGNOFF_DIR = build/signoff/$(GRADE)
 GRADE_SIGNOFF_SPEF = $(GRADE_SIGNOFF_DIR)/parasitics/SS.spef
 .PHONY: grade-clock-report
 grade-clock-report: $(GRADE_FINISH_DIR)/final.odb
-	@test $(GRADE_SIGNOFF_SPEF) -nt $(GRADE_FINISH_DIR)/final.def \
-	    || { echo "FAIL no sign-off parasitics newer than the layout at $(GRADE_SIGNOFF_SPEF)"; exit 1; }
+	python3 scripts/check_signed_off.py $(GRADE_SIGNOFF_DIR)/report.json $(GRADE_FINISH_DIR)/final.def
 	DEF_FILE=$(GRADE_FINISH_DIR)/final.def SPEF_FILE=$(GRADE_SIGNOFF_SPEF) CLOCK_REPORT_SDC=$(GRADE_SDC_DIR)/func.sdc \
-	    LIB_FILES="$(GRADE_LIB_FILES)" $(CLOCK_REPORT) > $(GRADE_FINISH_DIR)/clock_report.txt 2>&1; \
+	    LIB_FILES="$(GRADE_LIB_FILES)" SC_LEF="$(SC_LEF) $(GRADE_EXTRA_LEFS)" $(CLOCK_REPORT) > $(GRADE_FINISH_DIR)/clock_report.txt 2>&1; \
 	    status=$$?; grep -E '^(FAIL|clock|core_clk|fab_clk|[0-9]+ sinks)' $(GRADE_FINISH_DIR)/clock_report.txt; exit $$status
 
 # VIEWS, HAND-OFF, PAIR AND EXIT CHECKS
@@ -107,7 +107,9 @@ grade-clock-report: $(GRADE_FINISH_DIR)/final.odb
 # The grade's views are committed under views/nbldpc_g1200, with the block's cell name, so that either grade drops
 # into the same strip; its pair is built from them into build/nbldpc_g1200/pair.
 GRADE_VIEWS = views/$(GRADE)
-GRADE_MAKE = $(MAKE) --no-print-directory \
+# Only variables that no stage of the block hashes are set here, so the block's database stays as it is.
+GRADE_MAKE = $(MAKE) --no-print-directory SC_LEF="$(SC_LEF) $(GRADE_EXTRA_LEFS)" \
+    VIEW_FILL_CELLS="$(GRADE_FILL_CELLS)" PAIR_FILL_CELLS="$(GRADE_FILL_CELLS)" \
     LIB_FILES="$(GRADE_LIB_FILES)" FAST_LIB_FILES="$(GRADE_FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(GRADE_TYPICAL_LIB_FILES)" \
     VIEWS_DIR=$(GRADE_DIR)/views VIEW_SOURCE=$(GRADE_FINISH_DIR)/final.odb VIEW_SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) \
     VIEW_SDC=$(GRADE_SDC_DIR)/view.sdc \

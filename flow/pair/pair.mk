@@ -27,7 +27,9 @@ export PAIR_PLACE_DENSITY = 0.3
 # tied off inside the block and held constant by the pair's constraints, so they never switch and need no buffer
 export PAIR_CONSTANT_OUTPUTS = ahb0_hreadyout ahb0_hresp ahb1_hreadyout ahb1_hresp
 
-PAIR_ENV = DESIGN_NAME=$(PAIR_NAME) NUM_CORES=$(PAIR_CORES) \
+# fill cells of the pair's rows, which must match the implants of the cells beside them
+PAIR_FILL_CELLS ?= $(FILL_CELLS)
+PAIR_ENV = DESIGN_NAME=$(PAIR_NAME) NUM_CORES=$(PAIR_CORES) FILL_CELLS="$(PAIR_FILL_CELLS)" \
     PAIR_RTL=rtl/$(PAIR_NAME).v PAIR_BLOCK_LEF=$(PAIR_BLOCK_LEF) PAIR_BLOCK_LIB=$(PAIR_BLOCK_LIB) \
     PAIR_BLOCK_FAST_LIB=$(PAIR_BLOCK_FAST_LIB)
 # the pair's constraint files, by the prefix of their names, and the clocks that they read
