@@ -14,6 +14,21 @@ nbldpc,setup_slack_ns,0.045616
 nbldpc,synth_cells,45067
 nbldpc,timed_endpoints,26909
 nbldpc,wire_length_um,441613
+nbldpc_g1200,bench_frame_cycles,2454
+nbldpc_g1200,bench_iteration_cycles,1152
+nbldpc_g1200,cell_area_um2,7018.81
+nbldpc_g1200,core_area_um2,25133.7
+nbldpc_g1200,die_area_um2,25938.9
+nbldpc_g1200,excepted_endpoints,710
+nbldpc_g1200,exceptions,11
+nbldpc_g1200,hold_slack_ns,0.013007
+nbldpc_g1200,max_delays_ns,13.333
+nbldpc_g1200,period_ns,0.833
+nbldpc_g1200,power_mw,94.1101
+nbldpc_g1200,setup_slack_ns,0.008258
+nbldpc_g1200,synth_cells,45067
+nbldpc_g1200,timed_endpoints,26909
+nbldpc_g1200,wire_length_um,441739
 nbldpc_pair,cell_area_um2,52.5609
 nbldpc_pair,core_area_um2,55641.9
 nbldpc_pair,die_area_um2,57104.6
