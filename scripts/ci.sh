@@ -22,10 +22,11 @@ step() {
     echo "--- $name FAILED in $((SECONDS - start)) s; last lines:"
     tail -n 40 "build/ci/$name.log"
   fi
-  grep -E "^(SIGNOFF|FIGURE|LATENCY|PASS|FAIL|slvt_share_pct|[0-9]+ passed)" "build/ci/$name.log" | tail -n 20 || true
+  grep -E "^(SIGNOFF|LOCK|FIGURE|LATENCY|PASS|FAIL|slvt_share_pct|[0-9]+ passed)" "build/ci/$name.log" | tail -n 20 || true
 }
 
 # QUICK CHECKS
+step lock signoff lock
 step model make model-test
 step unit make unit
 step reset_x make reset-x
@@ -55,6 +56,16 @@ step scan_flush_fails bash tests/test_scan_flush.sh
 step pair_function signoff run signoff/nbldpc_pair.toml -j 8 --only lock,design,bench --out build/signoff/pair_function
 step pair_place make pair-place
 step pair_early signoff run signoff/nbldpc_pair.toml -j 8 --early build/nbldpc_pair/place/placed.def --out build/signoff/pair_early
+
+# 1.2 GHZ GRADE, FROM ITS COMMITTED VIEWS
+# The grade's ECO starts from the block's routed database and its sign-off parasitics, which take longer than the
+# gate allows; make signoff runs it. Here: its configurations, the exit checks on its views, and its pair's placement.
+step grade_function signoff run signoff/nbldpc_g1200.toml -j 8 --only lock,design --out build/signoff/grade_function
+step grade_lef_pins make grade-check-lef-pins
+step grade_pin_load make grade-check-pin-load
+step grade_pair_function signoff run signoff/nbldpc_g1200_pair.toml -j 8 --only lock,design --out build/signoff/grade_pair_function
+step grade_pair_place make grade-pair-place
+step grade_pair_early signoff run signoff/nbldpc_g1200_pair.toml -j 8 --early build/nbldpc_g1200/pair/place/placed.def --out build/signoff/grade_pair_early
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

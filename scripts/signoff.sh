@@ -23,7 +23,7 @@ step() {
     echo "--- $name FAILED in $((SECONDS - start)) s; last lines:"
     tail -n 20 "build/signoff_logs/$name.log"
   fi
-  grep -E "^(SIGNOFF|FIGURE|PASS|FAIL|slvt_share_pct|clock report|macro access|floorplan check|flat timing|[0-9]+ passed|core_clk|fab_clk)" \
+  grep -E "^(SIGNOFF|FIGURE|PASS|FAIL|slvt_share_pct|clock report|macro access|floorplan check|flat timing|failing_|[0-9]+ passed|core_clk|fab_clk)" \
     "build/signoff_logs/$name.log" | tail -n 20 || true
 }
 
@@ -49,6 +49,22 @@ step insertion make check-insertion
 step handoff make handoff
 step lef_pins make check-lef-pins RELEASED_LEF=build/nbldpc/handoff/nbldpc.lef
 step pin_load make check-pin-load RELEASED_SLOW_LIB=build/nbldpc/handoff/nbldpc_ss.lib
+
+# 1.2 GHZ GRADE: a timing ECO on the block's database, timed on the block's sign-off parasitics
+step grade_paths make grade-start-paths
+step grade_flow make grade-gds
+step grade_signoff signoff run signoff/nbldpc_g1200.toml -j "$cores" --out build/signoff/nbldpc_g1200
+step grade_clock_report make grade-clock-report
+step grade_vt_share python3 scripts/vt_share.py build/nbldpc_g1200/finish/final.def
+step grade_scan_flush make scan-flush SCAN_NETLIST=build/nbldpc_g1200/finish/final.v SCAN_FLUSH_DIR=build/scan_flush_grade
+step grade_views make grade-views
+step grade_pair_flow make grade-pair
+step grade_pair_signoff signoff run signoff/nbldpc_g1200_pair.toml -j "$cores" --out build/signoff/nbldpc_g1200_pair
+step grade_flat_timing make grade-flat-timing
+step grade_insertion make grade-check-insertion
+step grade_handoff make grade-handoff
+step grade_lef_pins make grade-check-lef-pins RELEASED_LEF=build/nbldpc_g1200/handoff/nbldpc.lef
+step grade_pin_load make grade-check-pin-load RELEASED_SLOW_LIB=build/nbldpc_g1200/handoff/nbldpc_ss.lib
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
