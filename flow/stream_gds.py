@@ -4,12 +4,21 @@ import sys
 
 import pya
 
+
+# KLayout ends with status 0 and prints nothing on sys.exit with a message, so a failure prints its line and
+# exits with status 1.
+def fail(message):
+    print(message)
+    sys.stdout.flush()
+    raise SystemExit(1)
+
+
 # SETTINGS
 # Given by klayout -rd NAME=VALUE.
 settings = {name: globals().get(name) for name in ("def_file", "gds_out", "tech_file", "lef_files", "gds_files", "allow_empty")}
 missing = [name for name, value in settings.items() if value is None]
 if missing:
-    sys.exit("stream_gds: missing " + ", ".join(missing))
+    fail("stream_gds: missing " + ", ".join(missing))
 lef_files = lef_files.split()
 cell_gds = gds_files.split()
 
@@ -50,7 +59,7 @@ empty_allowed = re.compile(allow_empty)
 empty = [cell.name for cell in used if cell.is_empty()]
 refused = [name for name in empty if not empty_allowed.fullmatch(name)]
 if refused:
-    sys.exit("stream_gds: no layout for " + ", ".join(sorted(refused)))
+    fail("stream_gds: no layout for " + ", ".join(sorted(refused)))
 print("stream_gds: %d cells, %d left empty as black boxes (%s)" % (len(used), len(empty), ", ".join(sorted(empty))))
 
 # SAVE

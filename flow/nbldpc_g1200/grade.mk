@@ -109,7 +109,7 @@ grade-clock-report: $(GRADE_FINISH_DIR)/final.odb
 GRADE_VIEWS = views/$(GRADE)
 # Only variables that no stage of the block hashes are set here, so the block's database stays as it is.
 GRADE_MAKE = $(MAKE) --no-print-directory SC_LEF="$(SC_LEF) $(GRADE_EXTRA_LEFS)" \
-    VIEW_FILL_CELLS="$(GRADE_FILL_CELLS)" PAIR_FILL_CELLS="$(GRADE_FILL_CELLS)" \
+    VIEW_FILL_CELLS="$(GRADE_FILL_CELLS)" PAIR_FILL_CELLS="$(GRADE_FILL_CELLS)" PAIR_CELL_GDS="$(GRADE_GDS_FILES)" \
     LIB_FILES="$(GRADE_LIB_FILES)" FAST_LIB_FILES="$(GRADE_FAST_LIB_FILES)" TYPICAL_LIB_FILES="$(GRADE_TYPICAL_LIB_FILES)" \
     VIEWS_DIR=$(GRADE_DIR)/views VIEW_SOURCE=$(GRADE_FINISH_DIR)/final.odb VIEW_SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) \
     VIEW_SDC=$(GRADE_SDC_DIR)/view.sdc \

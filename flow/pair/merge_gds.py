@@ -4,12 +4,21 @@ import sys
 
 import pya
 
+
+# KLayout ends with status 0 and prints nothing on sys.exit with a message, so a failure prints its line and
+# exits with status 1.
+def fail(message):
+    print(message)
+    sys.stdout.flush()
+    raise SystemExit(1)
+
+
 # SETTINGS
 # Given by klayout -rd NAME=VALUE.
 settings = {name: globals().get(name) for name in ("def_file", "gds_out", "tech_file", "lef_files", "cell_gds", "block_gds")}
 missing = [name for name, value in settings.items() if not value]
 if missing:
-    sys.exit("merge_gds: missing " + ", ".join(missing))
+    fail("merge_gds: missing " + ", ".join(missing))
 # The reader takes LEF paths from the DEF's folder, so every path is made absolute.
 lef_files = [os.path.abspath(path) for path in lef_files.split()]
 
@@ -49,7 +58,7 @@ for path in block_gds.split():
     block.read(path)
     block_top = block.top_cell()
     if block_top.name not in used:
-        sys.exit("merge_gds: %s holds %s, which the pair does not place" % (path, block_top.name))
+        fail("merge_gds: %s holds %s, which the pair does not place" % (path, block_top.name))
     target = used[block_top.name]
     mapping = pya.CellMapping()
     mapping.for_single_cell_full(layout, target.cell_index(), block, block_top.cell_index())
@@ -58,7 +67,7 @@ for path in block_gds.split():
 
 empty = sorted(name for name, cell in used.items() if cell.is_empty())
 if empty:
-    sys.exit("merge_gds: no layout for " + ", ".join(empty))
+    fail("merge_gds: no layout for " + ", ".join(empty))
 print("merge_gds: %d cells of the pair drawn" % len(used))
 
 # SAVE

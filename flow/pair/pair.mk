@@ -77,10 +77,11 @@ $(PAIR_DIR)/route/routed.odb: $(PAIR_DIR)/cts/cts.odb flow/pair/route.tcl $(PAIR
 $(PAIR_DIR)/route/routed.def $(PAIR_DIR)/route/$(PAIR_NAME).v $(PAIR_DIR)/route/$(PAIR_NAME).spef: $(PAIR_DIR)/route/routed.odb ;
 
 # The pair's own cells are streamed from the kit's layouts and each copy from the block's GDS.
+PAIR_CELL_GDS ?= $(GDS_FILES)
 $(PAIR_DIR)/final/$(PAIR_NAME).gds: $(PAIR_DIR)/route/routed.def $(PAIR_BLOCK_GDS) flow/pair/merge_gds.py
 	@mkdir -p $(@D)
 	klayout -zz -r flow/pair/merge_gds.py -rd def_file=$< -rd gds_out=$@ -rd tech_file=$(KLAYOUT_TECH_FILE) \
-	    -rd lef_files="$(TECH_LEF) $(SC_LEF) $(PAIR_BLOCK_LEF)" -rd cell_gds="$(GDS_FILES)" \
+	    -rd lef_files="$(TECH_LEF) $(SC_LEF) $(PAIR_BLOCK_LEF)" -rd cell_gds="$(PAIR_CELL_GDS)" \
 	    -rd block_gds=$(PAIR_BLOCK_GDS) > $(@D)/merge_gds.log 2>&1 || { tail -20 $(@D)/merge_gds.log; exit 1; }
 	grep '^merge_gds:' $(@D)/merge_gds.log
 
