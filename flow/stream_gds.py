@@ -63,4 +63,8 @@ if refused:
 print("stream_gds: %d cells, %d left empty as black boxes (%s)" % (len(used), len(empty), ", ".join(sorted(empty))))
 
 # SAVE
-layout.write(gds_out)
+# Without time stamps the same layout gives the same file, so a GDS that is streamed again keeps the hash that a
+# sign-off run judged.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_out, save)

@@ -71,4 +71,8 @@ if empty:
 print("merge_gds: %d cells of the pair drawn" % len(used))
 
 # SAVE
-layout.write(gds_out)
+# Without time stamps the same layout gives the same file, so a GDS that is streamed again keeps the hash that a
+# sign-off run judged.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_out, save)
