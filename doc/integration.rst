@@ -10,11 +10,44 @@ specification. Every figure below is from runs r12 and r13 unless another run is
 named, and every slack, power and drop figure rests on the SRAMs'
 typical-only views and is an estimate.
 
+Grades
+======
+
+The macro comes in two grades of the same layout. Both have the cell name
+``nbldpc``, the same logic, ports, pins, pin order and outline, and drop
+into the same strip.
+
+==============================  =========================  =========================
+                                ``nbldpc`` (release 1.0)   ``nbldpc_g1200`` (1.1)
+==============================  =========================  =========================
+``core_clk``                    1.0625 GHz (941 ps)        1.2 GHz (833 ps)
+``fab_clk``, scan shift         400 MHz, 100 MHz           400 MHz, 100 MHz
+made by                         the flow from synthesis    a timing ECO on the
+                                                           released layout (r15)
+SLVT cells                      0                          2,083 (3.9%)
+setup at SS, hold at FF         +45.6 ps, +12.6 ps         +8.3 ps, +13.0 ps
+power at the workload (TT)      84.9 mW                    94.1 mW at 1.2 GHz
+static drop, worst rail         1.68%                      1.87%
+views                           ``views/``                 ``views/nbldpc_g1200/``
+hand-off (``make handoff``)     ``build/nbldpc/handoff``   ``build/nbldpc_g1200/handoff``
+==============================  =========================  =========================
+
+Order ``nbldpc`` for a core clock of up to 1.0625 GHz: it has no SLVT cells
+and more setup slack. Order ``nbldpc_g1200`` where the controller runs
+``core_clk`` faster, up to 1.2 GHz. A strip runs at the clock of its slowest
+copy; the grades can stand side by side pin for pin, but a mixed strip gains
+nothing over ``nbldpc``. Each grade comes with its own views, SDC and
+parasitics; use the set of the grade that is placed. Its insertion delay is
+that of ``nbldpc`` at every corner (table under Clocks and resets), since
+the ECO left the clock tree as it was.
+
 Hand-off
 ========
 
 ``make handoff`` writes the set into ``build/nbldpc/handoff/`` from the
-signed-off database, each timing view in a session of its own corner.
+signed-off database, each timing view in a session of its own corner, and
+``make grade-handoff`` writes the 1.2 GHz grade's set of the same files into
+``build/nbldpc_g1200/handoff/``.
 
 =========================  ==================================================
 view                       file
@@ -67,8 +100,8 @@ Abutment
 Clocks and resets
 =================
 
-* ``core_clk`` (1.0625 GHz) and ``fab_clk`` (400 MHz) enter at the centre of
-  the south edge on M7. They are asynchronous to each other.
+* ``core_clk`` (1.0625 GHz, or 1.2 GHz for ``nbldpc_g1200``) and ``fab_clk``
+  (400 MHz) enter at the centre of the south edge on M7. They are asynchronous to each other.
 * Balance the copies' clock pins against each other. Port budgets count from
   the mean clock arrival at the registers, so the insertion delay of two
   identical copies cancels across their boundary. The views carry the
@@ -86,7 +119,10 @@ Clocks and resets
   ======  ============  ==============  =======  ===============
 
   The arcs are taken without the clock port's driving cell, which the chip
-  supplies. The specification's limits are 350 ps and 80 ps at SS.
+  supplies. The specification's limits are 350 ps and 80 ps at SS. The views
+  of ``nbldpc_g1200`` carry the same figures to 0.01 ps (runs r15 and r16),
+  and ``make grade-check-insertion`` holds them against that grade's clock
+  reports.
 * ``core_rst_n`` is asynchronous and is synchronized inside the block.
   ``fab_rst_n`` is the AHB-Lite HRESETn and must be released in step with
   ``fab_clk``. Either may be pulsed alone, for any width.
@@ -111,6 +147,14 @@ ports           what the integrator may assume
 ``dec_*``       420 ps in and out
 ``ahb_*``       1.25 ns in and out of the 2.5 ns fabric period
 ==============  ===========================================================
+
+``nbldpc_g1200`` keeps the same budgets in picoseconds, so its ports leave
+108 ps less inside the block: the west inputs 413 ps of the 803 ps cycle
+after uncertainty (521 ps in ``nbldpc``), the north outputs 323 ps (431 ps),
+and the east outputs still reach their pins within 330 ps. The core reset
+and the crossings are bounded by 833 ps. Its functional and shift SDC in the
+hand-off set state this; the chip's constraints for that grade take the
+833 ps clock.
 
 The chip needs no delay on these ports. The two-copy level ``nbldpc_pair``
 is judged by the sign-off command from the pair's own clock port instead of
@@ -162,7 +206,7 @@ upright memories, 4:1       366.1 x 91.5    41.7%, 6 to 7% more wire, 13 to 23 p
 upright memories, 3.1:1     283.4 x 91.5    released
 ==========================  ==============  ==========================================
 
-A strip of four copies is 1,133.6 um long. The die's width is a whole
+Both grades have this outline. A strip of four copies is 1,133.6 um long. The die's width is a whole
 number of 0.192 um steps, so the pins of every copy lie on the same
 tracks.
 
@@ -173,5 +217,6 @@ These are listed in ``signoff/pending`` with their figures:
 
 * ``outline``: 3.1:1 rather than 4:1, for the reasons above.
 * the pair's port budgets and the hold of its inputs, which the sign-off
-  command counts from the pair's clock port (``tool:``, run r13). The chip
-  needs no delay on the copies' inputs.
+  command counts from the pair's clock port (``tool:``, run r13), and the
+  same two rows for the pair of ``nbldpc_g1200`` (run r16). The chip needs no
+  delay on the copies' inputs.

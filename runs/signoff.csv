@@ -29,6 +29,19 @@ nbldpc_g1200,setup_slack_ns,0.008258
 nbldpc_g1200,synth_cells,45067
 nbldpc_g1200,timed_endpoints,26909
 nbldpc_g1200,wire_length_um,441739
+nbldpc_g1200_pair,cell_area_um2,52.7942
+nbldpc_g1200_pair,core_area_um2,55641.9
+nbldpc_g1200_pair,die_area_um2,57104.6
+nbldpc_g1200_pair,excepted_endpoints,2
+nbldpc_g1200_pair,exceptions,7
+nbldpc_g1200_pair,hold_slack_ns,-0.207896
+nbldpc_g1200_pair,max_delays_ns,0.833
+nbldpc_g1200_pair,period_ns,0.833
+nbldpc_g1200_pair,power_mw,0.103151
+nbldpc_g1200_pair,setup_slack_ns,-0.25089
+nbldpc_g1200_pair,synth_cells,2
+nbldpc_g1200_pair,timed_endpoints,948
+nbldpc_g1200_pair,wire_length_um,5213.88
 nbldpc_pair,cell_area_um2,52.5609
 nbldpc_pair,core_area_um2,55641.9
 nbldpc_pair,die_area_um2,57104.6

@@ -16,13 +16,16 @@ west and east ends with a column of rows for the port buffers outside them,
 check banks at mid-width of both long edges, logic between them, clock tree
 wires shown.
 
-**Status: release 1.0, not signed off.** The block passes its whole
-sign-off (SIGNOFF PASS, runs r12 and r14, also with the release bars). The two-copy level `nbldpc_pair` reaches GDS, and its
-sign-off ends OPEN on two `tool:` rows only: the sign-off command counts the
-pair's port budgets from the pair's clock port rather than from the copies'
-registers. The flat timing of every east-west path passes at SS and FF in
-both modes, within 0.7 ps of the views. The outline is 3.1:1 against the
-specification's 4:1 (design review I1, runs r10 and r11).
+**Status: release 1.1, not signed off as a whole.** The block passes its
+whole sign-off at 1.0625 GHz (SIGNOFF PASS, runs r12 and r14, also with the
+release bars), and so does its 1.2 GHz grade `nbldpc_g1200`, made by a
+timing ECO on the released layout (run r15). The two-copy level of each
+reaches GDS, and each pair's sign-off ends OPEN on two `tool:` rows only:
+the sign-off command counts a pair's port budgets from the pair's clock
+port rather than from the copies' registers. The flat timing of every
+east-west path passes at SS and FF in both modes for both grades, within
+0.7 ps of the views. The outline is 3.1:1 against the specification's 4:1
+(design review I1, runs r10 and r11).
 
 ## Targets and results
 
@@ -53,6 +56,31 @@ estimates.
 | coverage | -- | 99.7% of lines, 99.5% of branches | r12 |
 | pair | both levels signed off | block SIGNOFF PASS; pair SIGNOFF OPEN on two `tool:` rows | r12, r13 |
 
+## The 1.2 GHz grade `nbldpc_g1200`
+
+The same macro with `core_clk` at 833 ps: same logic, RTL, pins, pin order
+and outline, made by `make grade-gds` as a timing ECO on the released routed
+database, and signed off with `signoff/nbldpc_g1200.toml`, which includes the
+block's limits and a `[frozen]` check against the released layout. Figures
+come from the ECO of commit `17bdd3a` and its sign-off (run r15), and from
+the grade's views, pair and exit checks (run r16). Slack, power and drop are
+estimates, as above.
+
+| target | for the grade | measured | run |
+|---|---|---|---|
+| core clock | 833 ps (1.2 GHz) at SS, 0.63 V, 100 C; `fab_clk` 400 MHz, shift 100 MHz | +8.3 ps setup (SS), +13.0 ps hold (FF), both modes; goal `period_ns` at most 0.833 met | r15 |
+| port budgets | 330 ps east and west (+60 ps kept for abutment), 420 ps north, 1.25 ns AHB-Lite | all met; north outputs +44.0 ps with 323 ps inside | r15 |
+| frozen | logic, ports, pins, pin order and outline of release 1.0 | 0 changes; 244 cells added, 0 removed, 2,270 resized, 0 moved, 4,051 nets rerouted | r15 |
+| insertion delay, skew | 350 ps, 80 ps at SS | `core_clk` 253.8 ps, 30.1 ps; `fab_clk` 109.9 ps, 4.9 ps (`make grade-clock-report`) | r15 |
+| SLVT share | at most 28% | 2,083 of 53,883 cells, 3.87% (`scripts/vt_share.py` on the final layout) | r15 |
+| static IR drop | 2% in the block, with the locked macro estimates | 1.87% VDD, 1.83% VSS; the macro estimates were not scaled with the clock | r15 |
+| DRC | clean on three window draws | clean: default, `--seed 2`, `--seed 3` | r15 |
+| power | -- | 94.1 mW at the workload at 1.2 GHz (67.5 mW macros) | r15 |
+| views, pin match, pin load | as the block's | views in `views/nbldpc_g1200/`; 68 pairs match; 1.17 fF at most against 4 fF | r16 |
+| flat timing | within 10 ps of the views, setup and hold met at SS and FF | every east-west path met by 139 ps or more; largest difference 0.7 ps (`make grade-flat-timing`) | r16 |
+| clock insertion in the views | within 1 ps of the clock report | within 1 ps at SS, TT and FF (`make grade-check-insertion`) | r16 |
+| pair | signed off | SIGNOFF OPEN on the same two `tool:` rows as the block's pair | r16 |
+
 ## What is closed and what is open
 
 Closed:
@@ -60,7 +88,8 @@ Closed:
 * specification, interface, review table (`doc/`), bit-exact model and its
   tests (`model/`), the bench vectors (`tests/cases/`, generated)
 * the whole RTL at full size (`rtl/`), the unit benches and the self-checking
-  top-level testbench (`tb/`), all passing
+  top-level testbench (`tb/`), all passing; both stand in the specification's
+  lock as released in 1.0 (`signoff lock`, in the landing gate)
 * RTL freeze: the RTL of commit `838a186`. The freeze of `0d33998` was broken
   once, by that commit, because the flat timing of run r09 failed on
   `west_tag`: the input stage now takes its word from the forwarding
@@ -86,13 +115,18 @@ Closed:
   every macro rail, insertion delay and skew at each corner, SLVT share,
   read-to-write latency, scan shift through all eight chains, four-state
   reset simulation, pin load, pin match, flat timing
+* the 1.2 GHz grade `nbldpc_g1200`: its constraints
+  (`constraints/nbldpc_g1200/`), the timing ECO on the released database
+  (`flow/nbldpc_g1200/`), its full sign-off at 833 ps with the `[frozen]`
+  check (run r15), its views (`views/nbldpc_g1200/`), hand-off set, pair to
+  GDS and the three exit checks (run r16)
 
 Open (each is listed in `signoff/pending`):
 
 * the pair's port budgets and the hold of its inputs, which the sign-off
-  counts from the pair's clock port (`tool:`); each copy's own port budgets
-  and the flat timing of every east-west path stand in, and the chip needs no
-  delay on these ports
+  counts from the pair's clock port (`tool:`), for the pair of each grade;
+  each copy's own port budgets and the flat timing of every east-west path
+  stand in, and the chip needs no delay on these ports
 * the outline's aspect (3.1:1 for about 4:1): turned memories have no pin
   access with the kit's memory view (r10), and 4:1 with upright memories
   needs 41.7% utilization and a die over the area goal (r11)
@@ -112,6 +146,20 @@ Known weaknesses:
   port (a driving cell in the functional SDC, none in the view SDC), so
   their insertion delays differ by about 16 ps; each is compared like with
   like.
+* The flow's own extraction reads the released layout's setup miss at 833 ps
+  34 ps smaller, and its hold at FF 29 ps worse, than the sign-off's
+  parasitics (run r15). The grade's ECO therefore times on the sign-off's
+  parasitics of the released layout, and `make grade-eco` needs the block's
+  sign-off first (it checks the layout's hash in that run's report). The
+  block's own flow still repairs on its own extraction, with a 25 ps margin.
+* The grade's setup slack at SS is +8.3 ps, on the input sort's paths from
+  the forwarding register. The ECO aimed at 10 ps on the released
+  parasitics; the nets it rerouted carry estimates until sign-off.
+* The sign-off's frozen check counts 4,051 rerouted nets, where the ECO took
+  the wires off 456: the router redraws neighbours' wires as it goes.
+* KLayout ends a script with status 0 when it calls `sys.exit` with a
+  message, so the GDS merges' own failures passed silently until the grade's
+  pair showed it; they now print and fail.
 
 ## Release 1.0
 
@@ -156,14 +204,19 @@ The test command is
 
     make ci
 
-It runs the model tests, the unit benches, the sign-off command's lock,
-design, bench, coverage and mutants checks, the flow through placement,
+It runs the sign-off command's lock comparison, the model tests, the unit
+benches, the sign-off command's lock, design, bench, coverage and mutants
+checks, the flow through placement,
 equivalence of the placed netlist with the RTL, the early sign-off on the
 placed DEF, the floorplan and scan check, the macro access check (each with
 its failing cases), the SLVT share and the latency measurement, the pin
 match and pin load checks on the committed views, and for the pair the lock,
 design and bench checks, its placement from the committed views and its
-early sign-off. It ends with a line `N passed, M failed`.
+early sign-off; for the 1.2 GHz grade, its lock and design checks, pin match
+and pin load on its committed views, and its pair's lock and design checks,
+placement and early sign-off. The grade's ECO itself needs the block's
+routed database and sign-off, which take longer than the gate allows, and
+runs in `make signoff`. It ends with a line `N passed, M failed`.
 
 Other targets:
 
@@ -172,7 +225,13 @@ Other targets:
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | one stage each, under `build/nbldpc/` |
 | `make views`, `make release-views` | the hand-off views, and their copy into `views/` |
 | `make pair`, `make flat-timing` | the two-copy level to GDS, and its flat timing |
-| `make signoff` | both levels and every check |
+| `make signoff` | both levels of both grades and every check |
+| `make grade-start-paths` | the released layout's failing paths at 833 ps, by stage |
+| `make grade-eco`, `grade-finish`, `grade-gds` | the 1.2 GHz grade's ECO stages, under `build/nbldpc_g1200/` |
+| `make grade-views`, `grade-release-views`, `grade-handoff` | the grade's views, their copy into `views/nbldpc_g1200/`, its hand-off set |
+| `make grade-pair`, `grade-flat-timing`, `grade-clock-report` | the grade's pair, its flat timing, its clock report |
+| `make grade-check-lef-pins`, `grade-check-pin-load`, `grade-check-insertion` | exit checks on the grade's views |
+| `make block-sources`, `grade-sources`, `pair-sources` | bump feed points into the shared sign-off configurations |
 | `make bench` | the twelve testbench runs |
 | `make reset-x`, `make scan-flush`, `make latency`, `make vt-share` | own checks |
 | `make check-floorplan`, `make check-macro-access`, `make clock-report` | own layout checks |
@@ -184,10 +243,10 @@ Other targets:
 | `make model-test`, `make unit` | model tests, unit benches |
 | `make signoff-function`, `make signoff-early` | parts of the sign-off |
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-sign-off command on each, writes the views, and runs the own checks, the
-flat timing and the insertion check; it ends with a line `N passed, M
-failed`. Its result on the release commit is in the release note above.
+`make signoff` rebuilds both levels of both grades from a clean checkout to
+GDS, runs the sign-off command on each, writes the views, and runs the own
+checks, the flat timing, the insertion check and the hand-off with its exit
+checks; it ends with a line `N passed, M failed`. Its result on the release commit is in the release note above.
 `build/` is where every result goes; nothing in it is committed.
 
 ## Repository
@@ -203,5 +262,5 @@ failed`. Its result on the release commit is in the release note above.
 | `flow/` | one script per layout stage and their make rules |
 | `tools/` | everything that names a tool: make include, synthesis script, equivalence job |
 | `scripts/` | own checks, generators and the landing gate |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations (block, grade and their pairs, with the shared parts), locked limits, open items |
 | `runs/` | table of runs, their records and the sign-off's recorded figures |
