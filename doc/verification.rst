@@ -191,7 +191,20 @@ check                   what it does
 ``flat-timing``         every east-west path of the pair, flat and through the
                         views, at SS and FF in both modes; setup and hold met,
                         and agreement within 10 ps
+``check_signed_off``    a layout against the hash that a sign-off report lists
+                        for it, before a later stage reads that run's
+                        parasitics (the grade's ECO and clock report)
+``failing_classes``     the failing paths of a layout summed by stage of the
+                        design; a register of no stage fails
 ======================  =========================================================
+
+The grade runs the same checks on its own database and views (``make
+grade-clock-report``, ``grade-check-insertion``, ``grade-check-lef-pins``,
+``grade-check-pin-load``, ``grade-flat-timing``, and ``scan-flush`` and
+``vt-share`` on its final netlist and DEF). The testbench and the RTL are
+those of release 1.0 and stand in the specification's lock; the grade
+changes no logic, which the sign-off's ``frozen`` and ``equiv`` checks of the
+grade hold against the released layout and the synthesized netlist.
 
 Each is seen to fail on a broken input by a test in ``tests/``.
 

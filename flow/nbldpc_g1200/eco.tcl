@@ -3,6 +3,8 @@
 # paths take a faster threshold voltage of the same footprint, whose pins and outline are those of the cell they
 # replace, so every wire stays in place. Hold is then repaired at the fast corner, and only the nets whose pins or
 # cells change are routed again. Each round of setup repair is followed by one of hold repair.
+# The legalization, rerouting and reports follow those of the block's repair round (flow/eco.tcl), which stays as
+# released, so they are written out here again rather than shared.
 set_thread_count $::env(NUM_CORES)
 read_db $::env(INPUT_DB)
 # The released database holds the LVT and RVT masters; the SLVT ones come from their own abstract.
