@@ -46,8 +46,8 @@ Hand-off
 
 ``make handoff`` writes the set into ``build/nbldpc/handoff/`` from the
 signed-off database, each timing view in a session of its own corner, and
-``make grade-handoff`` writes the 1.2 GHz grade's set of the same files into
-``build/nbldpc_g1200/handoff/``.
+beside it the 1.2 GHz grade's set of the same files into
+``build/nbldpc_g1200/handoff/`` (``make grade-handoff`` makes that one alone).
 
 =========================  ==================================================
 view                       file

@@ -82,10 +82,11 @@ $(HANDOFF_BUILD_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Parasitics older than the database are those of an earlier layout, so they are refused.
-$(HANDOFF_BUILD_DIR)/$(DESIGN_NAME)_%.spef: $(VIEW_SPEF_ss) $(VIEW_SPEF_tt) $(VIEW_SPEF_ff) $(VIEW_SOURCE)
+# Parasitics of a sign-off run that judged another layout are refused: the run's report must list the hash of
+# this layout's DEF.
+$(HANDOFF_BUILD_DIR)/$(DESIGN_NAME)_%.spef: $(VIEW_SPEF_ss) $(VIEW_SPEF_tt) $(VIEW_SPEF_ff) $(VIEW_SOURCE) scripts/check_signed_off.py
 	@mkdir -p $(@D)
-	@test $(VIEW_SPEF_$*) -nt $(VIEW_SOURCE) || { echo "handoff: $(VIEW_SPEF_$*) is older than $(VIEW_SOURCE)"; exit 1; }
+	python3 scripts/check_signed_off.py $(VIEW_SIGNOFF_DIR)/report.json $(PIN_DEF)
 	cp $(VIEW_SPEF_$*) $@
 
 # one session writes the mode's constraints on the slow corner, a second reads them back on the netlist

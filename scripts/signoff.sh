@@ -44,12 +44,6 @@ step pair_flow make pair
 step pair_signoff signoff run signoff/nbldpc_pair.toml -j "$cores" --out build/signoff/nbldpc_pair
 step flat_timing make -k flat-timing
 
-# RELEASE
-step insertion make check-insertion
-step handoff make handoff
-step lef_pins make check-lef-pins RELEASED_LEF=build/nbldpc/handoff/nbldpc.lef
-step pin_load make check-pin-load RELEASED_SLOW_LIB=build/nbldpc/handoff/nbldpc_ss.lib
-
 # 1.2 GHZ GRADE: a timing ECO on the block's database, timed on the block's sign-off parasitics
 step grade_paths make grade-start-paths
 step grade_flow make grade-gds
@@ -62,7 +56,12 @@ step grade_pair_flow make grade-pair
 step grade_pair_signoff signoff run signoff/nbldpc_g1200_pair.toml -j "$cores" --out build/signoff/nbldpc_g1200_pair
 step grade_flat_timing make grade-flat-timing
 step grade_insertion make grade-check-insertion
-step grade_handoff make grade-handoff
+
+# RELEASE: the hand-off sets of both grades and their exit checks
+step insertion make check-insertion
+step handoff make handoff
+step lef_pins make check-lef-pins RELEASED_LEF=build/nbldpc/handoff/nbldpc.lef
+step pin_load make check-pin-load RELEASED_SLOW_LIB=build/nbldpc/handoff/nbldpc_ss.lib
 step grade_lef_pins make grade-check-lef-pins RELEASED_LEF=build/nbldpc_g1200/handoff/nbldpc.lef
 step grade_pin_load make grade-check-pin-load RELEASED_SLOW_LIB=build/nbldpc_g1200/handoff/nbldpc_ss.lib
 

@@ -128,7 +128,12 @@ grade-views: grade-gds
 grade-release-views: grade-gds
 	$(GRADE_MAKE) release-views
 grade-handoff: grade-gds
-	$(GRADE_MAKE) handoff
+	$(GRADE_MAKE) GRADE_INNER=1 handoff
+
+# make handoff builds the grade's set beside the block's; the grade's own call of the rule builds its set alone.
+ifndef GRADE_INNER
+handoff: grade-handoff
+endif
 grade-pair: grade-gds
 	$(GRADE_MAKE) pair
 # the pair's placement from the committed views alone, for the landing gate

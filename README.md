@@ -235,7 +235,7 @@ Other targets:
 | `make bench` | the twelve testbench runs |
 | `make reset-x`, `make scan-flush`, `make latency`, `make vt-share` | own checks |
 | `make check-floorplan`, `make check-macro-access`, `make clock-report` | own layout checks |
-| `make handoff` | the hand-off set into `build/nbldpc/handoff/` |
+| `make handoff` | the hand-off sets of both grades, into `build/nbldpc/handoff/` and `build/nbldpc_g1200/handoff/` |
 | `make check-lef-pins`, `make check-pin-load`, `make check-insertion` | exit checks on the views |
 | `make pin-order` | the pin-order file alone |
 | `make -f flow/trial/trial.mk outline-trial-...` | the outline trials of r10 and r11 |
