@@ -1,5 +1,5 @@
 #!/bin/bash
-# The hand-off must refuse parasitics older than the database, and constraints that do not read back on the
+# The hand-off must refuse parasitics of a sign-off run that judged another layout, and constraints that do not read back on the
 # hand-off netlist. The arguments go to make, for example VIEWS_DIR=... VIEW_SOURCE=... VIEW_SIGNOFF_DIR=...
 set -u
 cd "$(dirname "$0")/.."
@@ -38,10 +38,13 @@ if ! make -s "${make_args[@]}" HANDOFF_BUILD_DIR="$work/good" "$work/good/${desi
     exit 1
 fi
 
-# OLD PARASITICS
+# PARASITICS OF ANOTHER LAYOUT
+# A sign-off run whose report lists another hash for the layout's DEF.
+pin_def=$(setting PIN_DEF)
 mkdir -p "$work/signoff/parasitics"
-for corner in SS TT FF; do touch -d 2000-01-01 "$work/signoff/parasitics/$corner.spef"; done
-expect old_parasitics "is older than" "$work/old/${design}_ss.spef" VIEW_SIGNOFF_DIR="$work/signoff" HANDOFF_BUILD_DIR="$work/old"
+for corner in SS TT FF; do touch "$work/signoff/parasitics/$corner.spef"; done
+printf '{"inputs": {"%s": "%064d"}}\n' "$pin_def" 0 > "$work/signoff/report.json"
+expect other_layout "changed since" "$work/old/${design}_ss.spef" VIEW_SIGNOFF_DIR="$work/signoff" HANDOFF_BUILD_DIR="$work/old"
 
 # A PORT THE CONSTRAINTS NAME IS MISSING
 mkdir -p "$work/renamed"
