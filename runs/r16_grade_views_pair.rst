@@ -82,8 +82,11 @@ hold, SS / FF         -215 / -144 ps, 118 of 188      -208 / -136 ps, 117 or 118
                                                       188
 ====================  ==============================  ==============================
 
-They stand as two ``tool:`` rows of ``nbldpc_g1200_pair`` in
-``signoff/pending``, with the grade's flat timing and each copy's own port
+The block's pair was timed again with the installed sign-off command
+(``signoff 1.6d``, ``--only slack``) before the grade was made: the same
+items failed with the same figures as in r13 (-163 ps output setup, -215 ps
+hold), so its two ``tool:`` rows stand. The grade's rows stand as two
+``tool:`` rows of ``nbldpc_g1200_pair`` in ``signoff/pending``, with the grade's flat timing and each copy's own port
 budgets standing in. ``levels`` failed because the grade's GDS had been
 streamed again after the grade's sign-off, and KLayout wrote new time
 stamps into it, so no run of the grade had judged that file. The GDS
