@@ -16,7 +16,7 @@ below bit for bit, and the testbench compares the RTL against it.
 Code
 ====
 
-We use GF(16) built on x^4+x+1. A symbol is a 4-bit vector ``b3 b2 b1 b0``,
+The code uses GF(16) built on x^4+x+1. A symbol is a 4-bit vector ``b3 b2 b1 b0``,
 addition is XOR, and multiplication is the polynomial product reduced by
 x^4+x+1 (so ``2*8 = 3``).
 
@@ -425,8 +425,8 @@ The east outputs of one copy drive the west inputs of the next with no wire
 between the pins. In one period (941 ps) less the setup uncertainty (30 ps),
 the east clock-to-pin time of one copy and the west pin-to-register time of
 the next must both fit, with room for the clock mismatch between the copies.
-The pair's own ports add a buffer in the band around the pair. We therefore
-constrain the block more tightly than the specification on every port that a
+The pair's own ports add a buffer in the band around the pair. The block is
+therefore constrained more tightly than the specification on every port that a
 buffer or a neighbour shares:
 
 =============  ==============  ===========  ======================================

@@ -2,7 +2,7 @@
 r01: trial synthesis and CANDIDATES
 ===================================
 
-We synthesized the whole RTL at the slow corner with LVT and RVT cells, a
+The whole RTL was synthesized at the slow corner with LVT and RVT cells, a
 941 ps clock and the limits' port delays, once for each accepted value of
 ``CANDIDATES``. The constraints were a first draft, not those now in
 ``constraints/``.

@@ -24,6 +24,6 @@ M9 straps                     VDD        VSS
 ============================  =========  =========
 
 Wider straps changed nothing because the drop sits in the stacked vias, so
-we halved the pitch. These are estimates, fed over every strap and resting
+the pitch was halved. These are estimates, fed over every strap and resting
 on the SRAMs' typical-only views; the sign-off drop with real feed points has
 not been run.

@@ -3,7 +3,7 @@ r04: pin access of the turned memories
 ===============================================
 
 The plan asked for pin access of the turned macros to be proven on the first
-placement with the detailed router. We routed the placement of r03 (memories
+placement with the detailed router. The placement of r03 was routed (memories
 turned R90 in the north row and R270 in the south row, banks turned the same
 way) after a first clock tree.
 

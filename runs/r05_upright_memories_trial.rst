@@ -2,7 +2,7 @@
 r05: trial with upright memories, to sign-off
 =============================================
 
-To see what lies behind pin access, we tried a floorplan in which no macro
+To see what lies behind pin access, a trial floorplan was made in which no macro
 is turned: the four intrinsic memories stand upright in pairs at the west and
 east ends (mirrored so that their pin edges face the logic), and the banks
 stand upright at mid-width of both long edges. The die became 283 x 92 um

@@ -20,8 +20,8 @@ is generated. The two macro views differ at the pin edge:
 * ``fakeregfile_64x64`` obstructs M4 from 0.1 um inside the pin edge, so the
   pins stand in a strip that is free of M4.
 
-We turned one macro at a time in the released floorplan and ran the router's
-pin access step at every offset along the pin edge (2 nm steps over one
+One macro at a time was turned in the released floorplan, and the router's
+pin access step ran at every offset along the pin edge (2 nm steps over one
 48 nm track pitch) and at eight offsets across it, in every orientation,
 with and without keeping access vias inside the pins:
 

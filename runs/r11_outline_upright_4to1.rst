@@ -4,7 +4,7 @@ r11: 4:1 outline with upright memories
 
 Upright memories need a core of at least 89.37 um (84 um memory, halo and the
 band of rows above it). At that height a 4:1 die is 366.12 um wide, so the
-utilization at floorplan drops to 41.7%. We placed this outline with the
+utilization at floorplan drops to 41.7%. This outline was placed with the
 released arrangement (intrinsic memories at the short edges, banks at
 mid-width of the long edges) and ran it next to the released 3.1:1 floorplan
 through the grid, placement and a global route, with the same netlist and

@@ -2,7 +2,7 @@
 r14: release 1.0
 =======================
 
-The release commit is ``9e729cb``. We ran ``make signoff`` on a clean
+The release commit is ``9e729cb``. ``make signoff`` ran on a clean
 checkout of it, which rebuilt both levels from synthesis to GDS, signed each
 off, wrote the views and the hand-off set and ran every own check and exit
 check. It took 29 minutes::
@@ -24,7 +24,7 @@ layouts that were signed off. The exit checks of the same run::
     PASS check_lef_pins: 68 east_ pins of nbldpc match their west_ twins in offset, order, layer and shape, on M4 and M6
     PASS check_pin_load: every east output is loaded with at least 1.169 fF in 4 constraint files
 
-On the same checkout we then ran the sign-off command with its release bars
+On the same checkout the sign-off command then ran with its release bars
 on each level, ``signoff run signoff/NAME.toml --release``::
 
     SIGNOFF PASS nbldpc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
