@@ -37,7 +37,7 @@ nbldpc_g1200_pair,exceptions,7
 nbldpc_g1200_pair,hold_slack_ns,-0.207896
 nbldpc_g1200_pair,max_delays_ns,0.833
 nbldpc_g1200_pair,period_ns,0.833
-nbldpc_g1200_pair,power_mw,0.103151
+nbldpc_g1200_pair,power_mw,188.323
 nbldpc_g1200_pair,setup_slack_ns,-0.25089
 nbldpc_g1200_pair,synth_cells,2
 nbldpc_g1200_pair,timed_endpoints,948
