@@ -6,8 +6,8 @@ One row per run that decided something. Slack is at the slow corner (SS,
 0.63 V, 100 C) with 5% derates, 10% on the macros, which have only a typical
 view, so every slack is an estimate. WNS and TNS are setup on ``core_clk``,
 hold is the worst hold slack. A dash means the stage was not reached. Runs
-r15 and r16 are of the 1.2 GHz grade, with ``core_clk`` at 833 ps; the
-others are at 941 ps.
+r15 and r16 and the grade's row of r17 are of the 1.2 GHz grade, with
+``core_clk`` at 833 ps; the others are at 941 ps.
 
 =====  ====================================  ==========  =======  =======  ======  ========  =====  =========
 run    what                                  stage       WNS ps   TNS ps   hold    overflow  DRC    cells
@@ -32,6 +32,8 @@ r14    release 1.0, clean checkout           sign-off    +45.6    0        +12.6
 r15    grade at 833 ps, released layout      timing      -62.7    -21,224  +12.7   --        --     53,639
 r15    grade at 833 ps, threshold ECO        sign-off    +8.3     0        +13.0   0         0      53,883
 r16    grade's views, pair, exit checks      sign-off    --       --       --      0         0      518
+r17    release 1.1, block                    sign-off    +45.6    0        +12.6   0         0      53,639
+r17    release 1.1, grade at 833 ps          sign-off    +8.3     0        +13.0   0         0      53,883
 =====  ====================================  ==========  =======  =======  ======  ========  =====  =========
 
 Records:
@@ -62,3 +64,5 @@ Records:
   the three attempts of the ECO, the grade's sign-off)
 * ``r16_grade_views_pair.rst`` (the grade's views, hand-off, pair and exit
   checks)
+* ``r17_release_1_1.rst`` (``make signoff`` and the release bars on the
+  release commit of 1.1, both grades)

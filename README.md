@@ -17,20 +17,22 @@ check banks at mid-width of both long edges, logic between them, clock tree
 wires shown.
 
 **Status: release 1.1, not signed off as a whole.** The block passes its
-whole sign-off at 1.0625 GHz (SIGNOFF PASS, runs r12 and r14, also with the
-release bars), and so does its 1.2 GHz grade `nbldpc_g1200`, made by a
-timing ECO on the released layout (run r15). The two-copy level of each
-reaches GDS, and each pair's sign-off ends OPEN on two `tool:` rows only:
-the sign-off command counts a pair's port budgets from the pair's clock
-port rather than from the copies' registers. The flat timing of every
-east-west path passes at SS and FF in both modes for both grades, within
-0.7 ps of the views. The outline is 3.1:1 against the specification's 4:1
-(design review I1, runs r10 and r11).
+whole sign-off at 1.0625 GHz (SIGNOFF PASS, runs r12, r14 and r17, also with
+the release bars), and so does its 1.2 GHz grade `nbldpc_g1200`, made by a
+timing ECO on the released layout (runs r15 and r17, also with the release
+bars). The two-copy level of each reaches GDS, and each pair's sign-off ends
+OPEN on two `tool:` rows only: the sign-off command counts a pair's port
+budgets from the pair's clock port rather than from the copies' registers.
+The flat timing of every east-west path passes at SS and FF in both modes
+for both grades, within 0.7 ps of the views. The outline is 3.1:1 against
+the specification's 4:1 (design review I1, runs r10 and r11).
 
 ## Targets and results
 
 Figures come from the flow at commit `d1b1017` (block, run r12) and from
-the views, pair and own checks of run r13, unless a row names another run.
+the views, pair and own checks of run r13, unless a row names another run;
+the clean checkouts of the release commits gave the same figures (runs r14
+and r17).
 Slack, power and drop rest on the SRAMs' typical-only views and are
 estimates.
 
@@ -63,7 +65,8 @@ and outline, made by `make grade-gds` as a timing ECO on the released routed
 database, and signed off with `signoff/nbldpc_g1200.toml`, which includes the
 block's limits and a `[frozen]` check against the released layout. Figures
 come from the ECO of commit `17bdd3a` and its sign-off (run r15), and from
-the grade's views, pair and exit checks (run r16). Slack, power and drop are
+the grade's views, pair and exit checks (run r16); the clean checkout of the
+release commit `27be417` gave the same figures (run r17). Slack, power and drop are
 estimates, as above.
 
 | target | for the grade | measured | run |
@@ -157,6 +160,10 @@ Known weaknesses:
   parasitics; the nets it rerouted carry estimates until sign-off.
 * The sign-off's frozen check counts 4,051 rerouted nets, where the ECO took
   the wires off 456: the router redraws neighbours' wires as it goes.
+* The grade's pair's power was first recorded (r16) from a run in which no
+  run of the grade had judged its GDS, so the copies' power was left out
+  (0.10 mW for 188.3 mW). Only the record check of the release run (r17)
+  showed it.
 * KLayout ends a script with status 0 when it calls `sys.exit` with a
   message, so the GDS merges' own failures passed silently until the grade's
   pair showed it; they now print and fail.
@@ -191,6 +198,55 @@ Open items, from `signoff/pending`:
 The design is therefore not signed off as a whole. The block's sign-off
 passes, the pair stays open on its two `tool:` rows, and the outline stays
 open as a deviation from the specification.
+
+## Release 1.1
+
+Release 1.1 is commit `27be417`: release 1.0's block unchanged, and beside
+it the 1.2 GHz grade `nbldpc_g1200` with its pair. On a clean checkout of it
+`make signoff` gave 30 passed, 0 failed in 1 hour 56 minutes (run r17):
+
+| level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `nbldpc` | SIGNOFF PASS, 29 checks, recorded figures matched | SIGNOFF PASS |
+| `nbldpc_pair` | SIGNOFF OPEN, 29 checks passed, slack open on two `tool:` rows | SIGNOFF FAIL, 29 checks passed, slack failed on the two open `tool:` rows |
+| `nbldpc_g1200` | SIGNOFF PASS, 30 checks with `frozen`, recorded figures matched | SIGNOFF PASS |
+| `nbldpc_g1200_pair` | SIGNOFF OPEN, 29 checks passed, slack open on two `tool:` rows | SIGNOFF FAIL, 29 checks passed, slack failed on the two open `tool:` rows |
+
+A first clean checkout, of `f8972d4`, gave the same verdicts but for the
+grade's pair, whose record check failed on a power figure recorded in r16
+without the copies' power; `27be417` records it again and changes nothing
+else (run r17).
+
+`make handoff` writes both hand-off sets, each from its grade's signed-off
+database and sign-off parasitics:
+
+* `build/nbldpc/handoff/` (1.0625 GHz) and `build/nbldpc_g1200/handoff/`
+  (1.2 GHz), each with `nbldpc.gds`, `nbldpc.lef`, `nbldpc_ss.lib`,
+  `nbldpc_tt.lib`, `nbldpc_ff.lib`, `nbldpc.v`, `nbldpc_ss.spef`,
+  `nbldpc_tt.spef`, `nbldpc_ff.spef`, `nbldpc_func.sdc`, `nbldpc_shift.sdc`
+  and `nbldpc_pins.txt`;
+* the LEF and Liberty files of each are also committed, in `views/` and
+  `views/nbldpc_g1200/`. Both grades have the cell name `nbldpc`, the same
+  pins, pin order and outline; `doc/integration.rst` (section Grades) says
+  which to order.
+
+Open items, from `signoff/pending`:
+
+* `nbldpc_pair:slack:output_setup/*` and `nbldpc_pair:slack:hold/*`
+  (`tool:`): -163 ps on 218 of 286 outputs at SS; 118 of 188 hold endpoints,
+  by up to 215 ps at SS and 144 ps at FF, all counted from the pair's clock
+  port.
+* `nbldpc_g1200_pair:slack:output_setup/*` and
+  `nbldpc_g1200_pair:slack:hold/*` (`tool:`): the same rule at 833 ps,
+  -251 ps on 218 of 286 outputs at SS and -73 ps on 140 at TT; 117 or 118 of
+  188 hold endpoints, by up to 208 ps at SS and 136 ps at FF.
+* `outline`: the die is 3.1:1 (283.4 x 91.5 um) against about 4:1.
+
+For the `tool:` rows, each copy's own port budgets and the flat timing of
+the east-west paths stand in (both pass, run r17). The design is therefore
+not signed off as a whole: both grades of the block pass their sign-off,
+both pairs stay open on their `tool:` rows, and the outline stays open as a
+deviation from the specification.
 
 ## Building and testing
 
@@ -246,7 +302,7 @@ Other targets:
 `make signoff` rebuilds both levels of both grades from a clean checkout to
 GDS, runs the sign-off command on each, writes the views, and runs the own
 checks, the flat timing, the insertion check and the hand-off with its exit
-checks; it ends with a line `N passed, M failed`. Its result on the release commit is in the release note above.
+checks; it ends with a line `N passed, M failed`. Its result on each release commit is in the release notes above.
 `build/` is where every result goes; nothing in it is committed.
 
 ## Repository
