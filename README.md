@@ -215,7 +215,11 @@ it the 1.2 GHz grade `nbldpc_g1200` with its pair. On a clean checkout of it
 A first clean checkout, of `f8972d4`, gave the same verdicts but for the
 grade's pair, whose record check failed on a power figure recorded in r16
 without the copies' power; `27be417` records it again and changes nothing
-else (run r17).
+else. The `--release` runs judged the databases built on that first
+checkout, whose inputs have the same hashes, file for file, as those of the
+release commit's runs (run r17). Both pairs' `tool:` rows were tried again
+with the installed sign-off command (`signoff 1.6d`) and gave the same
+figures.
 
 `make handoff` writes both hand-off sets, each from its grade's signed-off
 database and sign-off parasitics:
