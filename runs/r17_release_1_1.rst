@@ -111,6 +111,11 @@ the sign-off runs of ``make signoff`` on the release commit above.
 With the release bars an open item fails, so each pair's two ``tool:`` rows
 turn its OPEN into FAIL; every other check of each pair passed.
 
+The landing gate (``make ci`` through ``.ci/run``, with an empty HOME) on a
+clean checkout of ``d77a633``, which adds this record and the README's
+release note to the release commit, gave 28 passed, 0 failed in about 17
+minutes.
+
 What was not checked: slack, power and drop rest on the memories'
 typical-only views and are estimates; the macros' power estimates were not
 scaled with the grade's clock. The DRC deck samples windows of each layout:
