@@ -164,6 +164,14 @@ Known weaknesses:
   run of the grade had judged its GDS, so the copies' power was left out
   (0.10 mW for 188.3 mW). Only the record check of the release run (r17)
   showed it.
+* The grade's make once set a variable (`FILL_CELLS`) that the block's own
+  stages hash, and so rebuilt the block's routing; rebuilt with the block's
+  settings, the block's database had its released hash again (run r16). The
+  grade's make now sets only variables that no stage of the block hashes;
+  nothing checks that rule.
+* The grade's ECO script repeats the legalization, rerouting and report
+  steps of the block's repair round (`flow/eco.tcl`), because the block's
+  scripts stay as released; a change to one is not made in the other.
 * KLayout ends a script with status 0 when it calls `sys.exit` with a
   message, so the GDS merges' own failures passed silently until the grade's
   pair showed it; they now print and fail.
