@@ -173,3 +173,136 @@ in the same way.
        4:1 until the chip's floorplan accepts it.
      - run r04 (failure); the macro access check ``make check-macro-access``;
        the floorplan check
+
+Review of revision 2
+====================
+
+Revision ``nbldpc_rev2`` adds the last frame's syndrome weight to ``LAST``
+and carries it through the status crossing (specification, section
+Revision 2). Each case below was worked through the revision's RTL change
+cycle by cycle, with T the cycle in which the output stage reports the end of
+a read-out. The testbench runs named here are those of the revision's
+patched testbench, which compares ``LAST`` and ``ID`` at every register check
+of every run. They have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A snapshot sent in the cycle in which the frame's done event is
+       counted. ``iter_a`` (1 iteration, converged, weight 0) follows
+       ``zero_iter`` (0, not converged, 66). In T+1 the done event is high
+       and ``dec_idle`` rises, which changes the idle field, so with the link
+       free the snapshot is sent in T+1. At the edge that ends T+1 the
+       snapshot register takes ``zero_iter``'s three fields while the
+       capture registers take ``iter_a``'s. The done flag raised in T+1
+       sends the next snapshot after the acknowledge, with ``iter_a``'s
+       three fields. ``LAST`` reads (0, 0, 66) and then (1, 1, 0), never a
+       mix.
+     - not a fault
+     - None needed. The weight is loaded by the same event and the same
+       snapshot as the other two fields.
+     - the end of every frame in every run; ``link`` (``LAST`` read in
+       every fabric cycle while ``zero_iter`` and ``iter_a`` alternate under
+       back-to-back snapshots); ``back_to_back`` (registers read during each
+       frame)
+   * - V2
+     - The next frame starts as early as it can and clears the count. The
+       testbench drives the next ``west_sof`` in the first cycle of
+       ``dec_idle``, T+1. The ingress sees it in T+2 and judges it by
+       ``dec_idle`` of T+1, so the frame starts in T+2 and the count clears
+       at the edge that ends T+2. The link loaded the count one edge
+       earlier.
+     - not a fault
+     - None needed. ``dec_idle`` and the ingress's accept flag are both
+       registers, which gives one cycle of margin.
+     - ``workload`` (``fail``, weight 24, followed at once by ``cap2``, 2,
+       and ``zero_iter``, 66, by ``stop_slot0``, 0); ``back_to_back``;
+       ``cap``
+   * - V3
+     - A core reset during a status transfer. Stray words raise an event in
+       every cycle, so snapshots cross back to back, and the reset falls
+       while a request is high. The reset clears the capture registers, the
+       held level stops every send, and the snapshot register, which has no
+       reset, holds. The fabric end has either captured the whole snapshot
+       or has its synchronizer cleared by the link reset. After both held
+       levels fall the core sends a snapshot of the cleared fields, and
+       ``LAST`` reads 0.
+     - not a fault
+     - None needed. The weight sits in the same snapshot register as the
+       fields that the 1.0 link already keeps whole.
+     - ``link`` (six core resets behind back-to-back snapshots, ``LAST``
+       read in every fabric cycle during the first); ``core_reset`` (resets
+       in load, decode, read-out, stalled read-out and idle, each followed
+       by ``cap2``, weight 2); ``test_mode``. The testbench treats ``LAST``
+       as unknown from a core reset until the next frame ends, and the poll
+       in ``link`` accepts 0 as the reset value, so the read of 0 after the
+       resend is never compared on its own.
+   * - V4
+     - ``max_iterations`` 0. ``zero_llr`` is loaded, pass 0 runs behind the
+       load, the pipeline drains for 7 cycles, and the read-out starts
+       because the cap is 0. Pass 0 sees no messages, so every new decision
+       is the column's initial one, and the count after the drain is that of
+       the decisions read out. ``zero_iter`` gives 66 and ``zero_llr`` 266
+       (0x10A), which sets ``LAST[24]``, the field's top bit.
+     - not a fault
+     - None needed.
+     - ``cap`` (``zero_iter``, ``zero_llr``); ``workload`` (``zero_iter``);
+       ``link`` (``zero_iter`` three times under snapshots); model tests
+       ``test_syndrome_weight_of_the_hard_decisions`` and
+       ``test_syndrome_weight_of_every_case``
+   * - V5
+     - A converged frame whose discarded columns have new decisions that
+       differ. In ``stop_slot0`` the count reaches zero at C6 of block column
+       8, cycle 0, of iteration 1. The count and the stop flag change at the
+       same edge. Columns 772, 773, 776 and 777 are discarded, but their words
+       are still written, with the stored decisions. The discarded columns
+       that still reach C7 are not counted, so the weight stays 0, and 0 is
+       the weight of the stored decisions that are read out. With the new
+       decisions written the model finds checks unsatisfied.
+     - not a fault
+     - None needed.
+     - ``stops`` (``stop_slot0``, ``stop_slot1``, ``stop_slot2``,
+       ``stop_col0``); ``workload`` (``stop_slot0``); ``gaps``
+       (``stop_slot1``); model test
+       ``test_syndrome_weight_after_a_stop_keeps_the_stored_decisions``
+   * - V6
+     - The iteration cap. ``fail`` issues the last column of iteration 8,
+       and the drain lets every column of that pass reach C7 and be counted
+       before the read-out starts. The weight is the count at the end of the
+       last pass (24 for ``fail``, 2 for ``cap2``). Each of the 288 checks
+       adds at most one, and nine bits hold up to 511.
+     - not a fault
+     - None needed.
+     - ``cap``; ``workload`` (``fail``, ``cap2``); ``back_to_back``
+       (``fail``); ``core_reset``, ``test_mode``, ``fab_reset`` and
+       ``registers`` (``cap2``); model tests
+       ``test_syndrome_weight_at_the_cap_is_the_last_pass``,
+       ``test_syndrome_weight_of_every_case`` and
+       ``test_syndrome_weight_of_random_frames``
+   * - V7
+     - A fabric reset during a decode after ``cap2``. The register block's
+       snapshot registers return to 0, and the link reset makes the core
+       send a snapshot again. The core kept ``cap2``'s fields, so ``LAST``
+       reads 2 iterations, not converged, weight 2 again.
+     - not a fault
+     - None needed.
+     - ``fab_reset`` (registers read after a fabric reset during a decode)
+   * - V8
+     - The sign-off's crossing check names the held snapshot registers one
+       by one as the ``qualified`` scheme. The block's list has no
+       ``u_link.cross_status_last_weight``, so in the revision the nine new
+       bits would cross with no declared scheme.
+     - moderate
+     - The revision's sign-off configuration declares
+       ``u_link.cross_status_last_weight`` as a ``qualified`` crossing of its
+       own, with the same reason as the other snapshot fields. The shared
+       list stays as released, because the register does not exist in the
+       released block.
+     - the revision's sign-off, its check of the crossings (not run yet)

@@ -122,8 +122,9 @@ ignore writes. HRESP is always OKAY.
 =======  ==============  ======  =========  ==============================================
 offset   name            access  reset      fields
 =======  ==============  ======  =========  ==============================================
-0x00     ``ID``          RO      see text   [31:16] 0x4E42, [15:8] 0x01, [7:4]
-                                            ``CANDIDATES``, [1:0] ``strap_id``
+0x00     ``ID``          RO      see text   [31:16] 0x4E42, [15:8] 0x01 (0x02 in
+                                            ``nbldpc_rev2``), [7:4] ``CANDIDATES``,
+                                            [1:0] ``strap_id``
 0x04     ``CONFIG``      RW      0x8        [4:0] ``max_iterations`` (0 to 31)
 0x08     ``IRQ_STATUS``  RW1C    0          [0] frame done, [1] frame not converged,
                                             [2] ingress error
@@ -133,7 +134,9 @@ offset   name            access  reset      fields
 0x14     ``ERRORS``      RO      0          [7:0] ``busy_drops``, [15:8] ``stray_words``,
                                             [23:16] ``restarts`` (each saturates at 255)
 0x18     ``LAST``        RO      0          [4:0] iterations of the last frame,
-                                            [8] it converged
+                                            [8] it converged, [24:16] its
+                                            syndrome weight (``nbldpc_rev2``
+                                            only, 0 otherwise)
 0x1C     ``STATUS``      RO      0          [0] core idle, [1] configuration
                                             acknowledged
 =======  ==============  ======  =========  ==============================================
@@ -197,3 +200,62 @@ frame for a busy instance                  dropped, see Ingress
 ``west_sof`` inside a frame                restart, see Ingress
 own words with no frame open               stray, see Ingress
 =========================================  =================================================
+
+Revision 2
+==========
+
+Revision ``nbldpc_rev2`` (release 1.2) is release 1.0's block with the last
+frame's syndrome weight in ``LAST`` and a new revision number in ``ID``. It is
+made as a functional ECO on release 1.0's routed database. The ports, the
+cycles, the throughput, the latency and every other register are as in
+release 1.0. The 1.2 GHz grade ``nbldpc_g1200`` keeps the function of
+release 1.1, in which ``LAST[24:16]`` reads 0 and ``ID[15:8]`` reads 0x01.
+
+===============  ====================  ===================  ==================
+field            releases 1.0 and 1.1  ``nbldpc_rev2``      reset
+===============  ====================  ===================  ==================
+``ID[15:8]``     0x01                  0x02                 constant
+``LAST[24:16]``  0                     syndrome weight of   0
+                                       the last frame
+===============  ====================  ===================  ==================
+
+The syndrome weight is the number of the 288 checks whose syndrome is nonzero
+for the decisions of all 2,304 columns at the end of the frame. The north
+port carries the information part of these decisions. The frame's outcome
+sets the range:
+
+==========================================  ===========  ===================
+frame                                       ``LAST[8]``  ``LAST[24:16]``
+==========================================  ===========  ===================
+converged at an early stop                  1            0
+converged after pass 0 (zero iterations)    1            0
+hit the iteration cap                       0            1 to 288, the count
+                                                         after the last
+                                                         iteration
+``max_iterations`` 0, not converged         0            1 to 288, the count
+                                                         of the initial
+                                                         decisions
+==========================================  ===========  ===================
+
+After an early stop the discarded columns keep their stored decisions, and
+these are the decisions read out, so the weight of a converged frame is 0
+even where a discarded column's new decision would have differed.
+
+``LAST[24:16]`` is loaded in the core by the same frame done event as
+``LAST[4:0]`` and ``LAST[8]``, and all three travel in one status snapshot
+together with ``FRAMES``. A read of ``LAST`` therefore always gives the three
+fields of one frame. A snapshot sent in the cycle in which the core counts a
+frame's done event still carries the previous frame's fields, and the
+snapshot that follows it carries the new frame's.
+
+The field follows the resets and ingress errors as ``LAST[4:0]`` does:
+
+==================  ===================================================================
+event               ``LAST[24:16]``
+==================  ===================================================================
+core reset alone    cleared in the core with ``LAST[4:0]`` and ``LAST[8]``; ``LAST``
+                    reads 0 once the snapshot sent after the link reset has arrived
+fabric reset alone  reads 0 from the reset; the snapshot sent after the link reset
+                    brings back the last frame's figure, which the core kept
+restart, busy drop  no frame done event, so the last frame's figure stays
+==================  ===================================================================

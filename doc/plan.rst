@@ -364,6 +364,8 @@ that returns a toggle to zero looks like a new transfer to the other end.
   core as sticky flags, which are cleared when a snapshot takes them, so
   events on consecutive core cycles are neither lost nor repeated. Several
   events of one kind can share a snapshot, and the counters stay exact.
+  Revision ``nbldpc_rev2`` adds the last frame's syndrome weight to the
+  snapshot (see Revision 2).
 
 Link reset
 ----------
@@ -521,3 +523,113 @@ more wire and 13 to 23 ps of slack on global routes.
   its own net instead, joined to the rest of the strap in the halo. A rail under a
   strap of its own net is tied up to M8. The straps keep crossing the banks,
   which draw their current sideways through them (run r12).
+
+Revision 2
+==========
+
+Revision ``nbldpc_rev2`` (release 1.2) reports the last frame's syndrome
+weight in ``LAST[24:16]`` and reads 0x02 in ``ID[15:8]``. The ports, the
+schedule, the throughput, the latency and every other register stay as in
+release 1.0. The revision is made as a functional ECO on release 1.0's routed
+database. The released RTL and testbench stay as they are, and the change to
+each is a patch under ``eco/nbldpc_rev2/`` that make applies to copies. The
+1.2 GHz grade ``nbldpc_g1200`` keeps release 1.1's function, so its
+``LAST[24:16]`` reads 0 and its ``ID[15:8]`` reads 0x01. The fields and their
+reset values are in the interface specification (section Revision 2).
+
+Syndrome weight
+---------------
+
+The figure is the sequencer's nonzero-syndrome count (``count``), the one
+that the early stop compares with zero. When the frame ends it is the number
+of checks that the stored decisions leave unsatisfied:
+
+* At an early stop the count has just reached zero, and it stays there
+  because the discarded columns make no check update. The discarded columns
+  keep their stored decisions, so 0 is the weight of the decisions that the
+  read-out reads.
+* At the iteration cap the drain counts the updates of every column of the
+  last pass, so the figure is the count at the end of that pass.
+* With ``max_iterations`` 0 the read-out follows the drain after pass 0. Pass
+  0 sees no messages, so each column's new decision is its initial one, and
+  the figure is the count of the initial decisions.
+
+The link's capture register (``weight`` in ``nbldpc_link``) takes the count
+together with the iterations and the result of the frame, in the cycle after
+the frame ends:
+
+#. Cycle T-1: the last north word of the frame is taken.
+#. Cycle T: the output stage reports the end of the read-out
+   (``readout_done``), and the sequencer's next state is idle.
+#. Cycle T+1: the frame's done event is high. The link counts the frame and
+   loads the iterations, the result and the count at the edge that ends this
+   cycle. ``dec_idle`` is a register and rises in this cycle.
+#. Cycle T+2: the earliest start of the next frame. The ingress judges a
+   ``west_sof`` by ``dec_idle`` of the cycle before, so the next frame can
+   start no earlier than this cycle, and its start clears the count at the
+   edge that ends it.
+
+No update is counted between the end of the drain and the next frame start,
+because the pipeline is empty or, after a stop, the discarded columns that
+still reach C7 are not counted. The count is therefore still the frame's in
+cycle T+1. A start in T+1 would clear the count at the same edge at which the
+link loads it, which would still take the frame's figure.
+
+The model gives the weight of every bench case (``make cases-rev2``). The
+four cases that do not converge have 24 (``fail``), 2 (``cap2``), 66
+(``zero_iter``) and 266 (``zero_llr``, which sets ``LAST[24]``), and every
+other case has 0.
+
+Status crossing
+---------------
+
+The nine bits are held data of the status crossing. They pass the same three
+registers as the iterations and the result:
+
+=====================================  =========  =====================================  ============
+register                               clock      loads                                  reset
+=====================================  =========  =====================================  ============
+``u_link.weight``                      core_clk   the count, when the frame's done       core reset
+                                                  event is counted
+``u_link.cross_status_last_weight``    core_clk   ``weight``, with every other field     none
+                                                  when a snapshot is sent
+``u_ahb.last_weight``                  fab_clk    the held snapshot, after the           fabric reset
+                                                  synchronized request rises
+=====================================  =========  =====================================  ============
+
+The change therefore adds 27 flops: nine capture flops and nine on each side
+of the crossing. The register block's flops sit behind the snapshot clock
+gate with the other snapshot fields. Each group of nine joins the scan chain
+of iteration bit 0 of the same stage, so the fabric chain grows by nine
+flops.
+
+The three fields of ``LAST`` stay together because the capture register
+loads them at one edge and the snapshot register loads them at one edge. A
+snapshot sent in cycle T+1 still takes the previous frame's fields, and the
+done flag raised in that cycle makes the link send the next snapshot, with
+the new frame's fields, as soon as the first is acknowledged. This is the
+usual case at the end of a frame, because ``dec_idle`` rises in T+1 and
+changes the snapshot's idle field, so a snapshot leaves in T+1 whenever no
+transfer is pending. The snapshot register has no reset and holds through a
+link reset, so a capture in progress at the fabric end takes either the
+whole old snapshot or none.
+
+``constraints/crossings.sdc`` bounds every path between the two clocks to one
+core period (941 ps) without clock latency and drops hold on them. These are
+clock-to-clock constraints, so they cover the nine new bits with no new
+exception. The sign-off's crossing check treats the snapshot as the
+``qualified`` scheme (held data captured only after the synchronized
+request), and the revision's configuration declares the new snapshot
+register under that scheme.
+
+Layout
+------
+
+The ECO starts from release 1.0's routed database. Each new cell starts on
+the spot of the released cell whose logic it joins (for a new register, the
+flop of iteration bit 0 in the same stage) and is legalized to the nearest
+free site. Only the nets whose pins change are routed again. The
+ECO also adds spare cells for later changes: about 1% of the cell count, in
+groups on a grid over the core, so that no logic cell is farther than about
+25 um from a group. Every input of a spare cell is tied low through its
+group's tie cell, and every output is left open.

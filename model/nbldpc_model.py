@@ -317,7 +317,8 @@ def random_information(seed):
 # DECODER
 
 class Result:
-    def __init__(self, decisions, states, converged, iterations, stop, max_iterations, squashed=()):
+    def __init__(self, decisions, states, converged, iterations, stop, max_iterations, syndrome_weight,
+                 squashed=()):
         self.words = north_words(decisions)
         self.decisions = decisions
         self.states = states
@@ -325,6 +326,7 @@ class Result:
         self.iterations = iterations
         self.stop = stop
         self.max_iterations = max_iterations
+        self.syndrome_weight = syndrome_weight   # checks left unsatisfied, LAST[24:16] of nbldpc_rev2
         self.squashed = list(squashed)
 
     def discarded_changes(self):
@@ -410,7 +412,7 @@ class Decoder:
                 count += now - was
 
         if count == 0 or max_iterations == 0:
-            return Result(decisions, list(states), count == 0, 0, None, max_iterations)
+            return Result(decisions, list(states), count == 0, 0, None, max_iterations, count)
 
         # ITERATIONS
         # Each check keeps its newest state and the one before, with the issue cycle of both.
@@ -480,9 +482,10 @@ class Decoder:
                     if count == 0 and early_stop:
                         stop = (iteration, block_column, k, (k // 2) % 3)
                         squashed = squashed_columns(block_column, k, cycle)
-                        return Result(decisions, list(states), True, iteration, stop, max_iterations, squashed)
+                        return Result(decisions, list(states), True, iteration, stop, max_iterations, count,
+                                      squashed)
                     cycle += 1
-        return Result(decisions, list(states), count == 0, max_iterations, None, max_iterations)
+        return Result(decisions, list(states), count == 0, max_iterations, None, max_iterations, count)
 
 
 def decode(ingress_words, max_iterations=8, candidates=CANDIDATES, message_delay=MESSAGE_DELAY, code=None,
