@@ -10,6 +10,7 @@ all: place
 
 include flow/flow.mk
 include flow/nbldpc_g1200/grade.mk
+include flow/released_stamps.mk
 
 # MODEL
 model-test:

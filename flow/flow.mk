@@ -184,6 +184,32 @@ $(ECO_DIR)/inputs.sha256: stamp-check $(ROUTE_DIR)/routed.odb
 $(FINISH_DIR)/inputs.sha256: stamp-check $(ECO_DIR)/eco.odb
 	$(call stamp,$(FINISH_INPUTS),$(LAYOUT_VERSION) $(TAP_CELL_NAME) $(FILL_CELLS))
 
+# STAMP TEXT
+# Each stage's stamp as this make would write it, on standard output and without running the stage. The arguments
+# must stay those of the stamp call above, which scripts/check_released_stamps.py compares. A missing input fails
+# here, where the stamp would only leave out its line.
+define print_stamp
+	@sha256sum $(1) && echo '$(2)'
+endef
+
+.PHONY: $(addprefix print-stamp-$(DESIGN_NAME)-,synth floorplan pdn place cts route eco finish)
+print-stamp-$(DESIGN_NAME)-synth:
+	$(call print_stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+print-stamp-$(DESIGN_NAME)-floorplan:
+	$(call print_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
+print-stamp-$(DESIGN_NAME)-pdn:
+	$(call print_stamp,$(PDN_INPUTS),$(PDN_SETTINGS))
+print-stamp-$(DESIGN_NAME)-place:
+	$(call print_stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS))
+print-stamp-$(DESIGN_NAME)-cts:
+	$(call print_stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
+print-stamp-$(DESIGN_NAME)-route:
+	$(call print_stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
+print-stamp-$(DESIGN_NAME)-eco:
+	$(call print_stamp,$(ECO_INPUTS),$(ROUTE_SETTINGS))
+print-stamp-$(DESIGN_NAME)-finish:
+	$(call print_stamp,$(FINISH_INPUTS),$(LAYOUT_VERSION) $(TAP_CELL_NAME) $(FILL_CELLS))
+
 # STAGES
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256

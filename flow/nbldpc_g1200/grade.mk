@@ -55,6 +55,13 @@ $(GRADE_ECO_DIR)/inputs.sha256: stamp-check $(FINISH_DIR)/final.odb
 $(GRADE_FINISH_DIR)/inputs.sha256: stamp-check $(GRADE_ECO_DIR)/eco.odb
 	$(call stamp,$(GRADE_FINISH_INPUTS),$(LAYOUT_VERSION) $(TAP_CELL_NAME) $(GRADE_FILL_CELLS))
 
+# the stamp texts, as for the block's stages
+.PHONY: print-stamp-$(GRADE)-eco print-stamp-$(GRADE)-finish
+print-stamp-$(GRADE)-eco:
+	$(call print_stamp,$(GRADE_ECO_INPUTS),$(GRADE_ECO_SETTINGS))
+print-stamp-$(GRADE)-finish:
+	$(call print_stamp,$(GRADE_FINISH_INPUTS),$(LAYOUT_VERSION) $(TAP_CELL_NAME) $(GRADE_FILL_CELLS))
+
 grade: grade-gds
 
 grade-eco: $(GRADE_ECO_DIR)/eco.odb

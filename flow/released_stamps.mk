@@ -1,0 +1,22 @@
+# RELEASED STAMPS
+# A derived design is built by this make with its own variables, and must leave every released stage's stamp as
+# the release's clean build wrote it. The record holds the hash of each of those stamps.
+RELEASED_STAMPS ?= signoff/released_stamps.txt
+RELEASED_STAGES = $(addprefix $(DESIGN_NAME)/,synth floorplan pdn place cts route eco finish) $(addprefix $(GRADE)/,eco finish)
+CHECK_RELEASED_STAMPS = $(PYTHON) scripts/check_released_stamps.py --record $(RELEASED_STAMPS) --stages "$(RELEASED_STAGES)"
+
+.PHONY: released-stamps check-released-stamps check-released-stamps-here
+
+# only from the built stamps of a clean checkout of the release
+released-stamps:
+	$(CHECK_RELEASED_STAMPS) --write
+
+# under this make's own variables, which the script's calls of make inherit
+check-released-stamps-here:
+	$(CHECK_RELEASED_STAMPS)
+
+check-released-stamps:
+	@status=0; \
+	    $(MAKE) --no-print-directory check-released-stamps-here || status=1; \
+	    $(GRADE_MAKE) check-released-stamps-here || status=1; \
+	    exit $$status
