@@ -3,13 +3,14 @@ CANDIDATES ?= 5
 MODEL_ENV = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci model-test cases matrix unit-vectors unit bench signoff-function signoff-early signoff \
+.PHONY: all ci model-test cases cases-rev2 matrix unit-vectors unit bench signoff-function signoff-early signoff \
         vt-share latency reset-x scan-flush pin-order
 
 all: place
 
 include flow/flow.mk
 include flow/nbldpc_g1200/grade.mk
+include flow/nbldpc_rev2/rev2.mk
 include flow/released_stamps.mk
 
 # MODEL
@@ -18,6 +19,9 @@ model-test:
 
 cases:
 	$(MODEL_ENV) $(PYTHON) model/gen_cases.py tests/cases
+
+cases-rev2:
+	$(MODEL_ENV) $(PYTHON) model/gen_cases.py --weights tests/cases/rev2
 
 matrix:
 	$(MODEL_ENV) $(PYTHON) model/search_matrix.py
@@ -39,10 +43,11 @@ latency:
 # OWN CHECKS
 SCAN_NETLIST ?= $(PLACE_DIR)/placed.v
 SCAN_FLUSH_DIR ?= build/scan_flush
+SCAN_FLUSH_OPTIONS ?=
 RESET_X_RTL ?= rtl
 
 scan-flush: $(SCAN_NETLIST)
-	SIM_FOUR_STATE="$(SIM_FOUR_STATE)" $(PYTHON) scripts/scan_flush.py $(SCAN_NETLIST) --out $(SCAN_FLUSH_DIR)
+	SIM_FOUR_STATE="$(SIM_FOUR_STATE)" $(PYTHON) scripts/scan_flush.py $(SCAN_NETLIST) --out $(SCAN_FLUSH_DIR) $(SCAN_FLUSH_OPTIONS)
 
 reset-x:
 	SIM_FOUR_STATE="$(SIM_FOUR_STATE)" bash scripts/reset_x.sh $(RESET_X_RTL) $(RESET_X_SKIP)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import fnmatch
 import glob
 import os
 import re
@@ -256,6 +257,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--out", default="build/scan_flush")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--spares", metavar="PATTERN",
+                        help="scan flops whose names match this glob are spare cells, which belong to no chain")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     start = time.time()
@@ -267,6 +270,10 @@ def main():
         plain = sum(1 for cell, _ in instances.values() if PLAIN_FLOP.match(cell))
         print(f"netlist {arguments.netlist}: {len(instances)} instances, {sum(len(c['flops']) for c in chains)} "
               f"scan flops on chains, {len(unchained)} off them, {plain} plain flops")
+        if arguments.spares:
+            spares = [name for name in unchained if fnmatch.fnmatchcase(name, arguments.spares)]
+            unchained = [name for name in unchained if name not in spares]
+            print(f"{len(spares)} spare scan flops ({arguments.spares}) on no chain")
         if unchained:
             raise Failure(f"{len(unchained)} scan flops on no chain, first {unchained[0]}")
         with open(os.path.join(arguments.out, "chains.txt"), "w") as handle:
