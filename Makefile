@@ -11,6 +11,7 @@ all: place
 include flow/flow.mk
 include flow/nbldpc_g1200/grade.mk
 include flow/nbldpc_rev2/rev2.mk
+include flow/nbldpc_rev2/views.mk
 include flow/released_stamps.mk
 
 # MODEL

@@ -19,4 +19,5 @@ check-released-stamps:
 	@status=0; \
 	    $(MAKE) --no-print-directory check-released-stamps-here || status=1; \
 	    $(GRADE_MAKE) check-released-stamps-here || status=1; \
+	    $(REV_MAKE) check-released-stamps-here || status=1; \
 	    exit $$status

@@ -55,3 +55,18 @@ nbldpc_pair,setup_slack_ns,-0.163391
 nbldpc_pair,synth_cells,2
 nbldpc_pair,timed_endpoints,948
 nbldpc_pair,wire_length_um,5214.86
+nbldpc_rev2,bench_frame_cycles,2454
+nbldpc_rev2,bench_iteration_cycles,1152
+nbldpc_rev2,cell_area_um2,7067.84
+nbldpc_rev2,core_area_um2,25133.7
+nbldpc_rev2,die_area_um2,25938.9
+nbldpc_rev2,excepted_endpoints,746
+nbldpc_rev2,exceptions,11
+nbldpc_rev2,hold_slack_ns,0.00693
+nbldpc_rev2,max_delays_ns,13.441
+nbldpc_rev2,period_ns,0.941
+nbldpc_rev2,power_mw,84.9665
+nbldpc_rev2,setup_slack_ns,0.04565
+nbldpc_rev2,synth_cells,45139
+nbldpc_rev2,timed_endpoints,27017
+nbldpc_rev2,wire_length_um,442891

@@ -67,6 +67,13 @@ step grade_pair_function signoff run signoff/nbldpc_g1200_pair.toml -j 8 --only 
 step grade_pair_place make grade-pair-place
 step grade_pair_early signoff run signoff/nbldpc_g1200_pair.toml -j 8 --early build/nbldpc_g1200/pair/place/placed.def --out build/signoff/grade_pair_early
 
+# REVISION 2, FROM ITS PATCHES
+# The revision's ECO starts from the block's routed database and its sign-off, as the grade's does; make signoff
+# runs it. Here: the patched copies, the configuration, the patched bench, and the spare check's failing cases.
+step rev_sources make rev-sources
+step rev_function signoff run signoff/nbldpc_rev2.toml -j 8 --only lock,design,bench --out build/signoff/rev2_function
+step spares_check_fails bash tests/test_check_spares.sh
+
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -67,9 +67,16 @@ proc report {} {
     # ARRIVALS
     # The insertion delay is the latest rising arrival at a sink, and the skew is the spread of those arrivals over all
     # sinks of the clock.
+    # Spare flops, whose clock pins are tied low, are no sinks of a tree. They are counted apart.
     set arrivals {}
     set clock_sinks {}
+    set spare_pattern [expr {[info exists ::env(CLOCK_REPORT_SPARES)] ? $::env(CLOCK_REPORT_SPARES) : ""}]
+    set spare_sinks 0
     foreach pin $sinks {
+        if {$spare_pattern ne "" && [string match $spare_pattern [get_full_name $pin]]} {
+            incr spare_sinks
+            continue
+        }
         set clocks [get_property $pin clocks]
         if {[llength $clocks] != 1} {
             fail "[get_full_name $pin] is reached by [llength $clocks] clocks"
@@ -90,6 +97,7 @@ proc report {} {
     set constraints [file tail [setting CLOCK_REPORT_SDC]]
     puts "clock report on [file tail [setting DEF_FILE]], corner $::corner, $constraints, propagated clocks, $source"
     puts "[llength $sinks] sinks, $macro_sinks of them macro clock pins"
+    if {$spare_pattern ne ""} { puts "$spare_sinks spare flops ($spare_pattern) on no clock" }
     foreach clock [dict keys $arrivals] {
         if {$clock ni $clock_names} { fail "$clock reaches [llength [dict get $arrivals $clock]] sinks but is not reported" }
     }

@@ -13,12 +13,13 @@ gds = "build/nbldpc_rev2/finish/final.gds"
 # ECO
 # The revision starts from the released layout: ports, pin shapes, pin order and outline stay the block's, so it
 # drops into the same strip, and no start cell moves or goes. The clock tree keeps its cells, places and sinks but
-# for the 27 new registers, which join leaves of the tree beside the registers whose logic they repeat.
+# for the 27 new registers, which join leaves of the tree beside the registers whose logic they repeat, and the
+# 44 spare flops, which the check counts as registers added although their clock pins are tied low.
 [frozen]
 start = "build/nbldpc/finish/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_link.weight*", "u_link.cross_status_last_weight*", "u_ahb.last_weight*"]
-reason = "the new registers of the syndrome weight are clock sinks that the released tree did not have"
+except = ["u_link.weight*", "u_link.cross_status_last_weight*", "u_ahb.last_weight*", "spare_*"]
+reason = "the new registers of the syndrome weight are clock sinks that the released tree did not have, and the spare flops are registers on no clock"
 
 # CROSSINGS
 [[crossing]]

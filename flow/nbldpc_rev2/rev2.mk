@@ -6,8 +6,8 @@ REV = nbldpc_rev2
 REV_DIR = build/$(REV)
 REV_PATCH_DIR = eco/$(REV)
 REV_RTL_FILES = $(patsubst rtl/%,$(REV_DIR)/rtl/%,$(RTL_FILES))
-REV_TB = $(REV_DIR)/tb/nbldpc_tb.sv
-REV_SOURCE_INPUTS = $(wildcard rtl/*.v) tb/nbldpc_tb.sv $(wildcard $(REV_PATCH_DIR)/*.patch)
+REV_TB = $(REV_DIR)/tb/nbldpc_tb.sv $(REV_DIR)/tb/nbldpc_pair_tb.sv
+REV_SOURCE_INPUTS = $(wildcard rtl/*.v) tb/nbldpc_tb.sv tb/nbldpc_pair_tb.sv $(wildcard $(REV_PATCH_DIR)/*.patch)
 
 .PHONY: rev-sources rev-synth
 
@@ -20,10 +20,9 @@ $(REV_DIR)/sources/done: $(REV_DIR)/sources/inputs.sha256
 	rm -rf $(REV_DIR)/rtl $(REV_DIR)/tb
 	mkdir -p $(REV_DIR)/rtl $(REV_DIR)/tb
 	cp rtl/*.v $(REV_DIR)/rtl/
-	cp tb/nbldpc_tb.sv $(REV_DIR)/tb/
-	patch --no-backup-if-mismatch --forward --batch -s -p1 -d $(REV_DIR) < $(REV_PATCH_DIR)/rtl.patch
-	if [ -f $(REV_PATCH_DIR)/tb.patch ]; then \
-	    patch --no-backup-if-mismatch --forward --batch -s -p1 -d $(REV_DIR) < $(REV_PATCH_DIR)/tb.patch; fi
+	cp tb/nbldpc_tb.sv tb/nbldpc_pair_tb.sv $(REV_DIR)/tb/
+	for patch in rtl tb pair_tb; do \
+	    patch --no-backup-if-mismatch --forward --batch -s -p1 -d $(REV_DIR) < $(REV_PATCH_DIR)/$$patch.patch || exit 1; done
 	! find $(REV_DIR) -name '*.rej' -o -name '*.orig' | grep .
 	touch $@
 $(REV_RTL_FILES) $(REV_TB): $(REV_DIR)/sources/done ;
