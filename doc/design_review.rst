@@ -181,9 +181,12 @@ Revision ``nbldpc_rev2`` adds the last frame's syndrome weight to ``LAST``
 and carries it through the status crossing (specification, section
 Revision 2). Each case below was worked through the revision's RTL change
 cycle by cycle, with T the cycle in which the output stage reports the end of
-a read-out. The testbench runs named here are those of the revision's
+a read-out. A second review of the change, given only the requirements, the
+specification and the change, added V9 to V17 and found no serious or
+moderate fault. The testbench runs named here are those of the revision's
 patched testbench, which compares ``LAST`` and ``ID`` at every register check
-of every run. They have not been run yet.
+of every run and reads ``LAST`` again after every frame and every reset. They
+ran in the revision's sign-off, whose bench check passed 16 of 16 (run r18).
 
 .. list-table::
    :header-rows: 1
@@ -240,10 +243,11 @@ of every run. They have not been run yet.
      - ``link`` (six core resets behind back-to-back snapshots, ``LAST``
        read in every fabric cycle during the first); ``core_reset`` (resets
        in load, decode, read-out, stalled read-out and idle, each followed
-       by ``cap2``, weight 2); ``test_mode``. The testbench treats ``LAST``
-       as unknown from a core reset until the next frame ends, and the poll
-       in ``link`` accepts 0 as the reset value, so the read of 0 after the
-       resend is never compared on its own.
+       by ``cap2``, weight 2); ``test_mode``. The testbench expects
+       ``LAST`` to read 0 from a core reset until the next frame ends, and
+       compares it once the snapshot sent after the link reset has arrived
+       (six resets in ``core_reset``, after frames of weight 2 or 0, two in
+       ``test_mode`` and six in ``link``).
    * - V4
      - ``max_iterations`` 0. ``zero_llr`` is loaded, pass 0 runs behind the
        load, the pipeline drains for 7 cycles, and the read-out starts
@@ -305,4 +309,107 @@ of every run. They have not been run yet.
        own, with the same reason as the other snapshot fields. The shared
        list stays as released, because the register does not exist in the
        released block.
-     - the revision's sign-off, its check of the crossings (not run yet)
+     - the revision's sign-off, its check of the crossings (passed,
+       run r18)
+   * - V9
+     - A snapshot sent in T, before the frame's done event. The output
+       stage has reported the end of the read-out, but the link's frame
+       count, iterations, result and weight still hold the previous frame,
+       and none of them loads before the edge that ends T+1. The snapshot
+       carries the previous frame whole.
+     - not a fault
+     - None needed.
+     - the end of every frame in every run; ``link`` (``LAST`` read in
+       every fabric cycle under back-to-back snapshots)
+   * - V10
+     - A snapshot sent in T+2 or later. The frame count, the three fields
+       and the done flag are all loaded at the edge that ends T+1, so the
+       snapshot carries the new frame whole, with its done event.
+     - not a fault
+     - None needed.
+     - the read of ``LAST`` after every frame in every run;
+       ``back_to_back`` and ``registers`` (registers read during and after
+       each frame)
+   * - V11
+     - A fabric reset of one ``fab_clk`` cycle while a status request is
+       seen at the fabric end, and a read of ``LAST`` in the first cycle
+       after it. ``u_ahb.last_weight`` returns to 0 with the other snapshot
+       fields behind the same clock gate, whose enable includes the reset,
+       so the read gives 0. The link reset makes the core send a snapshot
+       again, and the core kept the last frame's fields, so ``LAST`` then
+       reads that frame's figure.
+     - not a fault
+     - None needed.
+     - ``link`` (fabric resets behind status transfers, ``LAST`` read in
+       the first cycle after 16 of them and again after 15 resends);
+       ``fab_reset`` (two first-cycle reads, twelve resends, six of them
+       bringing back weight 2)
+   * - V12
+     - A restart (own ``west_sof`` during a load) or a busy drop after a
+       frame with a nonzero weight. Only the frame done event loads the
+       weight, and neither raises it. A restart clears the sequencer's
+       count as any frame start does, and no frame can start during a
+       read-out, so a restart never meets the end of a frame.
+     - not a fault
+     - None needed.
+     - ``ingress`` and ``backpressure`` (``LAST`` compared after restarts
+       and busy drops, but only behind converged frames, so a figure
+       cleared by either event would still read 0)
+   * - V13
+     - ``ID`` in the revision. The read term stays 32 bits with 0x02 in
+       ``[15:8]``, so ``ID`` reads 0x4E4202 above ``CANDIDATES`` and
+       ``strap_id``, which are unchanged.
+     - not a fault
+     - None needed.
+     - every read of ``ID`` in every run, among them ``registers`` (reset
+       values) and the first-cycle reads after fabric resets; on the
+       released RTL nine of the twelve runs fail first on ``ID`` (run r18)
+   * - V14
+     - The ports, cycles, throughput and other registers. The patch adds no
+       port and changes no control path. The sequencer's count is only
+       tapped, the new registers only load, and only the read terms of
+       ``ID`` and ``LAST`` change.
+     - not a fault
+     - None needed.
+     - ``workload`` (``iteration_cycles`` 1,152 and ``frame_cycles``
+       2,454, as in release 1.0); every run of the patched testbench on the
+       revision against the released testbench on release 1.0, with the
+       same accept, word, reset and total core cycles (run r18); the
+       revision's sign-off, check ``frozen`` on ports, pins, pin order and
+       outline (run r18, where the check failed only on the spare flops)
+   * - V15
+     - The constraints of the nine new crossing paths.
+       ``constraints/crossings.sdc`` bounds every path between the two
+       clocks to one core period (941 ps) without clock latency and drops
+       hold on them. The constraints name the clocks, not registers, so the
+       paths from ``u_link.cross_status_last_weight`` to
+       ``u_ahb.last_weight`` fall under them with no new exception.
+     - not a fault
+     - None needed.
+     - the revision's sign-off, its timing at SS and FF in both modes
+       (run r18)
+   * - V16
+     - A frame that hits the cap, or ends not converged after pass 0, and
+       reads weight 0. A zero count in the last pass or in its drain raises
+       the stop and makes the frame converged, and with ``max_iterations``
+       0 the frame is converged exactly when the count is 0. A frame
+       reported as not converged therefore reads 1 to 288.
+     - not a fault
+     - None needed.
+     - ``cap``, ``workload`` and ``back_to_back`` (``fail`` 24, ``cap2`` 2,
+       ``zero_iter`` 66, ``zero_llr`` 266); the testbench rejects a weight
+       file that gives 0 for a case that does not converge; model test
+       ``test_syndrome_weight_at_the_cap_is_the_last_pass``
+   * - V17
+     - Firmware polls ``STATUS[0]`` for the end of a frame and then reads
+       ``LAST``. At the usual end of a frame the snapshot sent in T+1
+       carries the idle core with the previous frame's ``FRAMES`` and
+       ``LAST`` (V1). For one transfer round trip ``STATUS`` reads idle
+       while ``LAST`` still holds the previous frame. The three fields stay
+       together, and release 1.0 has the same window for ``LAST[4:0]``.
+     - minor
+     - The interface specification (section Registers) states that a
+       frame's completion is judged by ``IRQ_STATUS[0]`` or a change of
+       ``FRAMES``, not by ``STATUS[0]``. The RTL is unchanged.
+     - no run polls ``STATUS[0]``; the order of the two snapshots is
+       covered as for V1

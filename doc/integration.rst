@@ -41,6 +41,53 @@ parasitics; use the set of the grade that is placed. Its insertion delay is
 that of ``nbldpc`` at every corner (table under Clocks and resets), since
 the ECO left the clock tree as it was.
 
+Revision 2
+==========
+
+Release 1.2 adds the revision ``nbldpc_rev2``, which is release 1.0's block
+with the last frame's syndrome weight in ``LAST[24:16]``, made as a
+functional ECO on the released layout (specification, section Revision 2).
+Three sets can therefore be ordered:
+
+==============================  ==================  ==================  ========================
+                                ``nbldpc`` (1.0)    ``nbldpc_g1200``    ``nbldpc_rev2`` (1.2)
+                                                    (1.1)
+==============================  ==================  ==================  ========================
+``core_clk``                    1.0625 GHz          1.2 GHz             1.0625 GHz
+``ID[15:8]``                    0x01                0x01                0x02
+``LAST[24:16]``                 0                   0                   syndrome weight of the
+                                                                        last frame
+M9 supply pins                  1.0 um wide         1.0 um wide         0.85 um wide, same
+                                                                        centres
+setup at SS, hold at FF         +45.6 ps, +12.6 ps  +8.3 ps, +13.0 ps   +45.65 ps, +6.93 ps
+power at the workload (TT)      84.9 mW             94.1 mW             84.97 mW
+==============================  ==================  ==================  ========================
+
+The revision's figures are from run r18. Order ``nbldpc_rev2`` where the
+firmware reads the syndrome weight. Firmware tells the revision from
+releases 1.0 and 1.1 by ``ID[15:8]``, which reads 0x02 in the revision and
+0x01 in both others. The 1.2 GHz grade keeps release 1.1's function, so its
+``LAST[24:16]`` reads 0, and no set reports the weight at 1.2 GHz.
+
+All three sets have the cell name ``nbldpc`` and the same signal pins, pin
+order and outline, so each drops into the same strip. The revision's M9
+supply pins are 0.85 um wide at the same centres as the 1.0 um pins of the
+other two sets, so the top's grid meets them at the same places. The
+narrower straps meet the spacing that the technology LEF asks between the
+two supplies (specification, section Revision 2). The M8 straps and their
+pins at the west and east edges are the same in all three sets.
+
+The revision's set is built by ``make handoff`` into
+``build/nbldpc_rev2/handoff/`` (``make rev-handoff`` builds it alone) from
+the revision's database and sign-off parasitics, with the same files as the
+block's set. Its LEF and Liberty files are committed in
+``views/nbldpc_rev2/``. Use the set of the copy that is placed.
+
+The revision is not signed off yet. Its first full sign-off (run r18) passed
+every check but ``frozen``, which counted the spare flops as clock sinks
+added to the tree, and ``record``, which had no recorded figures of the
+revision.
+
 Hand-off
 ========
 
@@ -175,9 +222,10 @@ The chip must feed the strip at least that densely. The block's worst drop
 is 1.68% on VDD and 1.65% on VSS, both at a bank. Two rows of bumps 46 um
 apart gave about 2.9% at the banks (run r06).
 
-* M9 straps of each net stand every 2.7 um (1.0 um wide) and M8 straps every
-  5.4 um (0.4 um wide, on a rail of their own net). Every macro rail reaches
-  M9 through stacks of its own (``make check-macro-access``).
+* M9 straps of each net stand every 2.7 um (1.0 um wide, 0.85 um in
+  ``nbldpc_rev2``) and M8 straps every 5.4 um (0.4 um wide, on a rail of
+  their own net). Every macro rail reaches M9 through stacks of its own
+  (``make check-macro-access``).
 * At the workload each bank draws 5.9 mW by its typical-only Liberty view
   and the specification's 1.0 mW on top, and each intrinsic memory 3.0 mW
   and 2.0 mW. The macros take 61.5 of the block's 84.9 mW.

@@ -149,6 +149,11 @@ offset   name            access  reset      fields
   is pending, an event reaches ``IRQ_STATUS`` and ``irq`` within two core
   cycles and four fabric cycles. The counters are kept in the core and are
   reset only by the core reset.
+* A frame's completion must be judged by ``IRQ_STATUS[0]`` or by a change of
+  ``FRAMES``, not by ``STATUS[0]``. At the end of a frame the first snapshot
+  that shows the core idle can still carry the previous frame's ``FRAMES``
+  and ``LAST``. The frame done event arrives in the same snapshot as the new
+  frame's ``FRAMES`` and ``LAST``.
 * The frame done event is raised when the last word of a frame leaves the
   north port, and the not-converged event with it for a frame that hit the
   iteration cap.

@@ -600,8 +600,12 @@ register                               clock      loads                         
 The change therefore adds 27 flops: nine capture flops and nine on each side
 of the crossing. The register block's flops sit behind the snapshot clock
 gate with the other snapshot fields. Each group of nine joins the scan chain
-of iteration bit 0 of the same stage, so the fabric chain grows by nine
-flops.
+of the same stage's iteration flops, right behind the first of them whose QN
+drives the next scan input directly, so that no buffer of the chain is left
+without a load. The snapshot and register block groups follow iteration bit
+0 of their stage. The capture group follows ``u_link.iterations[1]``,
+because the QN of ``u_link.iterations[0]`` drives no scan input directly.
+The fabric chain grows by nine flops, to 108.
 
 The three fields of ``LAST`` stay together because the capture register
 loads them at one edge and the snapshot register loads them at one edge. A
@@ -625,11 +629,83 @@ register under that scheme.
 Layout
 ------
 
-The ECO starts from release 1.0's routed database. Each new cell starts on
-the spot of the released cell whose logic it joins (for a new register, the
-flop of iteration bit 0 in the same stage) and is legalized to the nearest
-free site. Only the nets whose pins change are routed again. The
-ECO also adds spare cells for later changes: about 1% of the cell count, in
-groups on a grid over the core, so that no logic cell is farther than about
-25 um from a group. Every input of a spare cell is tied low through its
-group's tie cell, and every output is left open.
+The ECO starts from release 1.0's routed database, timed on the parasitics
+of the block's sign-off. The new flops take the names that synthesis of the
+patched RTL gives its registers, and every other cell of the change is
+named ``eco_*``. Each new cell starts on the spot of the released cell whose logic
+it joins (for a new register, the flop of iteration bit 0 in the same stage)
+and is legalized to the nearest free site, with every released cell locked.
+Each new flop takes the clock leaf net and the scan enable of its sibling,
+so the clock tree keeps its cells. Only the nets whose pins change are routed
+again.
+
+==============================  ===========================================
+item                            result (run r18)
+==============================  ===========================================
+cells of the change             108: 27 SDFHx1 flops and 81 gates
+released cells moved            0
+hold repair cells, resized      0, 0
+nets routed again               41
+==============================  ===========================================
+
+Spare cells
+-----------
+
+The ECO also adds spare cells for later changes, in 44 groups on an 11 by 4
+grid over the core. A grid point that falls on a macro or a blockage moves
+to the nearest row outside it, which twelve of the points do. Each group
+holds twelve cells:
+
+* two INVx1, a BUFx2, two NAND2xp5 and two NOR2xp33,
+* an AOI21xp5, an OAI21xp5 and an AO22x1, which stands in for a multiplexer
+  with one of the inverters on its select, because the library has none,
+* an SDFHx1 and the group's own TIELOx1.
+
+Every input, the flop's clock and scan pins included, is tied low through
+the group's tie cell, every output is left open, and the cells are kept
+from repair and resizing. The spare flops therefore belong to no scan chain
+and to no clock. The scan shift check skips them by name (``spare_*``), and
+the revision's sign-off configuration lists them among the exceptions of its
+``frozen`` check, which counts them as registers added to the clock tree.
+
+==============================  ===========================================
+item                            result (run r18)
+==============================  ===========================================
+cells                           528 in 44 groups
+share of the logic cells        0.98% of 53,747
+farthest logic cell             17.53 um from a group
+area                            47.47 um2
+leakage at TT                   about 37 nW
+==============================  ===========================================
+
+Power grid
+----------
+
+The released M9 straps are 1.0 um wide on a step of 1.35 um between the two
+nets, which leaves 0.35 um between a VDD and a VSS strap. The technology
+LEF asks 1.0 um beside a strap of that width, and the router's check of the
+released layout reports 207 markers of this spacing. Releases 1.0 and 1.1
+keep them.
+
+The revision narrows all 208 M9 straps from 1.0 to 0.85 um about their
+centres. The gap between the nets becomes 0.5 um, which is the LEF's
+spacing for straps of that width. The 624 M9 pin shapes along the straps
+and at the north and south edges narrow with them at the same centres, so
+the abstract shows the drawn width. The M8 straps and their pins at the
+west and east edges stay as released. No signal wire reaches M8 or M9, so
+the change is made in place, after the ECO's routing. The V8 arrays are
+fitted to the narrower straps, 28,318 of them in all:
+
+* 3,432 arrays of the mesh go from 3 x 9 to 3 x 7 cuts,
+* 703 rail stacks at the edge of a strap go from two cuts to one,
+* the other 24,183 keep their cuts with a narrower M9 enclosure.
+
+After the change the router's check of the whole die finds no marker on
+M8, V8 or M9, and the static drop stays within the limit at the sign-off
+(run r18).
+
+The sign-off's DRC deck has its own rule for this spacing (M9.S.8), which
+asks 1.0 um whatever the width. It flags the 0.35 um gaps of releases 1.0
+and 1.1 and the 0.5 um gaps of the revision alike, and the sign-off counts
+these markers among the stock ones, which it does not judge. Its routing
+check leaves the spacing between the two supplies to the DRC.

@@ -229,3 +229,174 @@ Known weaknesses
   the pair's connections; the decoding core's coverage comes from the
   block's own bench, as ``[[coverage.exclude]]`` in the pair's configuration
   says.
+
+Revision 2
+==========
+
+The revision's testbench is the released one with ``eco/nbldpc_rev2/tb.patch``
+applied, which make copies with the patched RTL into ``build/nbldpc_rev2/``
+(``make rev-sources``). The released testbench stays as it is. The patch
+keeps the stimulus of every run and adds these checks:
+
+* ``ID[15:8]`` must read 0x02 at every read of ``ID``, the register checks
+  and the first-cycle reads after a fabric reset included.
+* Each case's syndrome weight is read from
+  ``tests/cases/rev2/CASE.weight.hex`` with its other vectors. A missing or
+  unreadable file, more than one line, a weight over 288, or a weight that
+  disagrees with the case (0 for a converged case, more than 0 for any
+  other) fails the run.
+* The testbench's model of ``LAST`` takes the weight with the frame's
+  outcome. A core reset sets all three fields to 0, where the released
+  testbench stopped checking ``LAST`` after a core reset. A fabric reset
+  leaves the model as it is, because the snapshot sent after the link reset
+  brings the figure back.
+* Every register check compares the whole of ``LAST``, and the poll in
+  ``link`` accepts only the three fields of a frame that was read out.
+* A background reader reads ``LAST`` after every frame, core reset and
+  fabric reset, once both clocks have run 40 cycles since the change. It
+  uses only bus cycles that no other step drives, draws no random numbers
+  and delays no command. A change that is not compared before the next one,
+  or before the end of the run, fails the run.
+* The 18 fabric resets that had no transfer of their own in their first
+  cycle now read ``LAST`` there, which must be 0. After every fabric reset
+  ``LAST`` must be compared again once the snapshot has been sent again.
+
+``make cases-rev2`` writes the weight of every bench case from the model
+into ``tests/cases/rev2/``, with a manifest of the cases, their caps,
+outcomes and weights. The files are generated and say so. The model tests
+(``make model-test``, in the landing gate) hold the weight to the count of
+unsatisfied checks of the decisions read out for every case and for five
+random frames, to the initial decisions with ``max_iterations`` 0, to the
+stored decisions after a stop that discards changed decisions, and to the
+last pass at the cap. They also compare the committed files with the model
+and see the weight reader and the weight check fail on bad input.
+
+Results
+-------
+
+Every figure here is from run r18.
+
+============================================  ===============================
+check                                         result
+============================================  ===============================
+patched testbench on the patched RTL          12 of 12 runs pass;
+                                              ``iteration_cycles`` 1,152 and
+                                              ``frame_cycles`` 2,454, as in
+                                              release 1.0
+patched testbench on the revision against     the same accepts, first and
+the released testbench on release 1.0         last word cycles, resets, total
+                                              core cycles and ``FIGURE``
+                                              lines in every run
+patched testbench on the released RTL         all 12 runs fail, nine first on
+                                              ``ID`` and three on the weight
+sign-off bench check                          16 of 16
+sign-off gate-level simulation                24 of 24
+sign-off equivalence and RTL checks           pass, against the patched RTL
+sign-off crossing check                       pass, with
+                                              ``u_link.cross_status_last_weight``
+                                              declared ``qualified``
+``reset-x`` on the patched RTL                3 passed
+``scan-flush`` on the revision's final        all eight chains, the fabric
+netlist                                       chain at 108 flops; the 44
+                                              spare flops skipped by name
+                                              (``spare_*``)
+============================================  ===============================
+
+Each new check was seen to fail on a test copy of the patched RTL or the
+testbench:
+
+============================================  ===============================
+test copy                                     runs that fail
+============================================  ===============================
+weight kept through a fabric reset            ``fab_reset``
+weight kept through a core reset              ``core_reset``, ``test_mode``,
+                                              ``link``
+weight taken live from the count rather than  8 of 12 (it passes
+from the frame                                ``backpressure``, ``cap``,
+                                              ``stops``, ``test_mode``)
+bad weight files                              the run that loads one, at load
+background reader turned off                  10 of 12, with ``LAST was
+                                              never compared after ...``
+============================================  ===============================
+
+The cases of the weight are met in these runs:
+
+============================================  ===============================
+case                                          runs
+============================================  ===============================
+converged frame, weight 0                     all twelve
+capped frame, nonzero weight                  ``workload`` (``fail`` 24,
+                                              ``cap2`` 2), ``cap``,
+                                              ``back_to_back``,
+                                              ``core_reset``, ``fab_reset``,
+                                              ``registers``, ``test_mode``
+``max_iterations`` 0                          ``workload``, ``cap``
+                                              (``zero_iter`` 66,
+                                              ``zero_llr`` 266), ``link``
+core reset between frames, ``LAST`` 0 until   ``core_reset`` (6, after
+the next frame ends                           weights 2 and 0),
+                                              ``test_mode`` (2), ``link``
+                                              (6), and the opening reset of
+                                              every run
+fabric reset, ``LAST`` 0 in the first cycle   ``fab_reset`` (2), ``link``
+                                              (16)
+fabric reset, figure back after the resend    ``fab_reset`` (12, six with
+                                              weight 2), ``link`` (15,
+                                              weight 0)
+============================================  ===============================
+
+Without the background reader, the released testbench compared ``LAST``
+after every frame only in ``back_to_back`` and ``registers``.
+
+The revision's first full sign-off (run r18) passed every check but two.
+``frozen`` counted the 44 spare flops as registers added to the clock tree,
+until its exceptions named ``spare_*``, and ``record`` had no row of the
+revision yet. The revision is signed off only by a full run that passes
+both.
+
+Mutants of the revision
+-----------------------
+
+The sign-off's mutation check on the patched RTL passes with three
+survivors (run r18). They are faults of the same kind and place as release
+1.0's three survivors, each named by the net on the mutated pin:
+
+=====================================================  =======================
+survivor of the revision                               release 1.0's survivor
+=====================================================  =======================
+``u_ahb.u_control_gate.test_enable`` stuck at 1 at     lane 1 clock gate test
+``SE`` of ``u_lane1_clock_gate``                       enable stuck at 1
+``u_link.u_link_reset.u_echo_sync.clk`` inverted at    bank 5 write clock
+``wclk`` of ``u_check_bank5``                          inverted
+bit 20 of a constant in the reset of                   reset value of a lane
+``u_lane1.c4_reliabilities_b``                         C4 register
+=====================================================  =======================
+
+The arguments above rest only on the lanes, their clock gates, the banks and
+the router, which the patch does not change, so they hold for the revision
+as reasoning. The port-by-port comparison of these mutants against the RTL
+was run on release 1.0 with the released testbench and has not been repeated
+on the revision.
+
+Weaknesses of the revision's verification
+-----------------------------------------
+
+* The cases give only the weights 0, 2, 24, 66 and 266, so bits 0, 2, 5 and
+  7 of ``LAST[24:16]`` are never 1 in any run. A weight of 288 and a frame
+  capped at 31 iterations are not run.
+* Restarts and busy drops are checked only behind converged frames, so a
+  weight cleared by either would still read 0 (design review V12).
+* The 40 cycles after which the background reader reads ``LAST`` are taken
+  from the released register check, not derived from the lag of the status
+  registers.
+* The read of ``LAST`` in the first cycle after a fabric reset expects 0,
+  which a slave that ignored the transfer would also return.
+* The 18 fabric resets that now read ``LAST`` in their first cycle no longer
+  leave that cycle idle, as they did in the released testbench.
+* The fabric bus traffic differs slightly from release 1.0's runs: the
+  extra reads of ``LAST``, and ``ahb_hready`` left high in the cycle after
+  each of them.
+* A weight taken live from the count passes four of the twelve runs.
+* No make target runs the revision's testbench outside the sign-off.
+  ``signoff run signoff/nbldpc_rev2.toml --only bench`` does, and the landing
+  gate runs it with the lock and design checks.
