@@ -30,6 +30,24 @@ step() {
 # BLOCK
 step block_flow make finish
 step block_signoff signoff run signoff/nbldpc.toml -j "$cores" --out build/signoff/nbldpc
+
+# REVISION 2: a functional ECO on the block's database, timed on the block's sign-off parasitics; it comes first
+# after the block's sign-off, which its ECO reads
+step rev_flow make rev-gds
+step rev_signoff signoff run signoff/nbldpc_rev2.toml -j "$cores" --out build/signoff/nbldpc_rev2
+step rev_spares make rev-check-spares
+step rev_clock_report make rev-clock-report
+step rev_vt_share python3 scripts/vt_share.py build/nbldpc_rev2/finish/final.def
+step rev_scan_flush make scan-flush SCAN_NETLIST=build/nbldpc_rev2/finish/final.v SCAN_FLUSH_DIR=build/scan_flush_rev2 \
+  SCAN_FLUSH_OPTIONS="--spares spare_*"
+step rev_reset_x make reset-x RESET_X_RTL=build/nbldpc_rev2/rtl RESET_X_DIR=build/reset_x_rev2
+step rev_views make rev-views
+step rev_pair_flow make rev-pair
+step rev_pair_signoff signoff run signoff/nbldpc_rev2_pair.toml -j "$cores" --out build/signoff/nbldpc_rev2_pair
+step rev_flat_timing make rev-flat-timing
+step rev_insertion make rev-check-insertion
+
+# BLOCK: own checks
 step clock_report make clock-report SIGNOFF_SPEF=build/signoff/nbldpc/parasitics/SS.spef
 step floorplan make check-floorplan
 step macro_access make check-macro-access
@@ -57,13 +75,17 @@ step grade_pair_signoff signoff run signoff/nbldpc_g1200_pair.toml -j "$cores" -
 step grade_flat_timing make grade-flat-timing
 step grade_insertion make grade-check-insertion
 
-# RELEASE: the hand-off sets of both grades and their exit checks
+step released_stamps make check-released-stamps
+
+# RELEASE: the hand-off sets of every design and their exit checks
 step insertion make check-insertion
 step handoff make handoff
 step lef_pins make check-lef-pins RELEASED_LEF=build/nbldpc/handoff/nbldpc.lef
 step pin_load make check-pin-load RELEASED_SLOW_LIB=build/nbldpc/handoff/nbldpc_ss.lib
 step grade_lef_pins make grade-check-lef-pins RELEASED_LEF=build/nbldpc_g1200/handoff/nbldpc.lef
 step grade_pin_load make grade-check-pin-load RELEASED_SLOW_LIB=build/nbldpc_g1200/handoff/nbldpc_ss.lib
+step rev_lef_pins make rev-check-lef-pins RELEASED_LEF=build/nbldpc_rev2/handoff/nbldpc.lef
+step rev_pin_load make rev-check-pin-load RELEASED_SLOW_LIB=build/nbldpc_rev2/handoff/nbldpc_ss.lib
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -128,3 +128,8 @@ $(REV_FINISH_DIR)/final.gds: $(REV_FINISH_DIR)/final.def flow/stream_gds.py
 	    -rd gds_files="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(REV_FINISH_DIR)/stream_gds.log 2>&1 \
 	    || { tail -20 $(REV_FINISH_DIR)/stream_gds.log; exit 1; }
 	grep '^stream_gds:' $(REV_FINISH_DIR)/stream_gds.log
+
+# SPARE CHECK
+.PHONY: rev-check-spares
+rev-check-spares: $(REV_FINISH_DIR)/final.def
+	python3 scripts/check_spares.py $< --lef $(SC_LEF) $(ADDITIONAL_LEFS)
