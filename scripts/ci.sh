@@ -69,10 +69,16 @@ step grade_pair_early signoff run signoff/nbldpc_g1200_pair.toml -j 8 --early bu
 
 # REVISION 2, FROM ITS PATCHES
 # The revision's ECO starts from the block's routed database and its sign-off, as the grade's does; make signoff
-# runs it. Here: the patched copies, the configuration, the patched bench, and the spare check's failing cases.
+# runs it. Here: the patched copies, the configuration, the patched bench, the spare check's failing cases, the exit
+# checks on its committed views, and its pair's configuration and placement from those views.
 step rev_sources make rev-sources
 step rev_function signoff run signoff/nbldpc_rev2.toml -j 8 --only lock,design,bench --out build/signoff/rev2_function
 step spares_check_fails bash tests/test_check_spares.sh
+step rev_lef_pins make rev-check-lef-pins
+step rev_pin_load make rev-check-pin-load
+step rev_pair_function signoff run signoff/nbldpc_rev2_pair.toml -j 8 --only lock,design --out build/signoff/rev2_pair_function
+step rev_pair_place make rev-pair-place
+step rev_pair_early signoff run signoff/nbldpc_rev2_pair.toml -j 8 --early build/nbldpc_rev2/pair/place/placed.def --out build/signoff/rev2_pair_early
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
