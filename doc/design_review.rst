@@ -376,7 +376,8 @@ ran in the revision's sign-off, whose bench check passed 16 of 16 (run r18).
        revision against the released testbench on release 1.0, with the
        same accept, word, reset and total core cycles (run r18); the
        revision's sign-off, check ``frozen`` on ports, pins, pin order and
-       outline (run r18, where the check failed only on the spare flops)
+       outline, 0 changes (run r18; its first run failed only on the spare
+       flops, before the check's exceptions named them)
    * - V15
      - The constraints of the nine new crossing paths.
        ``constraints/crossings.sdc`` bounds every path between the two

@@ -7,7 +7,8 @@ One row per run that decided something. Slack is at the slow corner (SS,
 view, so every slack is an estimate. WNS and TNS are setup on ``core_clk``,
 hold is the worst hold slack. A dash means the stage was not reached. Runs
 r15 and r16 and the grade's row of r17 are of the 1.2 GHz grade, with
-``core_clk`` at 833 ps; the others are at 941 ps.
+``core_clk`` at 833 ps; the others are at 941 ps. Run r18 is of revision 2,
+whose cells include 528 spares.
 
 =====  ====================================  ==========  =======  =======  ======  ========  =====  =========
 run    what                                  stage       WNS ps   TNS ps   hold    overflow  DRC    cells
@@ -34,6 +35,9 @@ r15    grade at 833 ps, threshold ECO        sign-off    +8.3     0        +13.0
 r16    grade's views, pair, exit checks      sign-off    --       --       --      0         0      518
 r17    release 1.1, block                    sign-off    +45.6    0        +12.6   0         0      53,639
 r17    release 1.1, grade at 833 ps          sign-off    +8.3     0        +13.0   0         0      53,883
+r18    revision 2, functional ECO, spares    sign-off    +45.7    0        +6.9    0         0      54,275
+r18    revision 2's views, pair, exit        sign-off    --       --       --      0         0      --
+       checks
 =====  ====================================  ==========  =======  =======  ======  ========  =====  =========
 
 Records:
@@ -66,3 +70,6 @@ Records:
   checks)
 * ``r17_release_1_1.rst`` (``make signoff`` and the release bars on the
   release commit of 1.1, both grades)
+* ``r18_rev2_eco.rst`` (revision 2 by a functional ECO with spare cells and
+  the M9 grid mended, its sign-off, views, pair and exit checks, and the M9
+  markers of releases 1.0 and 1.1)

@@ -72,8 +72,11 @@ Three runs of the ECO decided its settings; only the last is kept.
 
   The whole ECO takes under a minute on 8 threads. The router leaves 207
   markers, all M9 spacing between the VDD and VSS straps of the grid, which
-  the block's own routing (r12) reports alike and which the sign-off's DRC
-  deck passes; no signal net has one.
+  the block's own routing (r12) reports alike; no signal net has one.
+  (Corrected in r18: this record first said that the sign-off's DRC deck
+  passes them. The deck flags them as M9.S.8, which the sign-off reports
+  among the stock markers and does not judge. They break the technology
+  LEF's spacing table, and releases 1.0 and 1.1 keep them as an open item.)
 
 833 ps closed at the first attempt of method, so no shorter period was
 needed and nothing was pipelined.

@@ -46,7 +46,7 @@ estimates.
 | candidates | 3 to 5 | 5 | r01 |
 | outline | about 4:1, long side east-west, 54% | 3.1:1, die 283.4 x 91.5 um (25,939 um2, goal at most 26,400), 54% at floorplan, 56.4% final | r12, open |
 | SLVT share | at most 28% | 0% | `scripts/vt_share.py` on the placed layout |
-| routing layers | signals M1 to M7, grid M8 and M9 | as set; 0 router violations | r12 |
+| routing layers | signals M1 to M7, grid M8 and M9 | as set; 0 markers in the sign-off's routing check, which leaves supply-to-supply spacing to the DRC; the router's own check leaves 207 M9 spacing markers between the VDD and VSS straps (open, see below) | r12, r18 |
 | static IR drop | 2% in the block, 1% at the pair | 1.68% VDD, 1.65% VSS in the block; pair from the same 25 um bump array in r13 | r12, r13 |
 | insertion delay, skew | 350 ps, 80 ps at SS | `core_clk` 254 ps, 30 ps; `fab_clk` 110 ps, 5 ps (`make clock-report`) | r12 |
 | power | -- | 84.9 mW at the workload (61.5 mW macros) | r12 |
@@ -83,6 +83,39 @@ estimates, as above.
 | flat timing | within 10 ps of the views, setup and hold met at SS and FF | every east-west path met by 139 ps or more; largest difference 0.7 ps (`make grade-flat-timing`) | r16 |
 | clock insertion in the views | within 1 ps of the clock report | within 1 ps at SS, TT and FF (`make grade-check-insertion`) | r16 |
 | pair | signed off | SIGNOFF OPEN on the same two `tool:` rows as the block's pair | r16 |
+
+## Revision 2 `nbldpc_rev2`
+
+Release 1.0's block with the last frame's syndrome weight in `LAST[24:16]`
+and 0x02 in `ID[15:8]` (`doc/plan.rst` and `doc/interface.rst`, sections
+Revision 2), at 1.0625 GHz. `make rev-gds` makes it by a functional ECO on
+release 1.0's routed database, timed on the parasitics of the block's
+sign-off: the RTL and testbench changes are patches in `eco/nbldpc_rev2/`
+that make applies to copies under `build/nbldpc_rev2/`, so `rtl/` and `tb/`
+stay as released. The same ECO places 528 spare cells for later metal-only
+changes and narrows the M9 straps to the technology LEF's spacing. It is
+signed off with `signoff/nbldpc_rev2.toml`, which includes the block's
+limits unchanged and a `[frozen]` check against the released layout.
+Figures come from the ECO flow of commit `32df935` and the configuration of
+`bc09095` (run r18). Slack, power and drop are estimates, as above.
+
+| target | for the revision | measured | run |
+|---|---|---|---|
+| function | `LAST[24:16]` the frame's syndrome weight, `ID[15:8]` 0x02, all else as 1.0 | the patched testbench checks both against the model on every frame, 16 of 16 in the sign-off's bench check; 24 of 24 at gate level; `equiv` proves the netlist against the patched RTL's synthesis and `rtl` against the patched RTL | r18 |
+| core clock | 941 ps at SS, both modes | +45.65 ps setup (SS), +6.93 ps hold (FF) | r18 |
+| frozen | ports, pins, pin order, outline, placement and clock tree of 1.0 | 0 changes; 636 cells added (change 108, spares 528, repair 0), 0 removed, 0 resized, 0 moved, 272 nets rerouted | r18 |
+| spare cells | about 1%, no logic cell farther than about 25 um from a group | 528 in 44 groups, 0.98% of 53,747 logic cells, 17.53 um at most, 47.47 um2, about 37 nW leakage at TT (`make rev-check-spares`) | r18 |
+| insertion delay, skew | 350 ps, 80 ps at SS | `core_clk` 253.8 ps, 30.1 ps; `fab_clk` 110.3 ps, 3.9 ps (`make rev-clock-report`) | r18 |
+| SLVT share | at most 28% | 0% | r18 |
+| static IR drop | 2% with the locked macro estimates | 1.61% VDD, 1.655% VSS | r18 |
+| DRC | clean on three window draws | clean: default, `--seed 2`, `--seed 3` | r18 |
+| M9 grid | the technology LEF's spacing between the supplies | straps 0.85 um wide at the released centres, 0.5 um apart; 0 router markers on M8, V8 and M9 | r18 |
+| power | -- | 84.97 mW at the workload | r18 |
+| scan, reset | every chain at its new length; four-state reset | 8 chains shift, the fabric chain at 108 flops; `reset-x` 3 passed | r18 |
+| mutants, coverage | as the block's | 27 of 30, 20 of 20 control; 99.7% of lines, 99.5% of branches | r18 |
+| views, pin match, pin load, insertion | as the block's | views in `views/nbldpc_rev2/`; 68 pairs match; 1.169 fF at least on every east output; within 1 ps of the clock report | r18 |
+| flat timing | within 10 ps of the views, setup and hold met at SS and FF | every east-west path met, setup by 343.9 ps, hold by 125.4 ps or more; largest difference 0.6 ps (`make rev-flat-timing`) | r18 |
+| pair | signed off | SIGNOFF OPEN on the same two `tool:` rows as the other pairs: -166 ps on 218 of 286 outputs at SS; 118 of 188 hold endpoints by up to 215 ps | r18 |
 
 ## What is closed and what is open
 
@@ -123,16 +156,33 @@ Closed:
   (`flow/nbldpc_g1200/`), its full sign-off at 833 ps with the `[frozen]`
   check (run r15), its views (`views/nbldpc_g1200/`), hand-off set, pair to
   GDS and the three exit checks (run r16)
+* revision 2 `nbldpc_rev2`: its specification, model figure and vectors
+  (`tests/cases/rev2/`, generated by `make cases-rev2`), review rows V1 to
+  V17, the RTL and testbench patches (`eco/nbldpc_rev2/`), the functional
+  ECO with spare cells and the M9 grid stage (`flow/nbldpc_rev2/`), its
+  full sign-off with the `[frozen]` check (run r18), views
+  (`views/nbldpc_rev2/`), hand-off set, pair to GDS and the three exit
+  checks (run r18)
+* a check that building a derived design leaves every released stage's
+  inputs as released (`make check-released-stamps`, in `make signoff`)
 
-Open (each is listed in `signoff/pending`):
+Open (each `tool:` row and the outline are listed in `signoff/pending`):
 
 * the pair's port budgets and the hold of its inputs, which the sign-off
-  counts from the pair's clock port (`tool:`), for the pair of each grade;
-  each copy's own port budgets and the flat timing of every east-west path
-  stand in, and the chip needs no delay on these ports
+  counts from the pair's clock port (`tool:`), for the pair of each grade
+  and of the revision; each copy's own port budgets and the flat timing of
+  every east-west path stand in, and the chip needs no delay on these ports
 * the outline's aspect (3.1:1 for about 4:1): turned memories have no pin
   access with the kit's memory view (r10), and 4:1 with upright memories
   needs 41.7% utilization and a die over the area goal (r11)
+* the M9 supply spacing of releases 1.0 and 1.1: their 1.0 um VDD and VSS
+  straps stand 0.35 um apart, where the technology LEF's table asks 1.0 um,
+  so the router leaves 207 markers in the block and 1,242 in each pair
+  (run r18). The revision mends them with 0.85 um straps. The sign-off's
+  DRC deck flags these gaps as M9.S.8, the revision's 0.5 um gaps too, and
+  the sign-off reports that rule among the stock markers without judging
+  it, so the sign-off of all three passes with them. Not in
+  `signoff/pending`, because no check of the sign-off fails on them.
 
 Known weaknesses:
 
@@ -166,12 +216,38 @@ Known weaknesses:
   showed it.
 * The grade's make once set a variable (`FILL_CELLS`) that the block's own
   stages hash, and so rebuilt the block's routing; rebuilt with the block's
-  settings, the block's database had its released hash again (run r16). The
-  grade's make now sets only variables that no stage of the block hashes;
-  nothing checks that rule.
-* The grade's ECO script repeats the legalization, rerouting and report
-  steps of the block's repair round (`flow/eco.tcl`), because the block's
-  scripts stay as released; a change to one is not made in the other.
+  settings, the block's database had its released hash again (run r16).
+  `make check-released-stamps` now compares every released stage's input
+  stamp, under the grade's and the revision's make, with
+  `signoff/released_stamps.txt`; its test re-creates the `FILL_CELLS` fault
+  and fails on it. Both need the built stages, so they run in
+  `make signoff` and not in the landing gate.
+* The grade's and the revision's ECO scripts repeat the legalization,
+  rerouting and report steps of the block's repair round (`flow/eco.tcl`),
+  because the block's scripts stay as released. The grade's and the
+  revision's scripts do not share these steps either: a shared file would
+  change the input stamp of the grade's released ECO stage, and whether the
+  grade's database would then come out with its released hash was not
+  tried. A change to one is not made in the others.
+* Revision: the weight's cases give only the weights 0, 2, 24, 66 and 266,
+  so bits 0, 2, 5 and 7 of `LAST[24:16]` are never 1 in a run, and neither a
+  weight of 288 nor a frame capped at 31 iterations is run. Restarts and
+  busy drops are checked only behind converged frames, where a cleared
+  weight would also read 0. A weight taken live from the count rather than
+  from the frame passes four of the twelve runs (`doc/verification.rst`).
+  No make target runs the revision's testbench outside the sign-off.
+* Revision: the three surviving mutants are of the same kind and place as
+  release 1.0's; their port-by-port comparison was not repeated on the
+  revision.
+* Revision: the spare flops' clock and scan pins are tied low like their
+  other inputs, so they are on no clock and no chain; a change that uses
+  one must cut its tie and reach a clock leaf and a chain in metal.
+* Revision: 703 rail stacks at the edge of an M9 strap have one V8 cut
+  where they had two; the drop stays within the limit (1.655%, run r18).
+* Revision: the split of the 636 added cells by purpose is the ECO's own
+  count; the sign-off counts only the total. The sign-off counts 272 nets
+  rerouted where the ECO took the wires off 41. The spares' leakage is a
+  sum from the library's tables, not a sign-off figure.
 * KLayout ends a script with status 0 when it calls `sys.exit` with a
   message, so the GDS merges' own failures passed silently until the grade's
   pair showed it; they now print and fail.
@@ -202,6 +278,10 @@ Open items, from `signoff/pending`:
   endpoints miss, all of them reached from pair inputs, by up to 215 ps at SS
   and 144 ps at FF.
 * `outline`: the die is 3.1:1 (283.4 x 91.5 um) against about 4:1.
+* The M9 supply straps stand 0.35 um apart, where the technology LEF asks
+  1.0 um: 207 router markers in the block, 1,242 in the pair (found in run
+  r18; the sign-off does not judge the rule, see Open above). Revision 2
+  mends them.
 
 The design is therefore not signed off as a whole. The block's sign-off
 passes, the pair stays open on its two `tool:` rows, and the outline stays
@@ -253,6 +333,10 @@ Open items, from `signoff/pending`:
   -251 ps on 218 of 286 outputs at SS and -73 ps on 140 at TT; 117 or 118 of
   188 hold endpoints, by up to 208 ps at SS and 136 ps at FF.
 * `outline`: the die is 3.1:1 (283.4 x 91.5 um) against about 4:1.
+* The M9 supply straps of both grades stand 0.35 um apart, where the
+  technology LEF asks 1.0 um: 207 router markers in each block, 1,242 in
+  each pair (found in run r18; the sign-off does not judge the rule).
+  Revision 2 mends them.
 
 For the `tool:` rows, each copy's own port budgets and the flat timing of
 the east-west paths stand in (both pass, run r17). The design is therefore
@@ -282,9 +366,11 @@ match and pin load checks on the committed views, and for the pair the lock,
 design and bench checks, its placement from the committed views and its
 early sign-off; for the 1.2 GHz grade, its lock and design checks, pin match
 and pin load on its committed views, and its pair's lock and design checks,
-placement and early sign-off. The grade's ECO itself needs the block's
-routed database and sign-off, which take longer than the gate allows, and
-runs in `make signoff`. It ends with a line `N passed, M failed`.
+placement and early sign-off; for revision 2, its patched sources, its
+lock, design and bench checks (the patched testbench on the patched RTL),
+and the spare check's failing case. The grade's and the revision's ECOs
+need the block's routed database and sign-off, which take longer than the
+gate allows, and run in `make signoff`. It ends with a line `N passed, M failed`.
 
 Other targets:
 
@@ -293,7 +379,7 @@ Other targets:
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | one stage each, under `build/nbldpc/` |
 | `make views`, `make release-views` | the hand-off views, and their copy into `views/` |
 | `make pair`, `make flat-timing` | the two-copy level to GDS, and its flat timing |
-| `make signoff` | both levels of both grades and every check |
+| `make signoff` | both levels of both grades and of the revision, and every check |
 | `make grade-start-paths` | the released layout's failing paths at 833 ps, by stage |
 | `make grade-eco`, `grade-finish`, `grade-gds` | the 1.2 GHz grade's ECO stages, under `build/nbldpc_g1200/` |
 | `make grade-views`, `grade-release-views`, `grade-handoff` | the grade's views, their copy into `views/nbldpc_g1200/`, its hand-off set |
@@ -303,7 +389,13 @@ Other targets:
 | `make bench` | the twelve testbench runs |
 | `make reset-x`, `make scan-flush`, `make latency`, `make vt-share` | own checks |
 | `make check-floorplan`, `make check-macro-access`, `make clock-report` | own layout checks |
-| `make handoff` | the hand-off sets of both grades, into `build/nbldpc/handoff/` and `build/nbldpc_g1200/handoff/` |
+| `make rev-sources`, `rev-synth`, `rev-eco`, `rev-finish`, `rev-grid`, `rev-gds` | revision 2: the patched copies of `rtl/` and `tb/`, the patched RTL's synthesis (the equivalence reference), the ECO, its finish, the M9 grid stage and the GDS, under `build/nbldpc_rev2/` |
+| `make rev-views`, `rev-release-views`, `rev-handoff` | the revision's views, their copy into `views/nbldpc_rev2/`, its hand-off set |
+| `make rev-pair`, `rev-flat-timing`, `rev-clock-report`, `rev-check-spares` | the revision's pair, its flat timing, its clock report, the spare cells' count and spread |
+| `make rev-check-lef-pins`, `rev-check-pin-load`, `rev-check-insertion` | exit checks on the revision's views |
+| `make cases-rev2` | the revision's vectors with the syndrome weight of every case |
+| `make check-released-stamps` | every released stage's input stamp under each design's make, against `signoff/released_stamps.txt` |
+| `make handoff` | the hand-off sets of all three designs, into `build/nbldpc/handoff/`, `build/nbldpc_g1200/handoff/` and `build/nbldpc_rev2/handoff/` |
 | `make check-lef-pins`, `make check-pin-load`, `make check-insertion` | exit checks on the views |
 | `make pin-order` | the pin-order file alone |
 | `make -f flow/trial/trial.mk outline-trial-...` | the outline trials of r10 and r11 |
@@ -311,8 +403,8 @@ Other targets:
 | `make model-test`, `make unit` | model tests, unit benches |
 | `make signoff-function`, `make signoff-early` | parts of the sign-off |
 
-`make signoff` rebuilds both levels of both grades from a clean checkout to
-GDS, runs the sign-off command on each, writes the views, and runs the own
+`make signoff` rebuilds both levels of both grades and of the revision from
+a clean checkout to GDS, runs the sign-off command on each, writes the views, and runs the own
 checks, the flat timing, the insertion check and the hand-off with its exit
 checks; it ends with a line `N passed, M failed`. Its result on each release commit is in the release notes above.
 `build/` is where every result goes; nothing in it is committed.
@@ -324,11 +416,12 @@ checks; it ends with a line `N passed, M failed`. Its result on each release com
 | `doc/` | specification (`plan.rst`), interface, review table, integration and verification notes, layout pictures |
 | `model/` | bit-exact model, matrix search, vector generators |
 | `rtl/` | the RTL, one module per file |
+| `eco/` | the revision's RTL and testbench changes, as patches that make applies to copies |
 | `tb/` | testbench, unit benches, own SRAM and clock-gate models |
 | `tests/` | generated bench vectors (`cases/`) and tests of the own scripts |
 | `constraints/` | SDC by mode, clock and interface |
-| `flow/` | one script per layout stage and their make rules |
+| `flow/` | one script per layout stage and their make rules; the grade's and the revision's ECOs in folders of their own |
 | `tools/` | everything that names a tool: make include, synthesis script, equivalence job |
 | `scripts/` | own checks, generators and the landing gate |
-| `signoff/` | sign-off configurations (block, grade and their pairs, with the shared parts), locked limits, open items |
+| `signoff/` | sign-off configurations (block, grade, revision and their pairs, with the shared parts), locked limits, open items, released stage stamps |
 | `runs/` | table of runs, their records and the sign-off's recorded figures |
