@@ -54,3 +54,10 @@ rev-check-lef-pins:
 	$(REV_MAKE) check-lef-pins
 rev-check-pin-load:
 	$(REV_MAKE) check-pin-load
+
+# Picture of the revision's final layout for the documents: spare cells red, the ECO's gates and new flops blue.
+# It needs KLayout's Python module, which PYTHON_EXE names.
+.PHONY: rev-layout-image
+rev-layout-image: rev-gds
+	$(PYTHON_EXE) scripts/layout_image_spares.py $(REV_FINISH_DIR)/final.def doc/layout_rev2.png \
+	    --lef $(SC_LEF) $(ADDITIONAL_LEFS) --eco eco_ u_link.weight u_link.cross_status_last_weight u_ahb.last_weight

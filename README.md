@@ -99,6 +99,14 @@ limits unchanged and a `[frozen]` check against the released layout.
 Figures come from the ECO flow of commit `32df935` and the configuration of
 `bc09095` (run r18). Slack, power and drop are estimates, as above.
 
+![revision 2's cells](doc/layout_rev2.png)
+
+The picture is drawn from the revision's final DEF by `make rev-layout-image`
+(`scripts/layout_image_spares.py`; cell outlines only, no wires): the 44
+spare groups in red on their 11 by 4 grid, the ECO's 81 gates and 27 new
+flops in blue, beside the register block at the south edge and the link
+logic above it, and the ten memories in grey.
+
 | target | for the revision | measured | run |
 |---|---|---|---|
 | function | `LAST[24:16]` the frame's syndrome weight, `ID[15:8]` 0x02, all else as 1.0 | the patched testbench checks both against the model on every frame, 16 of 16 in the sign-off's bench check; 24 of 24 at gate level; `equiv` proves the netlist against the patched RTL's synthesis and `rtl` against the patched RTL | r18 |
