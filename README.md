@@ -104,8 +104,8 @@ Figures come from the ECO flow of commit `32df935` and the configuration of
 The picture is drawn from the revision's final DEF by `make rev-layout-image`
 (`scripts/layout_image_spares.py`; cell outlines only, no wires): the 44
 spare groups in red on their 11 by 4 grid, the ECO's 81 gates and 27 new
-flops in blue, beside the register block at the south edge and the link
-logic above it, and the ten memories in grey.
+flops in blue, in two clusters beside the released cells whose logic they
+join, and the ten memories in grey.
 
 | target | for the revision | measured | run |
 |---|---|---|---|
