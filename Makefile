@@ -3,7 +3,7 @@ CANDIDATES ?= 5
 MODEL_ENV = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci model-test cases cases-rev2 matrix unit-vectors unit bench signoff-function signoff-early signoff \
+.PHONY: all ci model-test cases cases-rev2 check-cases matrix unit-vectors unit bench signoff-function signoff-early signoff \
         vt-share latency reset-x scan-flush pin-order
 
 all: place
@@ -23,6 +23,17 @@ cases:
 
 cases-rev2:
 	$(MODEL_ENV) $(PYTHON) model/gen_cases.py --weights tests/cases/rev2
+
+# The committed vectors against a fresh write of them, byte for byte: the released cases and the revision's
+# (tests/cases/scripts holds inputs of the own scripts' tests, which the model does not write).
+CASES_REFERENCE ?= tests/cases
+check-cases:
+	rm -rf $(BUILD_DIR)/cases_check
+	$(MODEL_ENV) $(PYTHON) model/gen_cases.py $(BUILD_DIR)/cases_check/released > /dev/null
+	$(MODEL_ENV) $(PYTHON) model/gen_cases.py --weights $(BUILD_DIR)/cases_check/rev2 > /dev/null
+	diff -r --exclude=rev2 --exclude=scripts $(CASES_REFERENCE) $(BUILD_DIR)/cases_check/released
+	diff -r $(CASES_REFERENCE)/rev2 $(BUILD_DIR)/cases_check/rev2
+	@echo "PASS check-cases: $$(ls $(BUILD_DIR)/cases_check/released | wc -l) released and $$(ls $(BUILD_DIR)/cases_check/rev2 | wc -l) revision files written byte for byte as committed"
 
 matrix:
 	$(MODEL_ENV) $(PYTHON) model/search_matrix.py

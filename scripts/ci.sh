@@ -28,6 +28,8 @@ step() {
 # QUICK CHECKS
 step lock signoff lock
 step model make model-test
+step cases make check-cases
+step cases_check_fails bash tests/test_check_cases.sh
 step unit make unit
 step reset_x make reset-x
 step reset_x_fails bash tests/test_reset_x.sh

@@ -364,7 +364,9 @@ The test command is
 
     make ci
 
-It runs the sign-off command's lock comparison, the model tests, the unit
+It runs the sign-off command's lock comparison, the model tests, a fresh
+write of the bench vectors compared byte for byte with the committed ones
+(with its failing cases), the unit
 benches, the sign-off command's lock, design, bench, coverage and mutants
 checks, the flow through placement,
 equivalence of the placed netlist with the RTL, the early sign-off on the
@@ -408,6 +410,7 @@ Other targets:
 | `make pin-order` | the pin-order file alone |
 | `make -f flow/trial/trial.mk outline-trial-...` | the outline trials of r10 and r11 |
 | `make cases` | the bench vectors from the model |
+| `make check-cases` | a fresh write of the released and the revision's vectors, compared byte for byte with `tests/cases/` |
 | `make model-test`, `make unit` | model tests, unit benches |
 | `make signoff-function`, `make signoff-early` | parts of the sign-off |
 
