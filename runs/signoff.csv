@@ -70,3 +70,16 @@ nbldpc_rev2,setup_slack_ns,0.04565
 nbldpc_rev2,synth_cells,45139
 nbldpc_rev2,timed_endpoints,27017
 nbldpc_rev2,wire_length_um,442891
+nbldpc_rev2_pair,cell_area_um2,52.5609
+nbldpc_rev2_pair,core_area_um2,55641.9
+nbldpc_rev2_pair,die_area_um2,57104.6
+nbldpc_rev2_pair,excepted_endpoints,2
+nbldpc_rev2_pair,exceptions,7
+nbldpc_rev2_pair,hold_slack_ns,-0.215481
+nbldpc_rev2_pair,max_delays_ns,0.941
+nbldpc_rev2_pair,period_ns,0.941
+nbldpc_rev2_pair,power_mw,170.023
+nbldpc_rev2_pair,setup_slack_ns,-0.165783
+nbldpc_rev2_pair,synth_cells,2
+nbldpc_rev2_pair,timed_endpoints,948
+nbldpc_rev2_pair,wire_length_um,5212.98
