@@ -3,7 +3,11 @@
 
 Each stage's stamp text comes from its print-stamp rule, which runs no stage, and its hash is compared with the
 record. The make arguments given here, and those that an enclosing make passes down, apply as they would to the
-stage itself."""
+stage itself.
+
+A stamp that lists a sign-off run's parasitics (build/signoff/*/parasitics/*.spef) is compared with the hash of
+each such file taken without its *DATE line, since every sign-off run writes the date of its extraction there;
+the rest of the file is compared in full. Every other input is compared as the stamp holds it."""
 import argparse
 import collections
 import hashlib
@@ -22,6 +26,9 @@ RULE = re.compile(r"^([^\s#:=%][^:#=]*?)::?(?!=)(?:\s+(.*))?$")
 STAMP_CALL = re.compile(r"^\t\$\(call (print_stamp|stamp),(.*)\)\s*$")
 # variables that make itself sets from its command line
 MAKE_OWN = ("MAKEFLAGS", "GNUMAKEFLAGS", "MAKEOVERRIDES")
+# sign-off outputs that carry the date of their run in a *DATE line
+DATED_INPUT = re.compile(r"^build/signoff/[^/]+/parasitics/[A-Za-z]+\.spef$")
+DATE_LINE = b"*DATE "
 # files of the block and the grade that own the stages' variables
 OWN_FILES = ("Makefile", "flow/flow.mk", "tools/tools.mk", "flow/nbldpc_g1200/grade.mk")
 
@@ -36,6 +43,34 @@ def stamp_path(stage):
 
 def print_target(stage):
     return "print-stamp-" + stage.replace("/", "-")
+
+
+def undated_hash(path):
+    digest = hashlib.sha256()
+    dates = 0
+    try:
+        with open(path, "rb") as text:
+            for line in text:
+                if line.startswith(DATE_LINE):
+                    dates += 1
+                else:
+                    digest.update(line)
+    except OSError as error:
+        raise CheckError(f"cannot read the dated input {path}: {error}")
+    if dates != 1:
+        raise CheckError(f"{path}: {dates} *DATE lines, where a sign-off's parasitics have one")
+    return digest.hexdigest()
+
+
+def undated(stamp):
+    """The stamp text with each dated input's hash replaced by the hash of its content without the date."""
+    lines = []
+    for line in stamp.decode(errors="replace").splitlines():
+        match = STAMP_INPUT.match(line)
+        if match and DATED_INPUT.match(match.group(2)):
+            line = f"{undated_hash(match.group(2))}  {match.group(2)} without its date"
+        lines.append(line + "\n")
+    return "".join(lines).encode()
 
 
 def read_record(path):
@@ -236,13 +271,13 @@ def check(args):
                 built = text.read()
         except OSError:
             built = None
-        now = hashlib.sha256(printed).hexdigest()
+        now = hashlib.sha256(undated(printed)).hexdigest()
         if now != recorded and built == printed:
             failures.append(f"{stage}: this make gives the built stamp {path}, but the record holds another hash")
         elif now != recorded:
             failures.append(f"{stage}: the stamp would change, {recorded[:12]} recorded, {now[:12]} now")
             failures.extend(f"{stage}:   {detail}" for detail in explain(stage, printed, built, read, database))
-        elif built is not None and hashlib.sha256(built).hexdigest() != recorded:
+        elif built is not None and hashlib.sha256(undated(built)).hexdigest() != recorded:
             failures.append(f"{stage}: the built stamp {path} is not the recorded one")
         else:
             print(f"released_stamps: {stage} {now[:12]} as recorded")
@@ -259,7 +294,7 @@ def write(args):
             raise CheckError(f"{stage}: not a design/stage name")
         try:
             with open(stamp_path(stage), "rb") as text:
-                lines.append(f"{stage} {hashlib.sha256(text.read()).hexdigest()}")
+                lines.append(f"{stage} {hashlib.sha256(undated(text.read())).hexdigest()}")
         except OSError as error:
             raise CheckError(f"{stage}: {error}")
     with open(args.record, "w") as text:

@@ -76,6 +76,7 @@ step grade_flat_timing make grade-flat-timing
 step grade_insertion make grade-check-insertion
 
 step released_stamps make check-released-stamps
+step released_stamps_fails bash tests/test_check_released_stamps.sh
 
 # RELEASE: the hand-off sets of every design and their exit checks
 step insertion make check-insertion

@@ -339,3 +339,62 @@ def test_signed_off_fails_on_an_unreadable_report(tmp_path):
     result = run("check_signed_off.py", report, tmp_path / "layout.def")
     assert result.returncode == 1
     assert "cannot read" in result.stderr
+
+
+# RELEASED STAMPS: a sign-off's parasitics are compared without their date line
+
+def released_stamps_module():
+    import importlib.util
+    spec = importlib.util.spec_from_file_location("check_released_stamps", ROOT / "scripts" / "check_released_stamps.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def dated_stamp(tmp_path, monkeypatch, date, body):
+    import hashlib
+    monkeypatch.chdir(tmp_path)
+    spef = tmp_path / "build" / "signoff" / "nbldpc" / "parasitics" / "SS.spef"
+    spef.parent.mkdir(parents=True, exist_ok=True)
+    spef.write_bytes(b'*SPEF "ieee 1481-1999"\n*DATE "' + date + b'"\n' + body)
+    script = tmp_path / "eco.tcl"
+    script.write_bytes(b"read_db\n")
+    lines = [f"{hashlib.sha256(path.read_bytes()).hexdigest()}  {path.relative_to(tmp_path)}"
+             for path in (spef, script)]
+    return ("\n".join(lines) + "\nsettings A B\n").encode()
+
+
+def test_released_stamps_ignore_only_the_date_of_parasitics(tmp_path, monkeypatch):
+    module = released_stamps_module()
+    first = dated_stamp(tmp_path, monkeypatch, b"10:00:00 Tuesday", b"*D_NET a 1.0\n")
+    second = dated_stamp(tmp_path, monkeypatch, b"11:00:00 Wednesday", b"*D_NET a 1.0\n")
+    assert first != second
+    assert module.undated(first) == module.undated(second)
+
+
+def test_released_stamps_see_changed_parasitics(tmp_path, monkeypatch):
+    module = released_stamps_module()
+    first = dated_stamp(tmp_path, monkeypatch, b"10:00:00 Tuesday", b"*D_NET a 1.0\n")
+    undated_first = module.undated(first)
+    second = dated_stamp(tmp_path, monkeypatch, b"10:00:00 Tuesday", b"*D_NET a 1.1\n")
+    assert module.undated(second) != undated_first
+
+
+def test_released_stamps_keep_other_inputs_as_stamped(tmp_path, monkeypatch):
+    module = released_stamps_module()
+    monkeypatch.chdir(tmp_path)
+    stamp = b"0" * 64 + b"  flow/eco.tcl\nsettings A B\n"
+    assert module.undated(stamp) == stamp
+
+
+def test_released_stamps_fail_on_missing_or_undated_parasitics(tmp_path, monkeypatch):
+    import pytest
+    module = released_stamps_module()
+    stamp = dated_stamp(tmp_path, monkeypatch, b"10:00:00 Tuesday", b"*D_NET a 1.0\n")
+    spef = tmp_path / "build" / "signoff" / "nbldpc" / "parasitics" / "SS.spef"
+    spef.write_bytes(b"*D_NET a 1.0\n")
+    with pytest.raises(module.CheckError):
+        module.undated(stamp)
+    spef.unlink()
+    with pytest.raises(module.CheckError):
+        module.undated(stamp)
