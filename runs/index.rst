@@ -6,9 +6,9 @@ One row per run that decided something. Slack is at the slow corner (SS,
 0.63 V, 100 C) with 5% derates, 10% on the macros, which have only a typical
 view, so every slack is an estimate. WNS and TNS are setup on ``core_clk``,
 hold is the worst hold slack. A dash means the stage was not reached. Runs
-r15 and r16 and the grade's row of r17 are of the 1.2 GHz grade, with
-``core_clk`` at 833 ps; the others are at 941 ps. Run r18 is of revision 2,
-whose cells include 528 spares.
+r15 and r16 and the grade's rows of r17 and r19 are of the 1.2 GHz grade, with
+``core_clk`` at 833 ps; the others are at 941 ps. Runs r18 and the
+revision's row of r19 are of revision 2, whose cells include 528 spares.
 
 =====  ====================================  ==========  =======  =======  ======  ========  =====  =========
 run    what                                  stage       WNS ps   TNS ps   hold    overflow  DRC    cells
@@ -38,6 +38,9 @@ r17    release 1.1, grade at 833 ps          sign-off    +8.3     0        +13.0
 r18    revision 2, functional ECO, spares    sign-off    +45.7    0        +6.9    0         0      54,275
 r18    revision 2's views, pair, exit        sign-off    --       --       --      0         0      --
        checks
+r19    release 1.2, block                    sign-off    +45.6    0        +12.6   0         0      53,639
+r19    release 1.2, grade at 833 ps          sign-off    +8.3     0        +13.0   0         0      53,883
+r19    release 1.2, revision 2               sign-off    +45.7    0        +6.9    0         0      54,275
 =====  ====================================  ==========  =======  =======  ======  ========  =====  =========
 
 Records:
@@ -73,3 +76,5 @@ Records:
 * ``r18_rev2_eco.rst`` (revision 2 by a functional ECO with spare cells and
   the M9 grid mended, its sign-off, views, pair and exit checks, and the M9
   markers of releases 1.0 and 1.1)
+* ``r19_release_1_2.rst`` (``make signoff`` and the release bars on the
+  release commit of 1.2, all three designs and their pairs)

@@ -16,23 +16,27 @@ west and east ends with a column of rows for the port buffers outside them,
 check banks at mid-width of both long edges, logic between them, clock tree
 wires shown.
 
-**Status: release 1.1, not signed off as a whole.** The block passes its
-whole sign-off at 1.0625 GHz (SIGNOFF PASS, runs r12, r14 and r17, also with
-the release bars), and so does its 1.2 GHz grade `nbldpc_g1200`, made by a
-timing ECO on the released layout (runs r15 and r17, also with the release
-bars). The two-copy level of each reaches GDS, and each pair's sign-off ends
-OPEN on two `tool:` rows only: the sign-off command counts a pair's port
-budgets from the pair's clock port rather than from the copies' registers.
-The flat timing of every east-west path passes at SS and FF in both modes
-for both grades, within 0.7 ps of the views. The outline is 3.1:1 against
-the specification's 4:1 (design review I1, runs r10 and r11).
+**Status: release 1.2, not signed off as a whole.** The block passes its
+whole sign-off at 1.0625 GHz (SIGNOFF PASS, runs r12, r14, r17 and r19, also
+with the release bars). So do its 1.2 GHz grade `nbldpc_g1200`, made by a
+timing ECO on the released layout (runs r15, r17 and r19), and revision 2
+`nbldpc_rev2`, which adds the last frame's syndrome weight to `LAST` by a
+functional ECO on the same layout, with spare cells and the M9 grid mended
+(runs r18 and r19). The two-copy level of each reaches GDS, and each pair's
+sign-off ends OPEN on two `tool:` rows only: the sign-off command counts a
+pair's port budgets from the pair's clock port rather than from the copies'
+registers. The flat timing of every east-west path passes at SS and FF in
+both modes for all three, within 0.7 ps of the views. The outline is 3.1:1
+against the specification's 4:1 (design review I1, runs r10 and r11), and
+the M9 supply straps of releases 1.0 and 1.1 stand closer than the
+technology LEF asks (run r18).
 
 ## Targets and results
 
 Figures come from the flow at commit `d1b1017` (block, run r12) and from
 the views, pair and own checks of run r13, unless a row names another run;
-the clean checkouts of the release commits gave the same figures (runs r14
-and r17).
+the clean checkouts of the release commits gave the same figures (runs r14,
+r17 and r19).
 Slack, power and drop rest on the SRAMs' typical-only views and are
 estimates.
 
@@ -66,7 +70,8 @@ database, and signed off with `signoff/nbldpc_g1200.toml`, which includes the
 block's limits and a `[frozen]` check against the released layout. Figures
 come from the ECO of commit `17bdd3a` and its sign-off (run r15), and from
 the grade's views, pair and exit checks (run r16); the clean checkout of the
-release commit `27be417` gave the same figures (run r17). Slack, power and drop are
+release commits `27be417` and `8cc8f92` gave the same figures (runs r17
+and r19). Slack, power and drop are
 estimates, as above.
 
 | target | for the grade | measured | run |
@@ -97,7 +102,9 @@ changes and narrows the M9 straps to the technology LEF's spacing. It is
 signed off with `signoff/nbldpc_rev2.toml`, which includes the block's
 limits unchanged and a `[frozen]` check against the released layout.
 Figures come from the ECO flow of commit `32df935` and the configuration of
-`bc09095` (run r18). Slack, power and drop are estimates, as above.
+`bc09095` (run r18); the clean checkout of the release commit `8cc8f92`
+gave the same figures (run r19), the pair's with the figures recorded then.
+Slack, power and drop are estimates, as above.
 
 ![revision 2's cells](doc/layout_rev2.png)
 
@@ -123,7 +130,7 @@ join, and the ten memories in grey.
 | mutants, coverage | as the block's | 27 of 30, 20 of 20 control; 99.7% of lines, 99.5% of branches | r18 |
 | views, pin match, pin load, insertion | as the block's | views in `views/nbldpc_rev2/`; 68 pairs match; 1.169 fF at least on every east output; within 1 ps of the clock report | r18 |
 | flat timing | within 10 ps of the views, setup and hold met at SS and FF | every east-west path met, setup by 343.9 ps, hold by 125.4 ps or more; largest difference 0.6 ps (`make rev-flat-timing`) | r18 |
-| pair | signed off | SIGNOFF OPEN on the same two `tool:` rows as the other pairs: -166 ps on 218 of 286 outputs at SS; 118 of 188 hold endpoints by up to 215 ps | r18 |
+| pair | signed off | SIGNOFF OPEN on the same two `tool:` rows as the other pairs: -166 ps on 218 of 286 outputs at SS; 118 of 188 hold endpoints by up to 215 ps; 170.0 mW for both copies | r18, r19 |
 
 ## What is closed and what is open
 
@@ -173,6 +180,8 @@ Closed:
   checks (run r18)
 * a check that building a derived design leaves every released stage's
   inputs as released (`make check-released-stamps`, in `make signoff`)
+* release 1.2: `make signoff` on a clean checkout of the release commit and
+  the release bars on each of the six levels (run r19)
 
 Open (each `tool:` row and the outline are listed in `signoff/pending`):
 
@@ -351,6 +360,64 @@ the east-west paths stand in (both pass, run r17). The design is therefore
 not signed off as a whole: both grades of the block pass their sign-off,
 both pairs stay open on their `tool:` rows, and the outline stays open as a
 deviation from the specification.
+
+## Release 1.2
+
+Release 1.2 is commit `8cc8f92`: release 1.0's block and release 1.1's
+grade unchanged, and beside them revision 2 `nbldpc_rev2` with its pair. On
+a clean checkout of it `make signoff` gave 46 passed, 0 failed in 1 hour 38 minutes (run r19):
+
+| level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `nbldpc` | SIGNOFF PASS, 29 checks, recorded figures matched | SIGNOFF PASS |
+| `nbldpc_pair` | SIGNOFF OPEN, 29 checks passed, slack open on two `tool:` rows | SIGNOFF FAIL, 29 checks passed, slack failed on the two open `tool:` rows |
+| `nbldpc_g1200` | SIGNOFF PASS, 30 checks with `frozen`, recorded figures matched | SIGNOFF PASS |
+| `nbldpc_g1200_pair` | SIGNOFF OPEN, 29 checks passed, slack open on two `tool:` rows | SIGNOFF FAIL, 29 checks passed, slack failed on the two open `tool:` rows |
+| `nbldpc_rev2` | SIGNOFF PASS, 30 checks with `frozen`, recorded figures matched | SIGNOFF PASS |
+| `nbldpc_rev2_pair` | SIGNOFF OPEN, 29 checks passed, slack open on two `tool:` rows | SIGNOFF FAIL, 29 checks passed, slack failed on the two open `tool:` rows |
+
+A first clean checkout, of `b272655`, gave the same verdicts but for two
+steps: the revision's pair had no recorded figures yet, which `68fdfa3`
+adds, and the released-stamp check failed on the grade's ECO stage, whose
+stamp lists the block's sign-off parasitics, which carry the date of each
+sign-off run. `8cc8f92` compares those files without their date line; the
+grade's ECO still gave its released database byte for byte (run r19). The
+`--release` runs judged the databases that `make signoff` built on the
+release commit's checkout. All `tool:` rows were tried again with the
+installed sign-off command (`signoff 1.6d`) and gave the same figures.
+
+`make handoff` writes the three hand-off sets, each from its design's
+signed-off database and sign-off parasitics, into `build/nbldpc/handoff/`
+(1.0625 GHz), `build/nbldpc_g1200/handoff/` (1.2 GHz) and
+`build/nbldpc_rev2/handoff/` (revision 2, 1.0625 GHz), each with the twelve
+files listed under Release 1.1. The LEF and Liberty files of each are also
+committed, in `views/`, `views/nbldpc_g1200/` and `views/nbldpc_rev2/`; the
+revision's, built again by this run, are byte for byte the committed ones.
+All three have the cell name `nbldpc`, the same signal pins, pin order and
+outline; the revision's M9 supply pins are 0.85 um wide at the same centres
+as the 1.0 um pins of the other two. Firmware tells the revision by
+`ID[15:8]`, 0x02 against 0x01; the 1.2 GHz grade keeps release 1.1's
+function, so its `LAST[24:16]` reads 0. `doc/integration.rst` (sections
+Grades and Revision 2) says which set to order.
+
+Open items, from `signoff/pending`:
+
+* the `tool:` rows of the three pairs, all from the rule that counts a
+  pair's port budgets from its clock port: the block's pair -163 ps on 218
+  of 286 outputs at SS and 118 of 188 hold endpoints by up to 215 ps; the
+  grade's pair -251 ps at SS and -73 ps at TT, 117 or 118 hold endpoints by
+  up to 208 ps; the revision's pair -166 ps on 218 outputs at SS and 118
+  hold endpoints by up to 215 ps at SS and 145 ps at FF. Each copy's own
+  port budgets and the flat timing of the east-west paths stand in (both
+  pass, run r19).
+* `outline`: the die is 3.1:1 (283.4 x 91.5 um) against about 4:1.
+
+Also open, and not in `signoff/pending` because no sign-off check fails on
+it: the M9 supply spacing of the block and the grade (0.35 um where the
+technology LEF asks 1.0 um), which the revision mends. The design is
+therefore not signed off as a whole: the block, the grade and the revision
+pass their sign-off, the three pairs stay open on their `tool:` rows, and
+the outline stays open as a deviation from the specification.
 
 ## Building and testing
 
