@@ -111,16 +111,16 @@ four-state reset simulation passed 3 of 3, and its clock report gave
 The three pairs stay open on their two ``tool:`` rows each, which this run
 tried again with the installed sign-off command (``signoff 1.6d``):
 
-==========================  ====================  ====================  ====================
-item                        ``nbldpc_pair``       ``nbldpc_g1200_pair`` ``nbldpc_rev2_pair``
-                            (941 ps)              (833 ps)              (941 ps)
-==========================  ====================  ====================  ====================
-output_setup, SS            -163 ps, 218 of 286   -251 ps, 218 of 286   -166 ps, 218 of 286
-output_setup, TT            met                   -73 ps, 140 of 286    met
-hold, SS / TT / FF          -215 / -169 / -144    -208 / -161 / -136    -215 / -169 / -145
-                            ps, 118 of 188        ps, 117 or 118        ps, 118 of 188
-power at the workload       170.0 mW              188.3 mW              170.0 mW
-==========================  ====================  ====================  ====================
+==========================  =====================  =====================  =====================
+item                        ``nbldpc_pair``        ``nbldpc_g1200_pair``  ``nbldpc_rev2_pair``
+                            (941 ps)               (833 ps)               (941 ps)
+==========================  =====================  =====================  =====================
+output_setup, SS            -163 ps, 218 of 286    -251 ps, 218 of 286    -166 ps, 218 of 286
+output_setup, TT            met                    -73 ps, 140 of 286     met
+hold, SS / TT / FF          -215 / -169 / -144     -208 / -161 / -136     -215 / -169 / -145
+                            ps, 118 of 188         ps, 117 or 118         ps, 118 of 188
+power at the workload       170.0 mW               188.3 mW               170.0 mW
+==========================  =====================  =====================  =====================
 
 Release bars
 ============
