@@ -239,6 +239,12 @@ Known weaknesses:
   `signoff/released_stamps.txt`; its test re-creates the `FILL_CELLS` fault
   and fails on it. Both need the built stages, so they run in
   `make signoff` and not in the landing gate.
+* The grade's and the revision's ECO stages hash the block's sign-off
+  parasitics, which carry the date of each sign-off run, so both stages run
+  again after every sign-off of the block, and the released-stamp check
+  compares those files without their date line. Until run r19 the check
+  hashed them whole and failed on the grade's ECO stage at every clean
+  rebuild; the grade's database still came out byte for byte as released.
 * The grade's and the revision's ECO scripts repeat the legalization,
   rerouting and report steps of the block's repair round (`flow/eco.tcl`),
   because the block's scripts stay as released. The grade's and the
