@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/nbldpc_g1200/grade.mk
 include flow/nbldpc_rev2/rev2.mk
 include flow/nbldpc_rev2/views.mk
+include flow/nbldpc_rev2_weight/weight.mk
 include flow/released_stamps.mk
 
 # MODEL
@@ -24,16 +25,18 @@ cases:
 cases-rev2:
 	$(MODEL_ENV) $(PYTHON) model/gen_cases.py --weights tests/cases/rev2
 
-# The committed vectors against a fresh write of them, byte for byte: the released cases and the revision's
-# (tests/cases/scripts holds inputs of the own scripts' tests, which the model does not write).
+# The committed vectors against a fresh write of them, byte for byte: the released cases, the revision's and the
+# revision's weight cases (tests/cases/scripts holds inputs of the own scripts' tests, which the model does not write).
 CASES_REFERENCE ?= tests/cases
 check-cases:
 	rm -rf $(BUILD_DIR)/cases_check
 	$(MODEL_ENV) $(PYTHON) model/gen_cases.py $(BUILD_DIR)/cases_check/released > /dev/null
 	$(MODEL_ENV) $(PYTHON) model/gen_cases.py --weights $(BUILD_DIR)/cases_check/rev2 > /dev/null
-	diff -r --exclude=rev2 --exclude=scripts $(CASES_REFERENCE) $(BUILD_DIR)/cases_check/released
+	$(MODEL_ENV) $(PYTHON) model/gen_cases.py --weight-cases $(BUILD_DIR)/cases_check/rev2_weight > /dev/null
+	diff -r --exclude=rev2 --exclude=rev2_weight --exclude=scripts $(CASES_REFERENCE) $(BUILD_DIR)/cases_check/released
 	diff -r $(CASES_REFERENCE)/rev2 $(BUILD_DIR)/cases_check/rev2
-	@echo "PASS check-cases: $$(ls $(BUILD_DIR)/cases_check/released | wc -l) released and $$(ls $(BUILD_DIR)/cases_check/rev2 | wc -l) revision files written byte for byte as committed"
+	diff -r $(CASES_REFERENCE)/rev2_weight $(BUILD_DIR)/cases_check/rev2_weight
+	@echo "PASS check-cases: $$(ls $(BUILD_DIR)/cases_check/released | wc -l) released, $$(ls $(BUILD_DIR)/cases_check/rev2 | wc -l) revision and $$(ls $(BUILD_DIR)/cases_check/rev2_weight | wc -l) weight-case files written byte for byte as committed"
 
 matrix:
 	$(MODEL_ENV) $(PYTHON) model/search_matrix.py

@@ -258,6 +258,16 @@ class Code:
         symbols[INFO_COLUMNS:] = [int(value) for value in parity]
         return symbols
 
+    def with_syndromes(self, information, syndromes):
+        # The parity symbols are solved so that check c ends with syndromes[c] instead of 0.
+        if len(information) != INFO_COLUMNS or len(syndromes) != CHECKS:
+            raise ValueError("need %d information symbols and %d syndromes" % (INFO_COLUMNS, CHECKS))
+        symbols = list(information) + [0] * (COLUMNS - INFO_COLUMNS)
+        target = [left ^ right for left, right in zip(self.syndromes(symbols), syndromes)]
+        parity = gf16.matrix_vector(self.parity_inverse(), target)
+        symbols[INFO_COLUMNS:] = [int(value) for value in parity]
+        return symbols
+
 
 _DEFAULT_CODE = None
 
@@ -336,6 +346,9 @@ class Result:
         if self.stop is None:
             return "-"
         return "%d/%d/%d/%d" % self.stop
+
+    def near_miss(self, threshold):
+        return near_miss(self.converged, self.syndrome_weight, threshold)
 
 
 class Squashed:
@@ -486,6 +499,28 @@ class Decoder:
                                       squashed)
                     cycle += 1
         return Result(decisions, list(states), count == 0, max_iterations, None, max_iterations, count)
+
+
+# NEAR MISS
+# IRQ_STATUS[3] of nbldpc_rev3: a frame that did not converge with a syndrome weight of 1 to the threshold
+# (CONFIG[19:16]). A threshold of 0 never sets it.
+NEAR_MISS_THRESHOLD_MAX = 15
+
+
+def near_miss(converged, weight, threshold):
+    if not 0 <= threshold <= NEAR_MISS_THRESHOLD_MAX:
+        raise ValueError("near-miss threshold %d outside 0 to %d" % (threshold, NEAR_MISS_THRESHOLD_MAX))
+    if not 0 <= weight <= CHECKS:
+        raise ValueError("syndrome weight %d outside 0 to %d" % (weight, CHECKS))
+    if converged and weight:
+        raise ValueError("a converged frame leaves no check unsatisfied, weight %d given" % weight)
+    return not converged and 1 <= weight <= threshold
+
+
+def near_miss_mask(converged, weight):
+    # bit t set where threshold t sets the event
+    return sum(1 << threshold for threshold in range(NEAR_MISS_THRESHOLD_MAX + 1)
+               if near_miss(converged, weight, threshold))
 
 
 def decode(ingress_words, max_iterations=8, candidates=CANDIDATES, message_delay=MESSAGE_DELAY, code=None,
