@@ -414,3 +414,264 @@ ran in the revision's sign-off, whose bench check passed 16 of 16 (run r18).
        ``FRAMES``, not by ``STATUS[0]``. The RTL is unchanged.
      - no run polls ``STATUS[0]``; the order of the two snapshots is
        covered as for V1
+
+Revision 3
+==========
+
+Revision ``nbldpc_rev3`` adds the near-miss event to the register block
+(specification, section Revision 3). Each case below is worked through the
+revision's RTL change, with C the fabric cycle in which the snapshot that
+carries a frame's done event is captured (``status_capture``). Where a case
+would break a careless implementation of the rule, the row names that
+implementation. Rows N10 to N16 come from working further cases through the
+change and the specification alone. Each is a fault of the specification's
+text, which is fixed, and none needed a change of the RTL. The runs named
+here belong to the revision's patched testbench, which is not written yet,
+so none of them has run: ``near_miss``, ``near_miss_collide`` and
+``near_miss_resets``. That testbench is also to compare ``CONFIG[19:16]``,
+``IRQ_STATUS[3]``, ``IRQ_ENABLE[3]``, ``irq`` and ``ID`` on every frame of
+every other run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - Threshold 0, the reset value. ``cap2`` (weight 2) and a frame of
+       weight 288 (0x120) end not converged. The range test needs
+       ``weight[3:0]`` nonzero and at most 0, which cannot both hold, so
+       neither frame sets ``IRQ_STATUS[3]``, while bits 0 and 1 are set as
+       in revision 2. An implementation that tested the whole weight for
+       nonzero and compared only its low four bits would set the bit at
+       threshold 0 for every weight that is a multiple of 16, 288 among
+       them.
+     - not a fault
+     - None needed. The nonzero test and the comparison both use
+       ``weight[3:0]``, and ``weight[8:4]`` = 0 is required beside them.
+     - ``near_miss`` (threshold 0 against capped frames of weight 1 and
+       more, among them a multiple of 16 such as 288); the reset value in
+       every other run
+   * - N2
+     - A capped frame with the weight at the threshold and one with one
+       more. At threshold 7, weight 7 sets the bit in C and weight 8 does
+       not. At threshold 15, weight 15 sets it and weight 16 (0x010) fails
+       ``weight[8:4]`` = 0. A strict comparison would miss the weight at the
+       threshold. A comparison with the threshold plus one in four bits
+       would wrap at threshold 15 and set nothing there. A comparison without
+       ``weight[8:4]`` would set the bit for ``fail`` (24, 0x018) at 15 and
+       for ``zero_iter`` (66, 0x042) at 7 and 15.
+     - not a fault
+     - None needed. The comparison is ``weight[3:0]`` at most the
+       threshold, behind ``weight[8:4]`` = 0.
+     - ``near_miss`` (thresholds 1, 7 and 15, each with weights one under,
+       at and one over; ``fail``, ``zero_iter`` and ``zero_llr`` at
+       thresholds 7 and 15)
+   * - N3
+     - A converged frame at threshold 15 (``iter_a``, weight 0, ``LAST[8]``
+       = 1). The result term and the nonzero term each keep it out. A
+       converged frame always reads weight 0 and a frame that does not
+       converge reads 1 to 288 (V16), so leaving out either term alone
+       changes nothing at the ports. Leaving out both, so that any done
+       event with the weight at most the threshold sets the bit, sets it on
+       every converged frame at any threshold, 0 included.
+     - not a fault
+     - None needed. Both terms are kept. A hand-made fault that drops only
+       the ``LAST[8]`` term cannot fail at the ports, so the fault of a
+       converged frame not excluded has to drop both.
+     - ``near_miss`` (converged frames at every threshold); every converged
+       frame of every other run
+   * - N4
+     - ``max_iterations`` 0 and a frame whose initial decisions leave a few
+       checks unsatisfied, the weight at most the threshold. The frame ends
+       after pass 0 with ``LAST[4:0]`` = 0, ``LAST[8]`` = 0 and the weight
+       of the initial decisions (V4), and its done flag comes with the
+       not-converged flag. The rule looks only at ``LAST[8]`` and the
+       weight, so the bit is set in C as for a capped frame. An
+       implementation that required ``LAST[4:0]`` to be nonzero would miss
+       it, and one that required it to equal ``CONFIG[4:0]`` would miss it
+       whenever ``CONFIG[4:0]`` changed after the frame started.
+     - not a fault
+     - None needed. The interface specification lists the frame among
+       those that set the bit.
+     - ``near_miss`` (``max_iterations`` 0 frames with weights at and over
+       a threshold, and one that converges after pass 0)
+   * - N5
+     - A near-miss frame is captured in C, and a write of 0x8 to
+       ``IRQ_STATUS`` has its data phase in C. The bit takes the event, or
+       else its old value unless cleared, so it is 1 after C, and ``irq`` stays
+       high with ``IRQ_ENABLE[3]`` set. A write of 0x7 leaves bit 3 as it
+       is. An implementation that applied the clear after the set would lose
+       the event, and one that cleared bit 3 on any write of ``IRQ_STATUS``
+       would lose it without a collision.
+     - not a fault
+     - None needed. The rule is that of bits 0 to 2.
+     - ``near_miss_collide`` (event and clearing write in one cycle, W1C
+       clear of bit 3 alone and with bits 0 to 2, ``IRQ_ENABLE[3]`` into
+       ``irq``)
+   * - N6
+     - ``IRQ_STATUS[3]`` set and enabled, ``irq`` high, threshold 2, and a
+       one-cycle fabric reset during a decode after ``cap2`` (weight 2). The
+       three new fields are reset, the threshold and the enable through the
+       control clock gate that the reset opens, and ``irq`` falls. A write
+       of ``CONFIG`` with threshold 2 in the first cycle after the reset is
+       taken. The link reset makes the core send a snapshot again with
+       ``cap2``'s ``LAST`` (V7), but the core cleared its event flags while
+       held, so that snapshot has no done flag and the bit stays clear. An
+       implementation that judged the event from a change of ``LAST`` would
+       set it here for a frame that was already reported.
+     - not a fault
+     - None needed. The judgment needs the snapshot's done flag.
+     - ``near_miss_resets`` (fabric reset with the bit set and enabled,
+       ``CONFIG`` written in the first cycle after it, the resent snapshot
+       of a capped frame within the threshold)
+   * - N7
+     - ``IRQ_STATUS[3]`` set and enabled, threshold 7, and a core reset
+       during a decode. The new flops are reset by the fabric reset alone,
+       so the three fields and ``irq`` hold. The configuration sent after
+       the link reset carries ``max_iterations`` only, and the threshold
+       needs nothing, because the core never holds it. The frame cut by the
+       reset has no done event, and the snapshot sent after the link reset
+       has no done flag and ``LAST`` = 0, so the bit neither sets nor
+       clears. The first near-miss frame after the reset is judged by the
+       kept threshold. An implementation that kept the threshold in the
+       core, or reset the new flops with the link reset, would lose the
+       threshold or the pending bit.
+     - not a fault
+     - None needed.
+     - ``near_miss_resets`` (core reset with the bit set and enabled, then
+       a near-miss frame under the kept threshold)
+   * - N8
+     - A read while the snapshot is stale. ``cap2`` (weight 2) at threshold
+       2 follows a converged frame, and ``IRQ_STATUS`` and ``LAST`` are read
+       in every fabric cycle from the frame's done event in the core until
+       after C. Up to a read whose data phase is C, ``LAST`` shows the
+       converged frame and bit 3 is clear. At the edge that ends C,
+       ``LAST``, ``IRQ_STATUS[0]``, ``IRQ_STATUS[1]`` and ``IRQ_STATUS[3]``
+       load together, so every later read shows ``cap2`` with bit 3 set. An
+       implementation that judged from the register block's own copy
+       (``u_ahb.last_weight``) in C would judge the converged frame and
+       leave ``cap2``'s near miss to the next frame's capture. One that
+       registered the judgment would set bit 3 a cycle after bit 0.
+     - not a fault
+     - None needed. The judgment takes the held snapshot
+       (``u_link.cross_status_*``), which the register block loads at the
+       same edge.
+     - ``near_miss_resets`` (reads in every fabric cycle while the snapshot
+       is stale); ``IRQ_STATUS`` compared with ``LAST`` after every frame
+       of every other run
+   * - N9
+     - The threshold changes while a frame's snapshot is on its way. A
+       frame of weight 2 ends at threshold 1, and a write of ``CONFIG`` with
+       threshold 7 has its data phase between the frame's done event and C.
+       The frame is judged by 7 and sets the bit. With the data phase in C,
+       the previous threshold of 1 judges it. ``max_iterations``, in the
+       same register, is captured at the frame start, so one write can
+       apply its two fields to different frames.
+     - minor
+     - The interface specification (section Revision 3) states that a frame
+       is judged by the threshold held at its capture. The RTL is
+       unchanged.
+     - none of the three runs names the case
+   * - N10
+     - The specification had the threshold and the enable take the write
+       data straight from the bus behind ``u_control_gate``, and the status
+       bit load ``event | (status & ~clear)`` with no reset term. The
+       fabric reset and a write of either ``CONFIG`` or ``IRQ_ENABLE`` open
+       that gate. With ``ahb_hwdata`` at 0x000F0008 during a three-cycle
+       fabric reset, ``CONFIG`` would read 0x000F0008 after it and
+       ``IRQ_ENABLE[3]`` 1, and a write of ``IRQ_ENABLE`` would load the
+       threshold from ``ahb_hwdata[19:16]``.
+     - serious
+     - The specification (section Revision 3, Near-miss event) gives each
+       flop's next state as the RTL has it. The threshold and the enable
+       take 0 in the fabric reset, else their bus bit on a write of their
+       own register, else their own value, and the status bit takes 0 in
+       the reset. The interface specification states that the reset values
+       hold whatever ``ahb_hwdata`` carries. The RTL already has these terms
+       and is unchanged.
+     - ``near_miss_resets`` (fabric reset with ``ahb_hwdata`` held at all
+       ones, a case to be added to that run). A write of ``IRQ_ENABLE``
+       whose bits 19:16 differ from a nonzero threshold: none, because no
+       run names it yet
+   * - N11
+     - The specification gave bit 3 the delay of ``IRQ_STATUS[0]`` after the
+       done event, citing the bound of section Registers, which holds only
+       with no status transfer pending. At every frame end ``dec_idle``
+       rises in T+1 and a snapshot leaves then without the done flag, so
+       the done flag always waits for that snapshot's four-phase handshake.
+     - minor
+     - The interface specification (section Revision 3, Near-miss event)
+       states that the capture sets bit 3 at the same fabric edge as bit 0,
+       and bounds that edge at 8 core and 9 fabric cycles (30.0 ns) after
+       the last north word, derived from the five level changes of the
+       status handshake, with what the bound rests on. The RTL is unchanged.
+     - ``near_miss_resets`` (reads in every fabric cycle while the snapshot
+       is stale, as for N8) for the common edge. The bound: none, because no
+       run measures the time from the last north word to the capture
+   * - N12
+     - A core reset between a frame's done event and its capture had no
+       stated outcome. The reset clears the core's event flags, so a done
+       flag not yet sent is lost, while a snapshot already requested is
+       captured whole or not at all. Bits 0, 1 and 3 are then set with the
+       frame's ``FRAMES`` and ``LAST``, or none of them is.
+     - minor
+     - The interface specification (section Revision 3) gains the reset
+       row, with both outcomes allowed. The RTL is unchanged.
+     - ``near_miss_resets`` (a core reset between the done event of a
+       near-miss frame and its capture, either outcome accepted)
+   * - N13
+     - Whether bit 3 can be set without bit 1 was unstated (``max_iterations``
+       0, weight 2, threshold 4). The sequencer raises
+       ``event_not_converged`` as ``frame_done & ~result_converged`` at the
+       edge of the done event, so the snapshot that carries the done flag
+       of a frame with ``LAST[8]`` = 0 carries the not-converged flag too.
+     - minor
+     - Both specifications (section Revision 3) state that bits 0, 1 and 3
+       rise at one edge, and the interface specification that bit 3 is
+       never set without the other two. The RTL is unchanged.
+     - ``near_miss`` (``max_iterations`` 0 frames with small weights, as
+       for N4), with ``IRQ_STATUS`` compared against the model after every
+       frame
+   * - N14
+     - The interface specification said that a read never finds
+       ``IRQ_STATUS[3]`` set by a frame whose ``LAST`` it does not show. The
+       bit is sticky. After a near-miss frame whose bit is not cleared, the
+       capture of a frame over the threshold loads ``LAST`` with that frame
+       and leaves bit 3 at 1.
+     - minor
+     - The interface specification (section Revision 3) states that bit 3
+       and ``LAST`` change at the same capture edge, and that until it is
+       cleared the bit can show the near miss of an earlier frame. The RTL
+       is unchanged.
+     - ``near_miss`` (a near-miss frame followed, with no clear, by a frame
+       over the threshold)
+   * - N15
+     - The specification said that the first term keeps out every weight of
+       16 or more, but the first term of its list is the done flag. The
+       term meant is ``weight[8:4]`` = 0.
+     - minor
+     - The specification (section Revision 3, Near-miss event) names the
+       terms. The RTL is unchanged.
+     - none, because the fault is one of wording. The term itself is
+       exercised as for N1 and N2
+   * - N16
+     - The names of the six used spare flops and the rules that go by name
+       were not stated. Revision 2's scan shift check skips ``spare_*`` by
+       name, so the six would stay unchecked on the fabric chain, and the
+       status flop takes core-domain held data with no stated scheme.
+     - minor
+     - The specification (section Revision 3) states that the six keep
+       their names (``spare_<column>_<row>_SDFHx1_0``), because renaming a
+       cell is not a metal-only change, and that the revision's scan flush
+       takes exactly these six out of the spare exception. The status flop
+       takes held snapshot data selected by ``status_capture``, under the
+       ``qualified`` scheme already declared on the registers that send it,
+       ``u_link.cross_status_last_weight`` among them.
+     - the revision's ``make scan-flush`` (fabric chain of 114 flops, 38
+       spare flops skipped) and the crossing check of the revision's
+       sign-off, neither run yet

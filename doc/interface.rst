@@ -123,20 +123,25 @@ ignore writes. HRESP is always OKAY.
 offset   name            access  reset      fields
 =======  ==============  ======  =========  ==============================================
 0x00     ``ID``          RO      see text   [31:16] 0x4E42, [15:8] 0x01 (0x02 in
-                                            ``nbldpc_rev2``), [7:4] ``CANDIDATES``,
-                                            [1:0] ``strap_id``
-0x04     ``CONFIG``      RW      0x8        [4:0] ``max_iterations`` (0 to 31)
+                                            ``nbldpc_rev2``, 0x03 in ``nbldpc_rev3``),
+                                            [7:4] ``CANDIDATES``, [1:0] ``strap_id``
+0x04     ``CONFIG``      RW      0x8        [4:0] ``max_iterations`` (0 to 31),
+                                            [19:16] near-miss threshold (0 to 15,
+                                            ``nbldpc_rev3`` only)
 0x08     ``IRQ_STATUS``  RW1C    0          [0] frame done, [1] frame not converged,
-                                            [2] ingress error
-0x0C     ``IRQ_ENABLE``  RW      0          [2:0] enable of each status bit
+                                            [2] ingress error, [3] near miss
+                                            (``nbldpc_rev3`` only)
+0x0C     ``IRQ_ENABLE``  RW      0          [2:0] enable of each status bit, [3]
+                                            enable of the near miss (``nbldpc_rev3``
+                                            only)
 0x10     ``FRAMES``      RO      0          [15:0] frames read out, [31:16] frames not
                                             converged (both saturate)
 0x14     ``ERRORS``      RO      0          [7:0] ``busy_drops``, [15:8] ``stray_words``,
                                             [23:16] ``restarts`` (each saturates at 255)
 0x18     ``LAST``        RO      0          [4:0] iterations of the last frame,
                                             [8] it converged, [24:16] its
-                                            syndrome weight (``nbldpc_rev2``
-                                            only, 0 otherwise)
+                                            syndrome weight (``nbldpc_rev2`` and
+                                            ``nbldpc_rev3``, 0 otherwise)
 0x1C     ``STATUS``      RO      0          [0] core idle, [1] configuration
                                             acknowledged
 =======  ==============  ======  =========  ==============================================
@@ -264,3 +269,143 @@ fabric reset alone  reads 0 from the reset; the snapshot sent after the link res
                     brings back the last frame's figure, which the core kept
 restart, busy drop  no frame done event, so the last frame's figure stays
 ==================  ===================================================================
+
+Revision 3
+==========
+
+Revision ``nbldpc_rev3`` (release 1.3) is revision 2 with a near-miss
+interrupt. A frame that hits the iteration cap only a few checks short of
+converging raises an interrupt of its own, so that firmware can decode the
+same read again with a higher cap instead of ordering another read retry.
+The revision is made as a metal-only ECO on revision 2's routed database, and
+its pins and outline are those of revision 2. The ports, the cycles, the
+throughput, the latency and every other register and field are as in
+revision 2.
+
+=================  ===============  ====================================  ========
+field              ``nbldpc_rev2``  ``nbldpc_rev3``                       reset
+=================  ===============  ====================================  ========
+``ID[15:8]``       0x02             0x03                                  constant
+``CONFIG[19:16]``  reads 0          near-miss threshold, 0 to 15 (RW)     0
+``IRQ_STATUS[3]``  reads 0          near miss (RW1C)                      0
+``IRQ_ENABLE[3]``  reads 0          enable of ``IRQ_STATUS[3]`` into      0
+                                    ``irq`` (RW)
+=================  ===============  ====================================  ========
+
+The threshold is kept in the register block, and the core never receives it.
+Every write of ``CONFIG`` sends ``max_iterations`` to the core as in revision
+2, also a write that changes only the threshold, and ``STATUS[1]`` reads 0
+until that transfer is acknowledged. ``irq`` is high while any bit of
+``IRQ_STATUS & IRQ_ENABLE`` is set, bit 3 included.
+
+Near-miss event
+---------------
+
+``IRQ_STATUS[3]`` is set by a frame whose done event arrives with
+``LAST[8]`` = 0 and a syndrome weight (``LAST[24:16]``) of at least 1 and at
+most the threshold. A threshold of 0 never sets it, so the reset value keeps
+revision 2's behaviour.
+
+================================  ===============  =================
+frame                             ``LAST[24:16]``  ``IRQ_STATUS[3]``
+================================  ===============  =================
+converged (``LAST[8]`` = 1)       0                not set
+not converged (``LAST[8]`` = 0)   1 to threshold   set
+not converged (``LAST[8]`` = 0)   over threshold   not set
+any frame, threshold 0            any              not set
+================================  ===============  =================
+
+A frame is not converged when it hits the iteration cap, and also with
+``max_iterations`` 0 when its initial decisions leave a check unsatisfied
+(section Revision 2). Both set the bit alike.
+
+The event is judged in the register block from the status snapshot that
+brings the frame's done event and its ``LAST``, so the status crossing
+carries nothing new. The capture of that snapshot sets ``IRQ_STATUS[3]`` at
+the same fabric clock edge as ``IRQ_STATUS[0]`` of the frame, the edge that
+also loads the frame's ``FRAMES`` and ``LAST``, and ``irq`` rises after it
+when ``IRQ_ENABLE[3]`` is set. The core raises the not-converged event with
+the done event of every frame that ends with ``LAST[8]`` = 0,
+``max_iterations`` 0 included, so bits 0, 1 and 3 rise at one edge and bit
+3 is never set without the other two. A frame whose done event falls while
+the link is in reset raises no interrupt and sets none of them.
+
+The bound of section Registers does not apply here, because at the end of a
+frame a snapshot without the done flag is normally in flight. Counted from
+the edge that takes the frame's last north word (``core_clk`` 941 ps,
+``fab_clk`` 2.5 ns):
+
+* Two core edges later the done event is counted (specification, section
+  Revision 2). ``dec_idle`` has been high since the edge before, so at this
+  edge a snapshot leaves with the changed idle flag and the previous
+  frame's fields, and the core sets its done flag.
+* That snapshot's four phases follow. Each level passes a two-flop
+  synchronizer of the receiving clock, and the register that answers it
+  takes one more edge, so each phase ends within three cycles of the
+  receiving clock, 6 core and 6 fabric cycles in all.
+* The core then sends the snapshot with the done flag, and the fabric
+  captures it within three more fabric cycles.
+
+The capture therefore comes at most 8 core and 9 fabric cycles (30.0 ns)
+after the last north word. A transfer already pending at the end of the
+frame started earlier, and the done flag leaves with the first snapshot
+after it, so the bound holds then too. The bound rests on each synchronizer
+passing a level at the second edge of its clock, as in RTL simulation, and
+on no reset in the window. Wire delay across the crossing and a metastable
+first stage are not counted, and each can add a cycle of the receiving
+clock at every one of the five level changes.
+
+The frame is judged by the threshold that ``CONFIG`` holds in the cycle in
+which the snapshot is captured. Unlike ``max_iterations`` it is not captured
+at the frame start, so a write during a decode also applies to the running
+frame, and so does a write after the frame's done event whose data phase
+comes before the capture.
+
+From a frame's done event in the core until its snapshot is captured, the
+register block's snapshot is stale. A read in that time, up to one whose
+data phase is the capture cycle, finds ``LAST`` still showing the previous
+frame and ``IRQ_STATUS[3]`` not yet set by the new one. Both change at the
+capture edge, so every later read shows the new frame's ``LAST`` and, for a
+near miss, bit 3 set. The bit is sticky, so until it is cleared it can also
+show the near miss of an earlier frame beside a later frame's ``LAST``.
+
+====================================  ================================================
+case                                  outcome
+====================================  ================================================
+``IRQ_STATUS[3]`` cleared at capture  a write of 1 to bit 3 whose data phase is the
+                                      capture cycle of a near-miss frame leaves the
+                                      bit set, and ``irq`` stays high if
+                                      ``IRQ_ENABLE[3]`` is set
+write of 0 to ``IRQ_STATUS[3]``       bit 3 keeps its value
+``CONFIG`` written at capture         a write whose data phase is the capture cycle
+                                      leaves the frame to the previous threshold, and
+                                      the new one applies from the next capture
+====================================  ================================================
+
+The new fields follow the resets of the two domains:
+
+=============================  =======================================================
+event                          ``CONFIG[19:16]``, ``IRQ_STATUS[3]``, ``IRQ_ENABLE[3]``
+=============================  =======================================================
+fabric reset alone             All three read 0 from the reset, whatever
+                               ``ahb_hwdata`` carries during it, and ``irq`` falls.
+                               With the threshold at 0 no frame sets the bit until
+                               ``CONFIG`` is written. The snapshot sent after the link
+                               reset carries no done event, so it sets nothing, also
+                               when it brings back a capped frame's ``LAST``.
+core reset alone               All three keep their values, and so does ``irq``. The
+                               threshold is not sent again, because the core never
+                               holds it. The snapshot sent after the link reset
+                               carries no done event and sets nothing, and a frame
+                               cut by the reset has no done event.
+core reset after a done event  The reset falls between a frame's done event and the
+                               capture of its snapshot. Either that snapshot is
+                               captured and the frame sets its ``IRQ_STATUS`` bits,
+                               bit 3 among them for a near miss, with its ``FRAMES``
+                               and ``LAST``, or it is not and the frame sets none of
+                               them. Both outcomes are allowed. The reset clears the
+                               core's event flags, so a done flag not yet sent is
+                               lost, and a snapshot already requested is captured
+                               whole or not at all.
+both                           Each as above.
+=============================  =======================================================

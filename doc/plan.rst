@@ -365,7 +365,8 @@ that returns a toggle to zero looks like a new transfer to the other end.
   events on consecutive core cycles are neither lost nor repeated. Several
   events of one kind can share a snapshot, and the counters stay exact.
   Revision ``nbldpc_rev2`` adds the last frame's syndrome weight to the
-  snapshot (see Revision 2).
+  snapshot (see Revision 2). Revision ``nbldpc_rev3`` adds nothing to either
+  crossing (see Revision 3).
 
 Link reset
 ----------
@@ -709,3 +710,108 @@ asks 1.0 um whatever the width. It flags the 0.35 um gaps of releases 1.0
 and 1.1 and the 0.5 um gaps of the revision alike, and the sign-off counts
 these markers among the stock ones, which it does not judge. Its routing
 check leaves the spacing between the two supplies to the DRC.
+
+Revision 3
+==========
+
+Revision ``nbldpc_rev3`` (release 1.3) adds a near-miss interrupt to
+revision 2. A frame that ends not converged with a syndrome weight from 1 to
+a threshold sets ``IRQ_STATUS[3]``, so that firmware can decode the same
+read again with a higher cap instead of ordering another read retry. The
+threshold is ``CONFIG[19:16]``, the enable is ``IRQ_ENABLE[3]``, and
+``ID[15:8]`` reads 0x03. The schedule, the throughput, the latency, the
+ports and every other register stay as in revision 2. The fields, their
+outcomes at collisions and resets, and the timing against the frame done
+event are in the interface specification (section Revision 3).
+
+The change lies wholly in the register block (``nbldpc_ahb``). The RTL and
+the testbench change by patches under ``eco/nbldpc_rev3/``, which make
+applies to copies after revision 2's. The threshold stays in the register
+block, and the configuration crossing still carries only ``max_iterations``,
+which every write of ``CONFIG`` sends as before. The status crossing is
+unchanged.
+
+Near-miss event
+---------------
+
+The event is judged in the capture cycle of a status snapshot
+(``status_capture``), from the held snapshot that ``irq_status`` and the
+snapshot registers load at the end of that cycle. It needs all of these:
+
+* the snapshot's frame done flag (``cross_status_events[0]``),
+* the frame not converged (``cross_status_last_converged`` = 0),
+* a weight (``cross_status_last_weight``) with ``weight[8:4]`` = 0,
+  ``weight[3:0]`` nonzero, and ``weight[3:0]`` at most the threshold in a
+  4-bit comparison.
+
+The term ``weight[8:4]`` = 0 keeps out every weight of 16 or more, also one
+whose low four bits are within the threshold (24, 66 and 266 among the bench
+cases, with 8, 2 and 10 there). With a threshold of 0 the nonzero term and
+the comparison cannot both hold, so the reset value keeps revision 2's
+behaviour. A converged frame always has
+weight 0 (see Revision 2), so the result term and the nonzero term each
+exclude it on their own, and both are kept so that the logic reads as the
+rule.
+
+``irq`` adds the term of the status bit and its enable to the released OR.
+Only bit 8 of the ``ID`` read term changes (0x02 to 0x03).
+
+The judgment uses the snapshot's own fields, not the register block's copies
+of them, so the bit is set at the same edge as ``IRQ_STATUS[0]`` and as
+``LAST``. A snapshot carries a done flag only together with that frame's
+fields, because the flag and the fields load at one edge in the core (see
+Revision 2). The sequencer raises the not-converged event at the same edge
+as the done event for every frame whose result is not converged
+(``frame_done & ~result_converged``), ``max_iterations`` 0 included, so the
+snapshot also carries the not-converged flag, and bits 0, 1 and 3 of
+``IRQ_STATUS`` rise at one edge. Frame done events are at least a read-out
+of 126 words apart, much more than a status round trip, so a snapshot never
+carries the done events of two frames while the link runs.
+
+The change adds six flops, all reset by the fabric reset alone. The scan
+flop has no reset pin, so the reset and the hold are terms of each flop's D
+logic, as in the released register block:
+
+* The threshold and the enable sit behind the control clock gate
+  (``u_control_gate``) with ``CONFIG[4:0]`` and ``IRQ_ENABLE[2:0]``. The gate
+  opens for the fabric reset and for a write of either register, so each
+  flop takes 0 in the fabric reset, else its bus bit on a write of its own
+  register, else its own value.
+* The status bit is on the clock of ``irq_status``. It takes 0 in the fabric
+  reset and else ``event | (status & ~clear)``, where the clear is a write
+  of ``IRQ_STATUS`` with bit 3 set, so an event wins over a clearing write
+  in the same cycle as for bits 0 to 2.
+
+The judgment adds paths from the held snapshot registers to the new status
+flop. They are clock-to-clock paths under the bound of
+``constraints/crossings.sdc``, as the paths into ``irq_status`` are, and need
+no new exception. The status flop takes held data of the snapshot
+(``cross_status_events[0]``, ``cross_status_last_converged`` and
+``cross_status_last_weight``), selected by ``status_capture``. The sign-off
+configuration declares the ``qualified`` scheme on the registers that send
+held data, so the flop falls under the entries that already cover these
+three, ``u_link.cross_status_last_weight`` among them as in revision 2, and
+needs no entry of its own.
+
+Metal-only ECO
+--------------
+
+The revision is made as a metal-only ECO on revision 2's released routed
+database, using only the spare cells that revision 2 placed (see Revision 2,
+Spare cells). No cell is added, removed, moved or resized, and only wires and
+vias change. The change's gates and its six flops are spare cells of the
+groups nearest to the logic that each joins. Their input ties are cut where
+they are connected. Of the released nets only those that the change alters
+are driven anew (the read terms into ``ahb_hrdata``, the ``irq`` logic and
+the ``ID`` bit), and only the nets that the change touches are routed again.
+Each spare flop is clocked from the ``fab_clk`` clock gate or leaf that
+already serves its register, and is stitched into the fabric scan chain in
+metal, which grows from 108 to 114 flops. Any hold repair uses spare buffers
+and inverters only. A long new wire that breaks an antenna rule is mended by
+a change of layer, since no diode can be added.
+
+The six flops keep their spare names (``spare_<column>_<row>_SDFHx1_0``),
+because renaming a cell is not a metal-only change. Revision 2's scan shift
+check skips every ``spare_*`` flop by name. The revision's scan flush takes
+exactly the six used flops out of that exception, so they are checked on
+the fabric chain, and the other 38 spare flops stay skipped.
