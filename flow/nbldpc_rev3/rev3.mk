@@ -41,3 +41,36 @@ $(REV3_SYNTH_NETLIST): SYNTH_DIR = $(REV3_SYNTH_DIR)
 $(REV3_SYNTH_NETLIST): $(REV3_SYNTH_DIR)/inputs.sha256
 	$(RUN_SYNTHESIS) $(REV3_SYNTH_DIR) $(SDC_FILE) $(REV3_RTL_FILES) > $(REV3_SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(REV3_SYNTH_DIR)/synth.log; exit 1; }
+include flow/nbldpc_rev3/route.mk
+
+# ECO
+# Revision 2's released database, timed on the parasitics of revision 2's sign-off. That run must have judged this
+# very layout, which scripts/check_signed_off.py compares by the hash in its report.
+REV3_START_DB = $(REV_FINISH_DIR)/final.odb
+REV3_START_DEF = $(REV_FINISH_DIR)/final.def
+REV3_START_SIGNOFF ?= build/signoff/$(REV)
+REV3_START_SPEF_SLOW = $(REV3_START_SIGNOFF)/parasitics/SS.spef
+REV3_START_SPEF_FAST = $(REV3_START_SIGNOFF)/parasitics/FF.spef
+
+# ECO SETTINGS
+# The changed nets are timed on estimates of their wires, so the hold repair keeps 10 ps in hand at the endpoints
+# that the ECO makes worse.
+REV3_HOLD_MARGIN = 10
+REV3_ECO_DIR = $(REV3_DIR)/eco
+REV3_ECO_SETTINGS = $(LAYOUT_VERSION) $(REV3_HOLD_MARGIN) $(TAP_CELL_NAME) $(FILL_CELLS)
+REV3_ECO_INPUTS = $(REV3_START_DB) $(REV3_START_SPEF_SLOW) $(REV3_START_SPEF_FAST) flow/$(REV3)/eco.tcl $(BLOCK_SDC)
+
+.PHONY: rev3-eco
+
+$(REV3_ECO_DIR)/inputs.sha256: stamp-check $(REV3_START_DB)
+	python3 scripts/check_signed_off.py $(REV3_START_SIGNOFF)/report.json $(REV3_START_DEF)
+	$(call stamp,$(REV3_ECO_INPUTS),$(REV3_ECO_SETTINGS))
+rev3-eco: $(REV3_ECO_DIR)/eco.odb
+$(REV3_ECO_DIR)/eco.odb: $(REV3_ECO_DIR)/inputs.sha256
+	RESULTS_DIR=$(REV3_ECO_DIR) INPUT_DB=$(REV3_START_DB) SDC_FILE=$(SDC_FILE) \
+	    START_SPEF_SLOW=$(REV3_START_SPEF_SLOW) START_SPEF_FAST=$(REV3_START_SPEF_FAST) \
+	    REV3_HOLD_MARGIN=$(REV3_HOLD_MARGIN) $(RUN_LAYOUT) flow/$(REV3)/eco.tcl \
+	    > $(REV3_ECO_DIR)/eco.log 2>&1 || { tail -20 $(REV3_ECO_DIR)/eco.log; exit 1; }
+	$(call unmatched,$(REV3_ECO_DIR)/eco.log)
+	grep '^eco:' $(REV3_ECO_DIR)/eco.log
+$(REV3_ECO_DIR)/eco.def $(REV3_ECO_DIR)/eco.v $(REV3_ECO_DIR)/changed_nets.txt: $(REV3_ECO_DIR)/eco.odb ;
