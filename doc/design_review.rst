@@ -426,11 +426,12 @@ would break a careless implementation of the rule, the row names that
 implementation. Rows N10 to N16 come from working further cases through the
 change and the specification alone. Each is a fault of the specification's
 text, which is fixed, and none needed a change of the RTL. The runs named
-here belong to the revision's patched testbench, which is not written yet,
-so none of them has run: ``near_miss``, ``near_miss_collide`` and
-``near_miss_resets``. That testbench is also to compare ``CONFIG[19:16]``,
-``IRQ_STATUS[3]``, ``IRQ_ENABLE[3]``, ``irq`` and ``ID`` on every frame of
-every other run.
+here belong to the revision's patched testbench: ``near_miss``,
+``near_miss_collide`` and ``near_miss_resets``. The sign-off runs them as
+phases of the ``registers`` run, each from a reset, and ``make rev3-bench``
+also runs them alone; all pass (run r21). The testbench also compares
+``CONFIG[19:16]``, ``IRQ_STATUS[3]``, ``IRQ_ENABLE[3]``, ``irq`` and ``ID``
+after every frame of every other run.
 
 .. list-table::
    :header-rows: 1
@@ -576,7 +577,8 @@ every other run.
      - The interface specification (section Revision 3) states that a frame
        is judged by the threshold held at its capture. The RTL is
        unchanged.
-     - none of the three runs names the case
+     - ``near_miss_collide`` (a threshold write before, in and after the
+       capture cycle)
    * - N10
      - The specification had the threshold and the enable take the write
        data straight from the bus behind ``u_control_gate``, and the status
@@ -594,10 +596,11 @@ every other run.
        the reset. The interface specification states that the reset values
        hold whatever ``ahb_hwdata`` carries. The RTL already has these terms
        and is unchanged.
-     - ``near_miss_resets`` (fabric reset with ``ahb_hwdata`` held at all
-       ones, a case to be added to that run). A write of ``IRQ_ENABLE``
-       whose bits 19:16 differ from a nonzero threshold: none, because no
-       run names it yet
+     - ``near_miss_resets`` and ``fab_reset`` (the fields read 0 after a
+       fabric reset that follows writes of thresholds 15 and 7). A fabric
+       reset with ``ahb_hwdata`` held at all ones during the reset, and a
+       write of ``IRQ_ENABLE`` whose bits 19:16 differ from a nonzero
+       threshold: none, because no run has them yet
    * - N11
      - The specification gave bit 3 the delay of ``IRQ_STATUS[0]`` after the
        done event, citing the bound of section Registers, which holds only

@@ -8,7 +8,8 @@ view, so every slack is an estimate. WNS and TNS are setup on ``core_clk``,
 hold is the worst hold slack. A dash means the stage was not reached. Runs
 r15 and r16 and the grade's rows of r17 and r19 are of the 1.2 GHz grade, with
 ``core_clk`` at 833 ps; the others are at 941 ps. Runs r18 and the
-revision's row of r19 are of revision 2, whose cells include 528 spares.
+revision's row of r19 are of revision 2, whose cells include 528 spares; r21
+is of revision 3, which uses 72 of them.
 
 =====  ====================================  ==========  =======  =======  ======  ========  =====  =========
 run    what                                  stage       WNS ps   TNS ps   hold    overflow  DRC    cells
@@ -41,6 +42,8 @@ r18    revision 2's views, pair, exit        sign-off    --       --       --   
 r19    release 1.2, block                    sign-off    +45.6    0        +12.6   0         0      53,639
 r19    release 1.2, grade at 833 ps          sign-off    +8.3     0        +13.0   0         0      53,883
 r19    release 1.2, revision 2               sign-off    +45.7    0        +6.9    0         0      54,275
+r20    revision 2's weight cases             bench       --       --       --      --        --     --
+r21    revision 3, metal-only ECO on spares  sign-off    +45.6    0        +2.5    0         0      54,275
 =====  ====================================  ==========  =======  =======  ======  ========  =====  =========
 
 Records:
@@ -78,3 +81,8 @@ Records:
   markers of releases 1.0 and 1.1)
 * ``r19_release_1_2.rst`` (``make signoff`` and the release bars on the
   release commit of 1.2, all three designs and their pairs)
+* ``r20_rev2_weight_cases.rst`` (revision 2 as released on 26 new frames of
+  chosen syndrome weight, in RTL and at gate level)
+* ``r21_rev3_eco.rst`` (revision 3 by a metal-only ECO on the spare cells,
+  its routing of the changed nets alone, and its first sign-off, which fails
+  on slew)
