@@ -137,8 +137,63 @@ DRC was clean on three window draws: the default draw, ``--only drc --seed
 minutes at 8 threads, each DRC draw about 10.5 minutes, and
 ``make rev3-route`` about 3 minutes, of which 23 s are routing.
 
+Second attempt, not kept
+========================
+
+A second edit gave the five flops of the control register their clock
+through three spare BUFx2 as a small local tree, moved ``select_config``
+off ``u_ahb.read_phase``'s far side, limited the hold repair to the
+endpoints whose input nets the ECO touches, and let it use an inverter pair
+of a near group. It was built in a folder of its own and judged with
+``--only parasitics,electrical,clocks,slack,equiv,frozen,routing``:
+
+===================================  =====================  =====================
+figure                               first layout           second attempt
+===================================  =====================  =====================
+slew at SS (limit 0.32 ns)           24 pins over, 0.371    0 over, 0.301
+clock slew at TT (limit 60 ps)       13 pins over, 90.2 ps  0 over, 51.8 ps
+setup at SS                          +45.6 ps               +45.6 ps
+hold at FF                           +2.5 ps                +3.8 ps
+``fab_clk`` skew (clock report, SS)  53.3 ps                103.1 ps
+nets rerouted                        137                    126
+===================================  =====================  =====================
+
+The slew misses are gone, but the five flops now get their clock about
+90 ps after the fabric clock's mean arrival at SS, which breaks the 80 ps
+skew target, and the frozen check counts the three clock buffers as
+changes of the clock tree, which the configuration does not yet except.
+``rtl`` and DRC were not run on it. The attempt is not committed. A tree
+of two buffers with a shorter gate net, which gave 43 ps of clock slew in
+a trial, is the next step.
+
+Preview of the views and the pair
+=================================
+
+The revision's views, pair and own checks were run once on a copy of the
+first layout and its sign-off parasitics, to prove their make rules; the
+views are not committed, since that layout does not pass:
+
+* scan flush: 8 chains shift, the fabric chain at 114 flops, the 38 unused
+  spare flops off every chain; the rule also fails if any of the six used
+  flops is off the chain
+* four-state reset simulation: 3 of 3 orders pass
+* clock report at SS: ``core_clk`` 255.2 ps insertion and 29.9 ps skew
+  (revision 2: 253.8 and 30.1), ``fab_clk`` 161.2 ps and 53.3 ps (revision
+  2: 110.3 and 3.9), the latest sink ``spare_5_0_SDFHx1_0/CLK``
+* flat timing at SS and FF in both modes: every east-west path met, hold
+  between the copies at least 127.6 ps at FF, within 0.7 ps of the views
+* the pair's sign-off: slack open on the same two ``tool:`` rows as revision
+  2's pair, -179 ps at ``dec0_idle`` at SS on 218 of 286 outputs, and 123 or
+  124 of 196 hold endpoints by up to 218 ps at SS and 147 ps at FF; the
+  eight new endpoints are ``ahb_hwdata[19:16]`` of each copy
+* the pair's bench passes with ``ID[15:8]`` 0x03 in both copies
+
+The clock report's option for spare flops now takes several patterns, so
+that the 38 unused spares are left out and the six used ones are counted.
+
 Not run
 =======
 
-The revision's views, pair, flat timing, exit checks, clock report, scan
-flush and four-state reset simulation wait for a layout that passes.
+On a layout that passes: the views and the hand-off set, the pair's
+sign-off, the exit checks, ``make rev3-bench-gate``, the spread of the
+spares left, and the release.

@@ -67,13 +67,18 @@ proc report {} {
     # ARRIVALS
     # The insertion delay is the latest rising arrival at a sink, and the skew is the spread of those arrivals over all
     # sinks of the clock.
-    # Spare flops, whose clock pins are tied low, are no sinks of a tree. They are counted apart.
+    # Spare flops, whose clock pins are tied low, are no sinks of a tree. They are counted apart. The variable may
+    # hold several patterns, since a later change clocks some spares and leaves the rest tied.
     set arrivals {}
     set clock_sinks {}
     set spare_pattern [expr {[info exists ::env(CLOCK_REPORT_SPARES)] ? $::env(CLOCK_REPORT_SPARES) : ""}]
     set spare_sinks 0
     foreach pin $sinks {
-        if {$spare_pattern ne "" && [string match $spare_pattern [get_full_name $pin]]} {
+        set spare 0
+        foreach pattern $spare_pattern {
+            if {[string match $pattern [get_full_name $pin]]} { set spare 1 }
+        }
+        if {$spare} {
             incr spare_sinks
             continue
         }
