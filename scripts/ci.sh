@@ -82,6 +82,14 @@ step rev_pair_function signoff run signoff/nbldpc_rev2_pair.toml -j 8 --only loc
 step rev_pair_place make rev-pair-place
 step rev_pair_early signoff run signoff/nbldpc_rev2_pair.toml -j 8 --early build/nbldpc_rev2/pair/place/placed.def --out build/signoff/rev2_pair_early
 
+# REVISION 3, FROM ITS PATCHES
+# The revision's ECO starts from revision 2's routed database and sign-off, which make signoff builds. Here: the
+# patched copies, the configuration and the patched bench, the exit checks on its committed views, and its pair's
+# configuration and placement from those views.
+step rev3_sources make rev3-sources
+step rev3_function signoff run signoff/nbldpc_rev3.toml -j 8 --only lock,design,bench --out build/signoff/rev3_function
+step rev3_pair_function signoff run signoff/nbldpc_rev3_pair.toml -j 8 --only lock,design --out build/signoff/rev3_pair_function
+
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

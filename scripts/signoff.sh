@@ -47,6 +47,23 @@ step rev_pair_signoff signoff run signoff/nbldpc_rev2_pair.toml -j "$cores" --ou
 step rev_flat_timing make rev-flat-timing
 step rev_insertion make rev-check-insertion
 
+# REVISION 3: a metal-only ECO on revision 2's database with revision 2's spare cells, timed on revision 2's sign-off
+# parasitics, so it comes after revision 2's sign-off. Its DRC is drawn on two more sets of windows. The spare check
+# of revision 2 asks every spare input to be tied, which the change's spares no longer are, so it does not run here.
+step rev3_flow make rev3-gds
+step rev3_signoff signoff run signoff/nbldpc_rev3.toml -j "$cores" --out build/signoff/nbldpc_rev3
+step rev3_drc_2 signoff run signoff/nbldpc_rev3.toml -j "$cores" --only drc --seed 2 --out build/signoff/rev3_drc_2
+step rev3_drc_3 signoff run signoff/nbldpc_rev3.toml -j "$cores" --only drc --seed 3 --out build/signoff/rev3_drc_3
+step rev3_clock_report make rev3-clock-report
+step rev3_vt_share python3 scripts/vt_share.py build/nbldpc_rev3/finish/final.def
+step rev3_scan_flush make rev3-scan-flush
+step rev3_reset_x make rev3-reset-x
+step rev3_views make rev3-views
+step rev3_pair_flow make rev3-pair
+step rev3_pair_signoff signoff run signoff/nbldpc_rev3_pair.toml -j "$cores" --out build/signoff/nbldpc_rev3_pair
+step rev3_flat_timing make rev3-flat-timing
+step rev3_insertion make rev3-check-insertion
+
 # BLOCK: own checks
 step clock_report make clock-report SIGNOFF_SPEF=build/signoff/nbldpc/parasitics/SS.spef
 step floorplan make check-floorplan
@@ -87,6 +104,8 @@ step grade_lef_pins make grade-check-lef-pins RELEASED_LEF=build/nbldpc_g1200/ha
 step grade_pin_load make grade-check-pin-load RELEASED_SLOW_LIB=build/nbldpc_g1200/handoff/nbldpc_ss.lib
 step rev_lef_pins make rev-check-lef-pins RELEASED_LEF=build/nbldpc_rev2/handoff/nbldpc.lef
 step rev_pin_load make rev-check-pin-load RELEASED_SLOW_LIB=build/nbldpc_rev2/handoff/nbldpc_ss.lib
+step rev3_lef_pins make rev3-check-lef-pins RELEASED_LEF=build/nbldpc_rev3/handoff/nbldpc.lef
+step rev3_pin_load make rev3-check-pin-load RELEASED_SLOW_LIB=build/nbldpc_rev3/handoff/nbldpc_ss.lib
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

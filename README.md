@@ -31,6 +31,12 @@ against the specification's 4:1 (design review I1, runs r10 and r11), and
 the M9 supply straps of releases 1.0 and 1.1 stand closer than the
 technology LEF asks (run r18).
 
+Revision 3 `nbldpc_rev3`, which adds a near-miss interrupt by a metal-only
+ECO on revision 2's spare cells, is built to GDS but not signed off: its
+sign-off fails on the slew of some new wires (run r21, below). Revision 2's
+syndrome weight now also passes 26 new frames of chosen weight, in RTL and
+at gate level (run r20).
+
 ## Targets and results
 
 Figures come from the flow at commit `d1b1017` (block, run r12) and from
@@ -132,6 +138,49 @@ join, and the ten memories in grey.
 | flat timing | within 10 ps of the views, setup and hold met at SS and FF | every east-west path met, setup by 343.9 ps, hold by 125.4 ps or more; largest difference 0.6 ps (`make rev-flat-timing`) | r18 |
 | pair | signed off | SIGNOFF OPEN on the same two `tool:` rows as the other pairs: -166 ps on 218 of 286 outputs at SS; 118 of 188 hold endpoints by up to 215 ps; 170.0 mW for both copies | r18, r19 |
 
+## Revision 3 `nbldpc_rev3` (not signed off)
+
+Revision 2 with a near-miss interrupt: `CONFIG[19:16]` holds a threshold (0
+to 15, reset 0), and `IRQ_STATUS[3]` is set by a frame that did not converge
+with a syndrome weight of 1 to the threshold, enabled into `irq` by
+`IRQ_ENABLE[3]`; `ID[15:8]` reads 0x03 (`doc/plan.rst` and
+`doc/interface.rst`, sections Revision 3). A threshold of 0 never sets the
+bit, so the reset value keeps revision 2's behaviour. `make rev3-gds` makes
+it by a metal-only ECO on revision 2's routed database: 72 of revision 2's
+spare cells are connected into the change, no cell is added, removed, moved
+or resized, and only the 137 changed nets are routed while every other wire
+stays as released. The RTL and testbench changes are patches in
+`eco/nbldpc_rev3/` on top of revision 2's. Figures come from the layout of
+commit `3d3aa2d` and its first sign-off (run r21). Slack, power and drop are
+estimates, as above.
+
+![revision 3's spares](doc/layout_rev3.png)
+
+The picture is drawn from the first layout's final DEF by
+`make rev3-layout-image` (cell outlines only): the 72 spare cells that the
+change uses in blue, the 456 left in red, the memories in grey.
+
+| target | for the revision | measured | run |
+|---|---|---|---|
+| function | the near-miss event, `CONFIG[19:16]` and `ID` 0x03, all else as revision 2 | the patched testbench checks them against the model after every frame, 12 of 12 sign-off runs (the near-miss runs as phases of `registers`); `equiv` and `rtl` prove the netlist against the patched RTL; 16 hand-made faults each caught (`make rev3-faults`) | r21 |
+| frozen | base layers, ports, pins, pin order, outline, placement and clock tree of revision 2, and every layer the change does not need | 0 changes; 0 cells added, removed, resized or moved; 137 nets rerouted; V7, M8, V8 and M9 kept, M1 to M7 and V1 to V6 changed | r21 |
+| core clock | 941 ps at SS, both modes | +45.6 ps setup (SS), +2.5 ps hold (FF) | r21 |
+| slew | the block's limits | **open**: 90.2 ps clock slew at TT on the five spare flops of the control register (limit 60 ps); 24 pins over 0.32 ns at SS on three new nets | r21 |
+| spare cells | change on spares only | 72 used (6 flops, 15 buffers, 13 inverters, 10 NAND2, 10 NOR2, 7 AO22, 7 AOI21, 4 OAI21) in 15 groups, 412 of 484 left | r21 |
+| longest new wire | -- | 134.5 um, the control register's gated clock | r21 |
+| insertion delay, skew | 350 ps, 80 ps at SS | `core_clk` 255.2 ps, 29.9 ps; `fab_clk` 161.2 ps, 53.3 ps (revision 2: 110.3 ps, 3.9 ps), on a copy of the layout | r21 |
+| scan, reset | every chain at its new length; four-state reset | 8 chains shift, the fabric chain at 114 flops; `reset-x` 3 passed, on a copy of the layout | r21 |
+| SLVT share | at most 28% | 0% | r21 |
+| static IR drop | 2% with the locked macro estimates | 1.61% VDD, 1.655% VSS | r21 |
+| DRC | clean on three window draws | clean: default, `--seed 2`, `--seed 3` | r21 |
+| power | -- | 84.99 mW at the workload | r21 |
+
+A second edit that clocks the five flops through three spare buffers
+removes both slew misses but puts `fab_clk`'s skew at 103.1 ps against
+80 ps, and is not kept (run r21). The views, pair and flat timing were run
+once on a copy of the first layout to prove their rules; the views are not
+committed and the pair is not signed off, and the revision is not released.
+
 ## What is closed and what is open
 
 Closed:
@@ -182,8 +231,24 @@ Closed:
   inputs as released (`make check-released-stamps`, in `make signoff`)
 * release 1.2: `make signoff` on a clean checkout of the release commit and
   the release bars on each of the six levels (run r19)
+* revision 2's weight cases: 26 generated frames (`tests/cases/rev2_weight/`,
+  `make cases-rev2-weight`) in which every bit of `LAST[24:16]` is 1 and 0,
+  with weight 288, caps of 1 to 31 iterations, and restarts and busy drops
+  behind capped frames; revision 2 as released passes them in RTL and at
+  gate level (`make rev2-weight-bench`, `make rev2-weight-gate`, run r20),
+  so they found no fault of release 1.2
+* revision 3's specification, review rows N1 to N16, RTL and testbench
+  patches (`eco/nbldpc_rev3/`), the hand-made faults, and its layout to GDS
+  with the `[frozen]` check passing (run r21)
 
-Open (each `tool:` row and the outline are listed in `signoff/pending`):
+Open (each `tool:` row, the outline and revision 3's misses are listed in
+`signoff/pending`):
+
+* revision 3's slew on new wires (clock pins of five spare flops, 90.2 ps
+  at TT against 60 ps; 24 pins over 0.32 ns at SS) and its recorded
+  figures, so its sign-off fails; then its clock report, scan flush, reset
+  simulation, views, pair, flat timing, exit checks, hand-off and release
+  1.3
 
 * the pair's port budgets and the hold of its inputs, which the sign-off
   counts from the pair's clock port (`tool:`), for the pair of each grade
@@ -252,13 +317,28 @@ Known weaknesses:
   change the input stamp of the grade's released ECO stage, and whether the
   grade's database would then come out with its released hash was not
   tried. A change to one is not made in the others.
-* Revision: the weight's cases give only the weights 0, 2, 24, 66 and 266,
-  so bits 0, 2, 5 and 7 of `LAST[24:16]` are never 1 in a run, and neither a
-  weight of 288 nor a frame capped at 31 iterations is run. Restarts and
-  busy drops are checked only behind converged frames, where a cleared
-  weight would also read 0. A weight taken live from the count rather than
-  from the frame passes four of the twelve runs (`doc/verification.rst`).
-  No make target runs the revision's testbench outside the sign-off.
+* Revision 2: the sign-off's runs still give only the weights 0, 2, 24, 66
+  and 266. The 26 weight frames of run r20 run only in `make
+  rev2-weight-bench` and `make rev2-weight-gate`, outside the sign-off and
+  the landing gate; the gate-level run is two-state from one random start
+  state, with the cells' timing ignored, and after a restart or a drop
+  `LAST` is compared once, about 150 core cycles later.
+* Revision 3: dropping only the `LAST[8]` term or only the nonzero term
+  from the event changes nothing at the ports, since a converged frame
+  always has weight 0 (review row N3); such a fault cannot be caught and
+  was seen to survive all runs.
+* Revision 3: seven of the hand-made faults are caught only inside the
+  `registers` run, where a first failure hides the later phases. The
+  bench has no fabric reset with `ahb_hwdata` held at all ones during the
+  reset (review row N10).
+* Revision 3: the ECO left revision 2's AND of `ID[8]` without a load,
+  because `ID[8]` goes back to release 1.0's read term and no cell may be
+  removed. Nine spare buffers repair hold estimated within 10 ps, seven of
+  them on released registers of the control register, because the five new
+  sinks make that gate's clock about 17 ps later at FF.
+* Revision 3: the routing stage accepts overlaps and dead ends where new
+  branches meet old metal in the router's wiring check, and rests on the
+  sign-off's routing and LVS checks, which pass, for the connections.
 * Revision: the three surviving mutants are of the same kind and place as
   release 1.0's; their port-by-port comparison was not repeated on the
   revision.
@@ -451,7 +531,9 @@ early sign-off; for the 1.2 GHz grade, its lock and design checks, pin match
 and pin load on its committed views, and its pair's lock and design checks,
 placement and early sign-off; for revision 2, its patched sources, its
 lock, design and bench checks (the patched testbench on the patched RTL),
-and the spare check's failing case. The grade's and the revision's ECOs
+and the spare check's failing case; for revision 3, its patched sources,
+its lock, design and bench checks, and its pair's lock and design checks.
+The grade's and the revisions' ECOs
 need the block's routed database and sign-off, which take longer than the
 gate allows, and run in `make signoff`. It ends with a line `N passed, M failed`.
 
@@ -462,7 +544,7 @@ Other targets:
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `finish` | one stage each, under `build/nbldpc/` |
 | `make views`, `make release-views` | the hand-off views, and their copy into `views/` |
 | `make pair`, `make flat-timing` | the two-copy level to GDS, and its flat timing |
-| `make signoff` | both levels of both grades and of the revision, and every check |
+| `make signoff` | both levels of both grades and of both revisions, and every check |
 | `make grade-start-paths` | the released layout's failing paths at 833 ps, by stage |
 | `make grade-eco`, `grade-finish`, `grade-gds` | the 1.2 GHz grade's ECO stages, under `build/nbldpc_g1200/` |
 | `make grade-views`, `grade-release-views`, `grade-handoff` | the grade's views, their copy into `views/nbldpc_g1200/`, its hand-off set |
@@ -477,18 +559,21 @@ Other targets:
 | `make rev-pair`, `rev-flat-timing`, `rev-clock-report`, `rev-check-spares` | the revision's pair, its flat timing, its clock report, the spare cells' count and spread |
 | `make rev-check-lef-pins`, `rev-check-pin-load`, `rev-check-insertion` | exit checks on the revision's views |
 | `make cases-rev2` | the revision's vectors with the syndrome weight of every case |
+| `make cases-rev2-weight`, `rev2-weight-bench`, `rev2-weight-gate` | revision 2's weight frames, and revision 2 as released run on them in RTL and on its routed netlist |
+| `make rev3-sources`, `rev3-synth`, `rev3-eco`, `rev3-route`, `rev3-finish`, `rev3-gds` | revision 3: the patched copies, the patched RTL's synthesis, the spare-cell edit, the routing of the changed nets, its finish and GDS, under `build/nbldpc_rev3/` |
+| `make rev3-bench`, `rev3-faults`, `rev3-bench-gate` | revision 3's patched testbench, its hand-made faults, and the bench on its routed netlist |
 | `make check-released-stamps` | every released stage's input stamp under each design's make, against `signoff/released_stamps.txt` |
 | `make handoff` | the hand-off sets of all three designs, into `build/nbldpc/handoff/`, `build/nbldpc_g1200/handoff/` and `build/nbldpc_rev2/handoff/` |
 | `make check-lef-pins`, `make check-pin-load`, `make check-insertion` | exit checks on the views |
 | `make pin-order` | the pin-order file alone |
 | `make -f flow/trial/trial.mk outline-trial-...` | the outline trials of r10 and r11 |
 | `make cases` | the bench vectors from the model |
-| `make check-cases` | a fresh write of the released and the revision's vectors, compared byte for byte with `tests/cases/` |
+| `make check-cases` | a fresh write of the released vectors, revision 2's and its weight frames, compared byte for byte with `tests/cases/` |
 | `make model-test`, `make unit` | model tests, unit benches |
 | `make signoff-function`, `make signoff-early` | parts of the sign-off |
 
-`make signoff` rebuilds both levels of both grades and of the revision from
-a clean checkout to GDS, runs the sign-off command on each, writes the views, and runs the own
+`make signoff` rebuilds both levels of both grades and of both revisions
+from a clean checkout to GDS, runs the sign-off command on each, writes the views, and runs the own
 checks, the flat timing, the insertion check and the hand-off with its exit
 checks; it ends with a line `N passed, M failed`. Its result on each release commit is in the release notes above.
 `build/` is where every result goes; nothing in it is committed.
@@ -500,7 +585,7 @@ checks; it ends with a line `N passed, M failed`. Its result on each release com
 | `doc/` | specification (`plan.rst`), interface, review table, integration and verification notes, layout pictures |
 | `model/` | bit-exact model, matrix search, vector generators |
 | `rtl/` | the RTL, one module per file |
-| `eco/` | the revision's RTL and testbench changes, as patches that make applies to copies |
+| `eco/` | the revisions' RTL and testbench changes and revision 3's hand-made faults, as patches that make applies to copies |
 | `tb/` | testbench, unit benches, own SRAM and clock-gate models |
 | `tests/` | generated bench vectors (`cases/`) and tests of the own scripts |
 | `constraints/` | SDC by mode, clock and interface |
