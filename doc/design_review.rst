@@ -517,8 +517,7 @@ after every frame of every other run.
    * - N6
      - ``IRQ_STATUS[3]`` set and enabled, ``irq`` high, threshold 2, and a
        one-cycle fabric reset during a decode after ``cap2`` (weight 2). The
-       three new fields are reset, the threshold and the enable through the
-       control clock gate that the reset opens, and ``irq`` falls. A write
+       three new fields are reset, and ``irq`` falls. A write
        of ``CONFIG`` with threshold 2 in the first cycle after the reset is
        taken. The link reset makes the core send a snapshot again with
        ``cap2``'s ``LAST`` (V7), but the core cleared its event flags while

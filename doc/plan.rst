@@ -772,11 +772,15 @@ The change adds six flops, all reset by the fabric reset alone. The scan
 flop has no reset pin, so the reset and the hold are terms of each flop's D
 logic, as in the released register block:
 
-* The threshold and the enable sit behind the control clock gate
-  (``u_control_gate``) with ``CONFIG[4:0]`` and ``IRQ_ENABLE[2:0]``. The gate
-  opens for the fabric reset and for a write of either register, so each
-  flop takes 0 in the fabric reset, else its bus bit on a write of its own
-  register, else its own value.
+* In the RTL, the threshold and the enable sit behind the control clock
+  gate (``u_control_gate``) with ``CONFIG[4:0]`` and ``IRQ_ENABLE[2:0]``. The
+  gate opens for the fabric reset and for a write of either register, so
+  each flop takes 0 in the fabric reset, else its bus bit on a write of its
+  own register, else its own value. In the layout their five spare flops
+  hang on leaves of the ``fab_clk`` tree instead (see Metal-only ECO). Their
+  D logic has the reset and hold terms in any case, so each flop takes the
+  same value at every edge as behind the gate, and the equivalence check
+  proves the netlist against the RTL.
 * The status bit is on the clock of ``irq_status``. It takes 0 in the fabric
   reset and else ``event | (status & ~clear)``, where the clear is a write
   of ``IRQ_STATUS`` with bit 3 set, so an event wins over a clearing write
@@ -804,9 +808,16 @@ groups nearest to the logic that each joins. Their input ties are cut where
 they are connected. Of the released nets only those that the change alters
 are driven anew (the read terms into ``ahb_hrdata``, the ``irq`` logic and
 the ``ID`` bit), and only the nets that the change touches are routed again.
-Each spare flop is clocked from the ``fab_clk`` clock gate or leaf that
-already serves its register, and is stitched into the fabric scan chain in
-metal, which grows from 108 to 114 flops. Any hold repair uses spare buffers
+Each spare flop is clocked from the ``fab_clk`` leaf whose buffer stands
+nearest it, the status flop from one of the leaves of ``IRQ_STATUS[2:0]``,
+and is stitched into the fabric scan chain in metal, which grows from 108 to
+114 flops. The control clock gate cannot serve the threshold and the enable.
+Its output drives ``CONFIG[4:0]`` and ``IRQ_ENABLE[2:0]`` within 2 um of it,
+and the nearest five spare flops stand 4 to 54 um away. Wired to the gate
+directly, they saw 90 ps of clock slew at TT against the limit of 60 ps;
+behind spare buffers, which are the weakest clock drivers at hand, they were
+clocked 103 ps after the earliest register of the ``fab_clk`` tree at SS,
+against the skew limit of 80 ps. Any hold repair uses spare buffers
 and inverters only. A long new wire that breaks an antenna rule is mended by
 a change of layer, since no diode can be added.
 

@@ -19,8 +19,8 @@ gds = "$layout.gds"
 # ECO
 # Only wires and vias change: every cell of revision 2, fill included, stays in its place with its master, and the
 # ports, pin shapes, pin order and outline stay the block's. The change's six registers are spare flops of
-# revision 2 whose clock pins were tied low. They now hang on the fabric clock, behind the control register's gate
-# or on a leaf of the tree beside the interrupt status, so the clock tree gains exactly those six sinks. V7, M8, V8
+# revision 2 whose clock pins were tied low. They now hang on leaves of the fabric clock tree, each on the leaf
+# whose buffer stands nearest it, so the clock tree gains exactly those six sinks. V7, M8, V8
 # and M9 carry the power grid alone, and no new wire needs them. The new wiring needs every other layer: a spare's
 # pins are reached by vias whose lower plate lies on M1, and HWDATA[19:16], unread in revision 2, have their pins on
 # M5 and M7, so their new wires come down through V6 to V4.

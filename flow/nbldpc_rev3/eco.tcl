@@ -232,13 +232,29 @@ expect {[driver_master [pin_net $read_8 A]] eq "AND2x2_ASAP7_75t_R"} "ID\[8\] is
 set read_8_release [pin_net [driver_inst [pin_net $read_8 A]] A]
 
 # CLOCKS
-# The threshold and the enable take the gate that clocks CONFIG and IRQ_ENABLE. The status takes a leaf of the
-# fabric tree that clocks IRQ_STATUS[2:0], the one whose buffer stands nearest its spare flop.
+# Each of the six flops takes the leaf of the fabric tree whose buffer stands nearest it: the status a leaf that
+# clocks IRQ_STATUS[2:0], the threshold and the enable any leaf but the one that feeds the control register's gate.
+# The gate cannot serve them. Its output drives CONFIG[4:0] and IRQ_ENABLE[2:0] within 2 um, and the nearest five
+# spare flops stand 4 to 54 um away. Wired to them directly, its net saw 90 ps of clock slew at the typical corner
+# against the limit of 60; behind spare buffers, the slowest cells of the kit at the slow corner, they were clocked
+# 103 ps after the earliest register of the fabric tree, against a skew limit of 80 ps. On a leaf they are clocked
+# with the tree's other registers. The reset and hold terms that each flop's D logic has in any case keep its value
+# between writes, so the flop takes the same value at every edge as behind the gate, which opens only for a write or
+# the reset.
 set control_gate [instance u_ahb.u_control_gate.u_cell]
 set control_clock [pin_net $control_gate GCLK]
 expect {[pin_net $config_sibling CLK] eq $control_clock && [pin_net $enable_sibling CLK] eq $control_clock} \
     "CONFIG and IRQ_ENABLE hang on the control gate"
 set status_clocks [lsort -unique [lmap bit {0 1 2} { pin_net [register "u_ahb.irq_status\[$bit\]"] CLK }]]
+set gate_input [pin_net $control_gate CLK]
+set fabric_leaves {}
+foreach net [$block getNets] {
+    if {[string match clknet_leaf_*_fab_clk [$net getName]] && $net ne $gate_input} { lappend fabric_leaves $net }
+}
+if {![llength $fabric_leaves]} { error "eco: no leaf of the fabric tree besides the control gate's" }
+foreach net $status_clocks {
+    if {$net ni $fabric_leaves} { error "eco: IRQ_STATUS is clocked from [$net getName], which is no leaf of the fabric tree" }
+}
 
 # SPARE GROUPS
 # A spare is free while every input is on its group's tie net and its output is open.
@@ -281,13 +297,13 @@ proc cell {role kind connections} {
 
 # FLOPS
 # The status flop takes the group nearest the snapshot, whose fields reach it within the crossing's bound. The five
-# flops on the control gate take the groups nearest the gate after it, since every sink that the ECO adds to the
-# gate's net comes later to the registers already on it.
+# flops of the threshold and the enable take the groups nearest the control register's clock gate after it. Their
+# clocks are chosen once they are placed, below.
 cell status SDFHx1 [dict create D status_next QN status_n]
 for {set bit 0} {$bit < 4} {incr bit} {
-    cell threshold_$bit SDFHx1 [dict create CLK $control_clock D threshold_next_$bit QN threshold_n_$bit]
+    cell threshold_$bit SDFHx1 [dict create D threshold_next_$bit QN threshold_n_$bit]
 }
-cell enable SDFHx1 [dict create CLK $control_clock D enable_next QN enable_n]
+cell enable SDFHx1 [dict create D enable_next QN enable_n]
 
 # IRQ_STATUS[3]
 # The snapshot's fields must reach the status flop within the crossing's bound of one core period, so the compare is
@@ -442,8 +458,10 @@ foreach role {threshold_0 threshold_1 threshold_2 threshold_3 enable} {
     dict set anchors $role [list [centre $control_gate]]
 }
 # The wire length, in um from a net's driver summed over its loads, at which each driver comes to the slew limit at
-# the slow corner, as the estimates of trial runs gave it.
-set reach_um {NOR2xp33 40 AOI21xp5 50 OAI21xp5 50 NAND2xp5 70 INVx1 90 AO22x1 120 SDFHx1 150 BUFx2 200}
+# the slow corner. The estimates of trial runs gave about 40% more than the routed layout. A NOR2xp33 came to
+# 0.33 ns on a wire routed to 34 um, 27 um apart by this measure. A flop's QN also drives the next scan input, which
+# the stitch below adds after the choice, so its functional loads get 60 of its 100 um.
+set reach_um {NOR2xp33 24 AOI21xp5 35 OAI21xp5 35 NAND2xp5 50 INVx1 65 AO22x1 85 SDFHx1 60 BUFx2 140}
 proc reach {master} {
     global reach_um dbu
     set kind [regsub {_ASAP7_75t_\w+$} $master {}]
@@ -609,12 +627,17 @@ foreach row $change {
     }
 }
 
-# The status flop takes the leaf of the IRQ_STATUS flops whose driver stands nearest.
-set status_flop [dict get $chosen status]
-set status_clock [lindex [lsort -real -index 1 [lmap net $status_clocks {
-    list $net [distance [centre $status_flop] [centre [driver_inst $net]]]
-}]] 0 0]
-rewire [$status_flop findITerm CLK] $status_clock
+# Each flop takes the nearest of its leaves, by the distance from the leaf's buffer.
+proc nearest_leaf {flop nets} {
+    lindex [lsort -real -index 1 [lmap net $nets { list $net [distance [centre $flop] [centre [driver_inst $net]]] }]] 0 0
+}
+set flop_clocks {}
+foreach role {status threshold_0 threshold_1 threshold_2 threshold_3 enable} {
+    set flop [dict get $chosen $role]
+    set leaf [nearest_leaf $flop [expr {$role eq "status" ? $status_clocks : $fabric_leaves}]]
+    rewire [$flop findITerm CLK] $leaf
+    lappend flop_clocks "$role [$leaf getName]"
+}
 
 # OUTPUTS
 # The output buffers of irq, HRDATA[3] and HRDATA[19:16] take the new terms. ID[8] reads 1 again as in release
@@ -626,8 +649,9 @@ rewire [$read_8 findITerm A] $read_8_release
 
 # SCAN
 # The fabric chain is the one that starts at scan_in[7]. It is cut where a flop's QN drives the next scan input
-# directly and the six flops, taken in the order of a nearest-neighbour tour from the flop ahead of the cut, make
-# the shortest detour. They keep that flop's scan enable net.
+# directly and the six flops make the shortest detour: a nearest-neighbour tour from the flop ahead of the cut, which
+# ends on the spare flop nearest the flop behind it, so that no QN carries a long wire back to the cut besides its
+# own loads. They keep that flop's scan enable net.
 set flops [lmap row [lsearch -all -inline -index 1 -exact $change SDFHx1] { dict get $chosen [lindex $row 0] }]
 # The next scan input behind a net, through buffers and inverters, and whether the net drives it directly.
 proc scan_next {net} {
@@ -682,8 +706,11 @@ for {set index 0} {$index < [llength $chain] - 1} {incr index} {
     if {![lindex $links [expr {$index + 1}]]} continue
     set ahead [lindex $chain $index]
     set behind [lindex $chain [expr {$index + 1}]]
-    lassign [tour $ahead $flops] order length last
-    set length [expr {$length + [distance $last [centre $behind]] - [distance [centre $ahead] [centre $behind]]}]
+    set final [lindex [lsort -real -index 1 [lmap flop $flops { list $flop [distance [centre $flop] [centre $behind]] }]] 0 0]
+    lassign [tour $ahead [lsearch -all -inline -not -exact $flops $final]] order length last
+    lappend order $final
+    set length [expr {$length + [distance $last [centre $final]] + [distance [centre $final] [centre $behind]] \
+        - [distance [centre $ahead] [centre $behind]]}]
     if {$length < $best_length} {
         set best [list $ahead $behind $order]
         set best_length $length
@@ -793,9 +820,39 @@ proc change_pins {} { get_pins -of_objects [get_nets eco3_net_*] }
 
 # HOLD
 # An endpoint that holds by less than the margin at the fast corner, scan shift included, and that the ECO made
-# worse, gets a spare buffer ahead of it: the free BUFx2 nearest the endpoint in any group. The new flops on the
-# control gate make the gate's older registers see their clock later too. The margin covers the estimates of the
-# new wires.
+# worse, gets a delay ahead of it: the free BUFx2, or the pair of free INVx1 of one group, nearest the endpoint. The
+# pair serves as well as a buffer and keeps the delay near the register, where a distant buffer would load a weak
+# driver with a long wire. The margin covers the estimates of the new wires.
+proc hold_delay {inst} {
+    global groups taken
+    set best {}
+    set best_distance Inf
+    dict for {group members} $groups {
+        set buffers {}
+        set inverters {}
+        foreach spare $members {
+            if {[dict exists $taken [$spare getName]]} continue
+            switch [spare_kind $spare] {
+                BUFx2 { lappend buffers [list $spare] }
+                INVx1 { lappend inverters $spare }
+            }
+        }
+        if {[llength $inverters] >= 2} { lappend buffers [lrange $inverters 0 1] }
+        foreach cells $buffers {
+            set here [distance [mean [lmap spare $cells { centre $spare }]] [centre $inst]]
+            if {$here < $best_distance - 0.5} {
+                set best $cells
+                set best_distance $here
+            }
+        }
+    }
+    return $best
+}
+# A register of revision 2 whose input net the ECO left alone is not repaired here. Only its clock can have moved,
+# where a leaf gained a spare flop, and the estimate of the changed clock net, made afresh from the cells' places, is
+# far from the routed one, while a repair would take spares from distant groups. The sign-off times these registers
+# on the routed wires.
+set nets_changed_by_eco [concat {*}[changed_nets]]
 set repairs 0
 for {set round 0} {$round < 4} {incr round} {
     shift_free
@@ -805,35 +862,30 @@ for {set round 0} {$round < 4} {incr round} {
         set pin [get_full_name [$end pin]]
         set slack [sta::time_sta_ui [$end slack]]
         if {$pin in $done || [dict exists $hold_before $pin] && [dict get $hold_before $pin] - $slack < 1.0} continue
-        lappend done $pin
         set slash [string last / $pin]
         set inst [instance [string range $pin 0 [expr {$slash - 1}]]]
         set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {![dict exists $taken [$inst getName]] && [[$iterm getNet] getName] ni $nets_changed_by_eco} continue
+        lappend done $pin
         if {![string match SDFH* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ni {D SI}} {
             error "eco: hold at $pin, which is no flop's data or scan input"
         }
-        set best ""
-        set best_distance Inf
-        dict for {group members} $groups {
-            foreach spare $members {
-                if {[spare_kind $spare] ne "BUFx2" || [dict exists $taken [$spare getName]]} continue
-                set here [distance [centre $spare] [centre $inst]]
-                if {$here < $best_distance} {
-                    set best $spare
-                    set best_distance $here
-                }
-            }
-        }
-        if {$best eq ""} { error "eco: no free spare buffer for the hold at $pin" }
+        set delay_cells [hold_delay $inst]
+        if {![llength $delay_cells]} { error "eco: no free spare buffer or inverter pair for the hold at $pin" }
         incr repairs
         set role hold_$repairs
-        puts [format "eco: hold at %s %.1f ps, %s ahead of it" $pin $slack [$best getName]]
-        dict set taken [$best getName] $role
-        dict set chosen $role $best
-        lappend change [list $role BUFx2 {}]
-        rewire [$best findITerm A] [$iterm getNet]
+        puts [format "eco: hold at %s %.1f ps, %s ahead of it" $pin $slack [join [lmap cell $delay_cells { $cell getName }] { and }]]
+        set input [$iterm getNet]
         rewire $iterm [new_net $role]
-        rewire [$best findITerm Y] [new_net $role]
+        foreach cell $delay_cells step [expr {[llength $delay_cells] == 1 ? {{}} : {_first {}}}] {
+            set kind [spare_kind $cell]
+            dict set taken [$cell getName] $role$step
+            dict set chosen $role$step $cell
+            lappend change [list $role$step $kind {}]
+            rewire [$cell findITerm A] $input
+            rewire [$cell findITerm Y] [new_net $role$step]
+            set input [new_net $role$step]
+        }
     }
     if {![llength $done]} break
     filter_parasitics
@@ -911,7 +963,8 @@ lappend lines "spares used [llength $change], [join [lmap {kind count} $used_kin
     "spares left [expr {$total - [llength $change]}] of $total, tie cells aside; hold buffers $repairs" \
     "nets changed [llength $changed]: [llength $lost] lost a pin, [llength $gained] gained pins,\
         [llength $created] new" \
-    "fabric chain from scan_in\[7\]: $chain_length flops"
+    "fabric chain from scan_in\[7\]: $chain_length flops" \
+    "flop clocks: [join $flop_clocks {, }]"
 set summary [open $reports/summary.rpt w]
 puts $summary [join $lines \n]
 close $summary

@@ -16,7 +16,14 @@ REV3_FROZEN_LAYERS = V7 M8 V8 M9
 REV3_ROUTE_INPUTS = $(REV3_ECO_OUT)/eco.odb $(REV3_ECO_OUT)/eco.def $(REV3_ECO_OUT)/changed_nets.txt $(REV3_ROUTE_START) \
     flow/$(REV3)/route.tcl flow/$(REV3)/splice.tcl flow/$(REV3)/wire_steps.tcl scripts/def_wiring_changes.py
 REV3_ROUTE_SEED = 0
-REV3_ROUTE_SETTINGS = $(LAYOUT_VERSION) $(REV3_ROUTE_BOTTOM_LAYER) $(REV3_ROUTE_TOP_LAYER) $(REV3_ROUTE_SEED) $(REV3_FROZEN_LAYERS)
+# The branch that LAST's weight bit 7 gains to the change starts on its old M2 wire beside the D wire of bit 8, and
+# with each of four seeds the router left an end-of-line spacing marker between the two there. Routed whole, the
+# net is free to leave its old track.
+REV3_ROUTE_AFRESH = eco_net_snapshot_qn_7
+# The router's result depends on its thread count, which is therefore fixed for this stage.
+REV3_ROUTE_CORES = 4
+REV3_ROUTE_SETTINGS = $(LAYOUT_VERSION) $(REV3_ROUTE_BOTTOM_LAYER) $(REV3_ROUTE_TOP_LAYER) $(REV3_ROUTE_SEED) \
+    $(REV3_FROZEN_LAYERS) $(REV3_ROUTE_CORES) $(REV3_ROUTE_AFRESH)
 REV3_WIRING_CHANGES = python3 scripts/def_wiring_changes.py --lef $(TECH_LEF) --expect-nets $(REV3_ECO_OUT)/changed_nets.txt
 
 .PHONY: rev3-route rev3-finish rev3-gds
@@ -34,7 +41,9 @@ $(REV3_ROUTE_DIR)/routed.odb: $(REV3_ROUTE_DIR)/inputs.sha256
 	    > $(REV3_ROUTE_DIR)/eco_changes.rpt || { cat $(REV3_ROUTE_DIR)/eco_changes.rpt; exit 1; }
 	RESULTS_DIR=$(REV3_ROUTE_DIR) START_DEF=$(REV3_ROUTE_START) CHANGED_NETS=$(REV3_ECO_OUT)/changed_nets.txt \
 	    PIN_CHANGES=$(REV3_ROUTE_DIR)/pin_changes.txt ROUTE_BOTTOM_LAYER=$(REV3_ROUTE_BOTTOM_LAYER) \
-	    ROUTE_TOP_LAYER=$(REV3_ROUTE_TOP_LAYER) ROUTE_SEED=$(REV3_ROUTE_SEED) $(RUN_LAYOUT) flow/$(REV3)/route.tcl > $(REV3_ROUTE_DIR)/route.log 2>&1 \
+	    ROUTE_TOP_LAYER=$(REV3_ROUTE_TOP_LAYER) ROUTE_SEED=$(REV3_ROUTE_SEED) NUM_CORES=$(REV3_ROUTE_CORES) \
+	    ROUTE_AFRESH='$(REV3_ROUTE_AFRESH)' \
+	    $(RUN_LAYOUT) flow/$(REV3)/route.tcl > $(REV3_ROUTE_DIR)/route.log 2>&1 \
 	    || { tail -20 $(REV3_ROUTE_DIR)/route.log; exit 1; }
 	grep '^route:' $(REV3_ROUTE_DIR)/route.log
 	RESULTS_DIR=$(REV3_ROUTE_DIR) INPUT_DB=$(REV3_ECO_OUT)/eco.odb WIRE_STEPS=$(REV3_ROUTE_DIR)/wires.tcl \

@@ -470,6 +470,17 @@ proc within_layers {net} {
     return 1
 }
 
+# A changed net named in ROUTE_AFRESH loses its old wire and is routed whole, where a branch from its old wire cannot
+# be routed clean.
+foreach name [expr {[info exists ::env(ROUTE_AFRESH)] ? $::env(ROUTE_AFRESH) : {}}] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![dict exists $changed $name]} { error "route: $name in ROUTE_AFRESH is no changed net" }
+    if {[$net getWire] eq "NULL"} { error "route: $name in ROUTE_AFRESH has no wire" }
+    odb::dbWire_destroy [$net getWire]
+    dict unset pruned $name
+    puts "route: $name is routed afresh, as ROUTE_AFRESH asks"
+}
+
 # Every changed net's wire as it stands before routing: the old wire of a branched or pruned net, nothing for a net
 # routed afresh.
 set base {}
@@ -753,8 +764,9 @@ foreach name [lsort [dict keys $changed]] {
                 foreach box $layer_boxes { lappend anchors [concat $layer_name $box] }
             }
         }
-        # Rings that the router opened leave wire with a free end, which goes.
-        lassign [prune_steps $new $terms {} $anchors] new cut parts
+        # Rings that the router opened leave wire with a free end, which goes. The pins count as joints: the router
+        # may reach a pin's metal at two points, from two pieces that meet nowhere else.
+        lassign [prune_steps $new $terms {} [concat $anchors $terms]] new cut parts
         if {$cut} { puts "route: $cut pieces of the new wire of $name led nowhere" }
         if {$parts != 1} { error "route: the new wire of $name is in $parts parts" }
         if {[dict exists $branches $name]} {
