@@ -15,6 +15,7 @@ include flow/nbldpc_rev2/views.mk
 include flow/nbldpc_rev3/rev3.mk
 include flow/nbldpc_rev3/bench.mk
 include flow/nbldpc_rev3/views.mk
+include flow/nbldpc_rev3/spares.mk
 include flow/nbldpc_rev2_weight/weight.mk
 include flow/released_stamps.mk
 

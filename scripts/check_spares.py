@@ -15,8 +15,8 @@ SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_\w+$")
 PHYSICAL_CLASSES = {"WELLTAP", "SPACER", "ENDCAP", "ANTENNACELL"}
 
 # sections read for their content, and sections that hold nothing about cells or their connections
-READ_SECTIONS = {"COMPONENTS", "NETS"}
-SKIPPED_SECTIONS = {"VIAS", "NONDEFAULTRULES", "PROPERTYDEFINITIONS", "PINS", "BLOCKAGES", "SPECIALNETS"}
+READ_SECTIONS = {"COMPONENTS", "NETS", "PINS"}
+SKIPPED_SECTIONS = {"VIAS", "NONDEFAULTRULES", "PROPERTYDEFINITIONS", "BLOCKAGES", "SPECIALNETS"}
 STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "ROW", "TRACKS", "GCELLGRID"}
 COMPONENT_OPTIONS = {"SOURCE", "WEIGHT", "EEQMASTER", "REGION", "PROPERTY", "MASKSHIFT", "HALO", "ROUTEHALO"}
 
@@ -147,9 +147,27 @@ def read_components(line, body, masters, units):
     return components
 
 
+def read_pins(line, body):
+    directions = {}
+    for statement in body.split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 2:
+            raise Failure(f"cannot read pin {' '.join(words[:6])!r}")
+        directions[words[1]] = None
+        for index in range(2, len(words) - 2):
+            if words[index] == "+" and words[index + 1] == "DIRECTION":
+                directions[words[1]] = words[index + 2]
+    if len(directions) != declared_count(line, "PINS"):
+        raise Failure(f"PINS declares {declared_count(line, 'PINS')}, the section holds {len(directions)}")
+    return directions
+
+
 def read_nets(line, body):
     nets = {}
     pin_net = {}
+    ports = collections.defaultdict(list)
     for statement in body.split(";"):
         head = re.split(r"\s\+\s", " " + statement + " ", maxsplit=1)[0].split()
         if not head:
@@ -163,6 +181,7 @@ def read_nets(line, body):
             if opening != "(" or closing != ")":
                 raise Failure(f"cannot read the pins of net {name}")
             if instance == "PIN":
+                ports[name].append(pin)
                 continue
             if (instance, pin) in pin_net:
                 raise Failure(f"pin {instance}/{pin} is on nets {pin_net[(instance, pin)]} and {name}")
@@ -171,7 +190,31 @@ def read_nets(line, body):
         nets[name] = pins
     if len(nets) != declared_count(line, "NETS"):
         raise Failure(f"NETS declares {declared_count(line, 'NETS')}, the section holds {len(nets)}")
-    return nets, pin_net
+    return nets, pin_net, ports
+
+
+def read_used(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Failure(f"cannot read the list of used spares {path}: {error.strerror}") from None
+    names = []
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if len(words) > 1:
+            raise Failure(f"{path} line {number}: cannot read {line.strip()!r}")
+        names += words
+    if not names:
+        raise Failure(f"the list of used spares {path} names no cell")
+    return names
+
+
+def is_tie(master):
+    return not any(view["direction"] == "INPUT" for view in master["pins"].values())
+
+
+def kind_name(master):
+    return master.split("_")[0]
 
 
 def centre(component, masters):
@@ -190,13 +233,13 @@ def composition(text):
     return group
 
 
-def group_faults(label, members, wanted, components, masters, nets, pin_net):
+def group_faults(label, members, wanted, used, components, masters, nets, pin_net, has_load):
     faults = []
     found = collections.Counter(components[name]["master"] for name in members)
     if found != wanted:
         faults.append(f"{label} holds {dict(found)}; missing {dict(wanted - found)}, extra {dict(found - wanted)}")
     pins = {name: masters[components[name]["master"]]["pins"] for name in members}
-    ties = [name for name in members if not any(view["direction"] == "INPUT" for view in pins[name].values())]
+    ties = [name for name in members if is_tie(masters[components[name]["master"]])]
     inputs = set()
     outputs = set()
     for name in members:
@@ -207,32 +250,59 @@ def group_faults(label, members, wanted, components, masters, nets, pin_net):
                 inputs.add((name, pin))
             elif view["direction"] == "OUTPUT" and name not in ties:
                 outputs.add((name, pin))
+    tied = {(name, pin) for name, pin in inputs if name not in used}
     tie_pins = [(name, pin) for name in ties for pin, view in pins[name].items() if view["direction"] == "OUTPUT"]
     if len(ties) != 1 or len(tie_pins) != 1:
         faults.append(f"{label} has {len(ties)} tie cells, not one")
     elif pin_net.get(tie_pins[0]) is None:
-        faults.append(f"{label}: the tie output {tie_pins[0][0]}/{tie_pins[0][1]} drives no net")
+        # A group whose every spare is used may have lost its tie net.
+        if tied:
+            faults.append(f"{label}: the tie output {tie_pins[0][0]}/{tie_pins[0][1]} drives no net")
     else:
         tie_net = pin_net[tie_pins[0]]
         if not tie_net.startswith("spare_"):
             faults.append(f"{label}: the tie net {tie_net} is not named spare_*")
         on_net = set(nets[tie_net]) - {tie_pins[0]}
-        for instance, pin in sorted(inputs - on_net):
+        for instance, pin in sorted(tied - on_net):
             where = f"on net {pin_net[(instance, pin)]}" if (instance, pin) in pin_net else "open"
             faults.append(f"{label}: input {instance}/{pin} is {where}, not on the tie net {tie_net}")
-        for instance, pin in sorted(on_net - inputs):
-            faults.append(f"{label}: the tie net {tie_net} reaches {instance}/{pin}, outside the group's inputs")
+        for instance, pin in sorted(on_net - tied):
+            if (instance, pin) in inputs:
+                faults.append(f"{label}: input {instance}/{pin} of a used spare is still on the tie net {tie_net}")
+            else:
+                faults.append(f"{label}: the tie net {tie_net} reaches {instance}/{pin}, outside the group's inputs")
+    for instance, pin in sorted(inputs - tied):
+        if (instance, pin) not in pin_net:
+            faults.append(f"{label}: input {instance}/{pin} of a used spare is open")
     for instance, pin in sorted(outputs):
-        if (instance, pin) in pin_net:
-            faults.append(f"{label}: output {instance}/{pin} is connected to net {pin_net[(instance, pin)]}")
+        net = pin_net.get((instance, pin))
+        if instance not in used:
+            if net is not None:
+                faults.append(f"{label}: output {instance}/{pin} is connected to net {net}")
+        elif net is None:
+            faults.append(f"{label}: output {instance}/{pin} of a used spare is open")
+        elif not has_load(net, (instance, pin)):
+            faults.append(f"{label}: output {instance}/{pin} of a used spare drives net {net}, which has no load")
     return faults
+
+
+def farthest(logic_points, targets):
+    largest = -1.0
+    at = None
+    for name, (x, y) in logic_points:
+        distance = min((x - tx) ** 2 + (y - ty) ** 2 for tx, ty in targets)
+        if distance > largest:
+            largest, at = distance, name
+    return math.sqrt(largest), at
 
 
 def check(args):
     faults = []
     masters = read_lef(args.lef)
+    listed = read_used(args.used) if args.used else []
     units = None
     components = nets = pin_net = None
+    port_directions = {}
     for keyword, line, body in sections(args.def_file):
         if keyword == "UNITS":
             match = re.fullmatch(r"UNITS DISTANCE MICRONS (\d+)\s*;", line)
@@ -243,8 +313,10 @@ def check(args):
             if units is None:
                 raise Failure("COMPONENTS comes before UNITS")
             components = read_components(line, body, masters, units)
+        elif keyword == "PINS":
+            port_directions = read_pins(line, body)
         elif keyword == "NETS":
-            nets, pin_net = read_nets(line, body)
+            nets, pin_net, ports = read_nets(line, body)
     if components is None or nets is None:
         raise Failure("the DEF has no COMPONENTS or no NETS section")
 
@@ -267,6 +339,25 @@ def check(args):
     if not logic:
         raise Failure("no logic cells")
 
+    # USED SPARES
+    used = set()
+    for name, count in collections.Counter(listed).items():
+        if count > 1:
+            faults.append(f"used spare {name} is listed {count} times")
+        if name not in spares:
+            faults.append(f"used spare {name} is no spare cell of the DEF")
+        elif is_tie(masters[spares[name]["master"]]):
+            faults.append(f"used spare {name} is a tie cell")
+        else:
+            used.add(name)
+
+    def has_load(net, driver):
+        for instance, pin in nets[net]:
+            view = masters[components[instance]["master"]]["pins"].get(pin) if instance in components else None
+            if (instance, pin) != driver and view and view["direction"] in ("INPUT", "INOUT"):
+                return True
+        return any(port_directions.get(port) in ("OUTPUT", "INOUT") for port in ports.get(net, ()))
+
     # GROUPS
     groups = collections.defaultdict(list)
     for name, component in sorted(spares.items()):
@@ -281,7 +372,8 @@ def check(args):
     wanted = composition(args.group)
     centres = {}
     for key, members in sorted(groups.items()):
-        faults += group_faults(f"group {key[0]}_{key[1]}", members, wanted, components, masters, nets, pin_net)
+        faults += group_faults(f"group {key[0]}_{key[1]}", members, wanted, used, components, masters, nets, pin_net,
+                               has_load)
         points = [centre(components[name], masters) for name in members]
         centres[key] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
@@ -293,20 +385,40 @@ def check(args):
         faults.append(f"the spares are {share:.2f}% of the logic cells, outside {args.min_share}% to {args.max_share}%")
 
     # DISTANCE TO THE NEAREST GROUP
+    logic_points = [(name, centre(components[name], masters)) for name in logic]
     if centres:
-        points = list(centres.values())
-        largest = -1.0
-        farthest = None
-        for name in logic:
-            x, y = centre(components[name], masters)
-            distance = min((x - gx) ** 2 + (y - gy) ** 2 for gx, gy in points)
-            if distance > largest:
-                largest, farthest = distance, name
-        largest = math.sqrt(largest)
-        print(f"largest distance to a group: {largest:.2f} um, at {farthest} (limit {args.max_distance} um)")
+        largest, at = farthest(logic_points, list(centres.values()))
+        print(f"largest distance to a group: {largest:.2f} um, at {at} (limit {args.max_distance} um)")
         if largest > args.max_distance:
-            faults.append(f"logic cell {farthest} is {largest:.2f} um from the nearest group, "
-                          f"over {args.max_distance} um")
+            faults.append(f"logic cell {at} is {largest:.2f} um from the nearest group, over {args.max_distance} um")
+    if not args.used:
+        return faults
+
+    # USED AND LEFT BY KIND
+    cells = [name for name in spares if not is_tie(masters[spares[name]["master"]])]
+    found = {spares[name]["master"] for name in cells}
+    kinds = [master for master in wanted if master in found] + sorted(found - set(wanted))
+    used_kinds = collections.Counter(spares[name]["master"] for name in used)
+    left = [name for name in cells if name not in used]
+    left_kinds = collections.Counter(spares[name]["master"] for name in left)
+    print(f"spares used: {len(used)} of {len(cells)}, tie cells aside: "
+          + ", ".join(f"{kind_name(master)} {used_kinds[master]}" for master in kinds))
+    group_of = {name: key for key, members in groups.items() for name in members}
+    used_groups = collections.Counter(group_of[name] for name in used if name in group_of)
+    print("spares used by group: "
+          + (", ".join(f"{column}_{row} {count}" for (column, row), count in sorted(used_groups.items())) or "none"))
+    print(f"spares left: {len(left)} of {len(cells)}, tie cells aside: "
+          + ", ".join(f"{kind_name(master)} {left_kinds[master]}" for master in kinds))
+
+    # SPREAD OF THOSE LEFT
+    for master in kinds:
+        targets = [centre(spares[name], masters) for name in left
+                   if spares[name]["master"] == master and spares[name]["place"] is not None]
+        if targets:
+            largest, at = farthest(logic_points, targets)
+            print(f"largest distance to a free {kind_name(master)}: {largest:.2f} um, at {at}")
+        else:
+            print(f"largest distance to a free {kind_name(master)}: none left")
     return faults
 
 
@@ -318,6 +430,7 @@ def main():
     parser.add_argument("--max-distance", type=float, default=25.0, help="um from a logic cell to the nearest group")
     parser.add_argument("--min-share", type=float, default=0.8, help="percent of the logic cells")
     parser.add_argument("--max-share", type=float, default=1.5, help="percent of the logic cells")
+    parser.add_argument("--used", metavar="FILE", help="spares connected by an ECO, one instance a line")
     args = parser.parse_args()
 
     try:

@@ -87,9 +87,9 @@ run_check() {
     fi
 }
 
-# damage NAME: writes a copy of the layout with one fault, keeping the section counts right
+# damage NAME [DEF]: writes a copy of the layout, or of DEF, with one fault, keeping the section counts right
 damage() {
-    python3 - "$layout" "$work/$1.def" "$1" <<'PYTHON'
+    python3 - "${2:-$layout}" "$work/$1.def" "$1" <<'PYTHON'
 import re
 import sys
 
@@ -131,6 +131,37 @@ def remove_cells(doomed):
     rebuild("NETS", nets)
 
 
+def signal_net(nets):
+    return next(i for i, item in enumerate(nets) if not item_name(item).startswith("spare_")
+                and not re.search(r"\+ USE (POWER|GROUND)", item))
+
+
+def add_pins(item, pins):
+    name = item_name(item)
+    return item.replace(f"- {name} ", f"- {name} {' '.join(f'( {cell} {pin} )' for cell, pin in pins)} ", 1)
+
+
+def connect_spares(unloaded):
+    # An inverter, the flop and a NAND of the next group in a ring, the flop's clock, enable and scan input on a
+    # logic net. Unloaded moves the inverter's input to the logic net as well, so the NAND drives nothing.
+    global text
+    second_group = next(re.match(r"spare_\d+_\d+_", name).group(0) for name in spares
+                        if not name.startswith(first_group))
+    inverter, flop, nand = first_group + "INVx1_0", first_group + "SDFHx1_0", second_group + "NAND2xp5_0"
+    for cell, pin in [(inverter, "A"), (flop, "CLK"), (flop, "D"), (flop, "SE"), (flop, "SI"), (nand, "A"),
+                      (nand, "B")]:
+        text = re.sub(rf"\( {re.escape(cell)} {pin} \)\s*", "", text, count=1)
+    nets = statements("NETS")
+    index = signal_net(nets)
+    logic_pins = [(flop, "CLK"), (flop, "SE"), (flop, "SI")] + ([(inverter, "A")] if unloaded else [])
+    nets[index] = add_pins(nets[index], logic_pins)
+    ring = [[(inverter, "Y"), (flop, "D"), (nand, "A")], [(flop, "QN"), (nand, "B")],
+            [(nand, "Y")] + ([] if unloaded else [(inverter, "A")])]
+    nets += [add_pins(f"\n    - eco_used_{number} + USE SIGNAL ", pins) for number, pins in enumerate(ring)]
+    rebuild("NETS", nets)
+    print(inverter, flop, nand, sep="\n")
+
+
 spares = sorted({item_name(item) for item in statements("COMPONENTS") if item_name(item).startswith("spare_")})
 first_group = re.match(r"spare_\d+_\d+_", spares[0]).group(0)
 if fault == "groups_removed":
@@ -148,7 +179,7 @@ elif fault == "output_connected":
     name = item_name(nets[index])
     nets[index] = nets[index].replace(f"- {name} ", f"- {name} ( {first_group}BUFx2_0 Y ) ", 1)
     rebuild("NETS", nets)
-elif fault == "input_open":
+elif fault in ("input_open", "used_input_open"):
     text = text.replace(f"( {first_group}SDFHx1_0 SI ) ", "", 1)
 elif fault == "bad_name":
     text = text.replace(f"{first_group}INVx1_1 ", "spare_extra_INVx1 ")
@@ -156,6 +187,8 @@ elif fault == "unread_section":
     text = text.replace("\nCOMPONENTS ", "\nREGIONS 1 ;\n    - r0 ( 0 0 ) ( 1000 1000 ) ;\nEND REGIONS\nCOMPONENTS ", 1)
 elif fault == "unread_component":
     text = re.sub(r"(- logic\S* \S+ \+ |- _\S+ \S+ \+ )PLACED", r"\1PLACD", text, count=1)
+elif fault in ("used", "used_unloaded"):
+    connect_spares(fault == "used_unloaded")
 else:
     sys.exit(f"no damage {fault}")
 open(target, "w").write(text)
@@ -193,6 +226,44 @@ run_check unread_section "$work/unread_section.def" fail "cannot read section or
 
 damage unread_component
 run_check unread_component "$work/unread_component.def" fail "cannot read option PLACD"
+
+# USED SPARES
+# Three spares of two groups connected in a ring, named in used.txt, and lists or layouts that break the rules.
+damage used > "$work/used.txt"
+run_check used_clean "$work/used.def" pass "spares used: 3 of" --used "$work/used.txt"
+if [ -z "$SPARES_DEF" ]; then
+    # The flop of group 0_0 is used, so the nearest free flop from the west edge is that of group 1_0.
+    run_check used_spread "$work/used.def" pass "largest distance to a free SDFHx1: 63.61 um, at logic_0_0$" \
+        --used "$work/used.txt"
+    run_check used_left "$work/used.def" pass "spares left: 52 of 55, tie cells aside: INVx1 9, BUFx2 5" \
+        --used "$work/used.txt"
+else
+    echo "SKIP used_spread, used_left: their figures are those of the small layout"
+fi
+run_check used_list_missing "$work/used.def" fail "cannot read the list of used spares" --used "$work/absent.txt"
+
+sed -n 's/INVx1_0$/BUFx2_0/p' "$work/used.txt" | cat "$work/used.txt" - > "$work/used_tied.txt"
+run_check used_tied "$work/used.def" fail "input spare_[0-9_]*BUFx2_0/A of a used spare is still on the tie net" \
+    --used "$work/used_tied.txt"
+
+grep -v NAND2xp5 "$work/used.txt" > "$work/unlisted_connected.txt"
+run_check unlisted_connected "$work/used.def" fail "input spare_[0-9_]*NAND2xp5_0/A is on net eco_used_0, not on" \
+    --used "$work/unlisted_connected.txt"
+
+damage used_input_open "$work/used.def"
+run_check used_input_open "$work/used_input_open.def" fail "input spare_[0-9_]*SDFHx1_0/SI of a used spare is open" \
+    --used "$work/used.txt"
+
+damage used_unloaded > /dev/null
+run_check used_unloaded "$work/used_unloaded.def" fail \
+    "output spare_[0-9_]*NAND2xp5_0/Y of a used spare drives net eco_used_2, which has no load" --used "$work/used.txt"
+
+{ cat "$work/used.txt"; echo spare_unknown_INVx1_0; } > "$work/used_unknown.txt"
+run_check used_unknown "$work/used.def" fail "used spare spare_unknown_INVx1_0 is no spare cell of the DEF" \
+    --used "$work/used_unknown.txt"
+
+sed -n 's/INVx1_0$/TIELOx1_0/p' "$work/used.txt" | cat "$work/used.txt" - > "$work/used_tie.txt"
+run_check used_tie "$work/used.def" fail "used spare spare_[0-9_]*TIELOx1_0 is a tie cell" --used "$work/used_tie.txt"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
