@@ -88,7 +88,11 @@ step rev_pair_early signoff run signoff/nbldpc_rev2_pair.toml -j 8 --early build
 # configuration and placement from those views.
 step rev3_sources make rev3-sources
 step rev3_function signoff run signoff/nbldpc_rev3.toml -j 8 --only lock,design,bench --out build/signoff/rev3_function
+step rev3_lef_pins make rev3-check-lef-pins
+step rev3_pin_load make rev3-check-pin-load
 step rev3_pair_function signoff run signoff/nbldpc_rev3_pair.toml -j 8 --only lock,design --out build/signoff/rev3_pair_function
+step rev3_pair_place make rev3-pair-place
+step rev3_pair_early signoff run signoff/nbldpc_rev3_pair.toml -j 8 --early build/nbldpc_rev3/pair/place/placed.def --out build/signoff/rev3_pair_early
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

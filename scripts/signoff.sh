@@ -48,12 +48,13 @@ step rev_flat_timing make rev-flat-timing
 step rev_insertion make rev-check-insertion
 
 # REVISION 3: a metal-only ECO on revision 2's database with revision 2's spare cells, timed on revision 2's sign-off
-# parasitics, so it comes after revision 2's sign-off. Its DRC is drawn on two more sets of windows. Its spare check
-# lets the spares that the ECO's summary lists be connected, and gives the spread of those left.
+# parasitics, so it comes after revision 2's sign-off. Its DRC is drawn on two more sets of windows, whose reports
+# stay out of build/signoff: the pair's levels check takes a run there on the same GDS, and fails on a partial one.
+# Its spare check lets the spares that the ECO's summary lists be connected, and gives the spread of those left.
 step rev3_flow make rev3-gds
 step rev3_signoff signoff run signoff/nbldpc_rev3.toml -j "$cores" --out build/signoff/nbldpc_rev3
-step rev3_drc_2 signoff run signoff/nbldpc_rev3.toml -j "$cores" --only drc --seed 2 --out build/signoff/rev3_drc_2
-step rev3_drc_3 signoff run signoff/nbldpc_rev3.toml -j "$cores" --only drc --seed 3 --out build/signoff/rev3_drc_3
+step rev3_drc_2 signoff run signoff/nbldpc_rev3.toml -j "$cores" --only drc --seed 2 --out build/drc_draws/rev3_seed_2
+step rev3_drc_3 signoff run signoff/nbldpc_rev3.toml -j "$cores" --only drc --seed 3 --out build/drc_draws/rev3_seed_3
 step rev3_clock_report make rev3-clock-report
 step rev3_vt_share python3 scripts/vt_share.py build/nbldpc_rev3/finish/final.def
 step rev3_scan_flush make rev3-scan-flush
