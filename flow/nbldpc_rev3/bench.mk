@@ -82,16 +82,18 @@ $(REV3_FAULT_TARGETS): rev3-fault-%: $(REV3_DIR)/sources/done $(REV3_CASE_FILES)
 	head -1 $$folder/verdict.txt
 
 # GATE LEVEL
-# The revision's routed netlist with the cell models, script and options of the weight bench's gate-level rule
+# The revision's routed netlist with the script and options of the weight bench's gate-level rule
 # (flow/nbldpc_rev2_weight), from a random start state. A missing netlist fails the target rather than starting
-# the revision's flow.
+# the revision's flow. The kit's flop models race in this simulator, because their state is held in a UDP that
+# is updated by blocking assignments, so the sequential cells and clock gates come from gate_models.py beside
+# this file. With the kit's models the revision's synthesized netlist failed every run on its first north word.
 REV3_GATE_NETLIST ?= $(REV3_DIR)/finish/final.v
-REV3_GATE_DIR = $(REV3_DIR)/bench_gate
+REV3_GATE_DIR ?= $(REV3_DIR)/bench_gate
 rev3-bench-gate: $(REV3_DIR)/sources/done $(REV3_CASE_FILES)
 	@test -f $(REV3_GATE_NETLIST) || { echo "FAIL rev3-bench-gate: no netlist at $(REV3_GATE_NETLIST)"; exit 1; }
 	rm -rf $(REV3_GATE_DIR)
 	mkdir -p $(REV3_GATE_DIR)/models
-	$(PYTHON) flow/nbldpc_rev2_weight/gate_models.py $(REV3_GATE_NETLIST) $(REV3_GATE_DIR)/models \
+	$(PYTHON) flow/nbldpc_rev3/gate_models.py $(REV3_GATE_NETLIST) $(REV3_GATE_DIR)/models \
 	    > $(REV3_GATE_DIR)/models.f
 	THREADS=$(REV3_BENCH_THREADS) RUN_TIMEOUT=3600 BUILD_OPTIONS="$(WEIGHT_GATE_BUILD_OPTIONS)" \
 	    RUN_OPTIONS="$(WEIGHT_GATE_RUN_OPTIONS)" bash flow/nbldpc_rev2_weight/run_bench.sh $(REV3_GATE_DIR) \
