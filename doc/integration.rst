@@ -90,6 +90,53 @@ added to the tree until the check's exceptions named them, and ``record``,
 which had no recorded figures of the revision yet. Its pair stays open on
 the same two ``tool:`` rows as the other pairs.
 
+Revision 3
+==========
+
+The revision ``nbldpc_rev3`` is revision 2 with the near-miss interrupt
+(specification, section Revision 3), made as a metal-only ECO on revision
+2's released layout with revision 2's spare cells. Four sets can be
+ordered:
+
+==============================  ================  ================  ================  ================
+                                ``nbldpc`` (1.0)  ``nbldpc_g1200``  ``nbldpc_rev2``   ``nbldpc_rev3``
+                                                  (1.1)             (1.2)
+==============================  ================  ================  ================  ================
+``core_clk``                    1.0625 GHz        1.2 GHz           1.0625 GHz        1.0625 GHz
+``ID[15:8]``                    0x01              0x01              0x02              0x03
+``LAST[24:16]``                 0                 0                 syndrome weight   syndrome weight
+near-miss interrupt             --                --                --                ``CONFIG[19:16]``,
+                                                                                      ``IRQ_STATUS[3]``,
+                                                                                      ``IRQ_ENABLE[3]``
+setup at SS, hold at FF         +45.6, +12.6 ps   +8.3, +13.0 ps    +45.65, +6.93 ps  +45.65, +6.78 ps
+power at the workload (TT)      84.9 mW           94.1 mW           84.97 mW          84.99 mW
+==============================  ================  ================  ================  ================
+
+The revision's figures are from run r22. Order ``nbldpc_rev3`` where the
+firmware uses the near-miss interrupt; it also reports the syndrome weight
+as revision 2 does. Firmware tells it from revision 2 by ``ID[15:8]``,
+which reads 0x03. The threshold resets to 0, and a threshold of 0 never sets
+``IRQ_STATUS[3]``, so firmware written for revision 2 sees revision 2's
+behaviour: ``CONFIG[19:16]``, ``IRQ_STATUS[3]`` and ``IRQ_ENABLE[3]`` read
+0 until written, and ``irq`` is raised only by bits 0 to 2.
+
+The revision has revision 2's cell name ``nbldpc``, signal pins, pin order,
+outline and supply pins, so it drops into the same strip as any other set.
+Its masks differ from revision 2's on M1 to M7 and V1 to V6, where the new
+wires run, and are revision 2's on V7, M8, V8 and M9, which hold the supply
+grid. Its base layers (every layer below M1) are revision 2's, so a chip
+built with revision 2 can take the revision by new metal masks alone.
+``ahb_hwdata[19:16]``, unread in revision 2, now drive one spare buffer
+each, and the revision's Liberty views give their pin capacitance.
+
+The revision's set is built by ``make handoff`` into
+``build/nbldpc_rev3/handoff/`` (``make rev3-handoff`` builds it alone) from
+the revision's database and sign-off parasitics, with the same files as the
+block's set. Its LEF and Liberty files are committed in
+``views/nbldpc_rev3/``. The revision is signed off (SIGNOFF PASS with the
+``[frozen]`` check against revision 2's layout, run r22), and its pair stays
+open on the same two ``tool:`` rows as the other pairs.
+
 Hand-off
 ========
 

@@ -9,7 +9,7 @@ hold is the worst hold slack. A dash means the stage was not reached. Runs
 r15 and r16 and the grade's rows of r17 and r19 are of the 1.2 GHz grade, with
 ``core_clk`` at 833 ps; the others are at 941 ps. Runs r18 and the
 revision's row of r19 are of revision 2, whose cells include 528 spares; r21
-is of revision 3, which uses 72 of them.
+and r22 are of revision 3, which uses 72 and 63 of them.
 
 =====  ====================================  ==========  =======  =======  ======  ========  =====  =========
 run    what                                  stage       WNS ps   TNS ps   hold    overflow  DRC    cells
@@ -44,6 +44,9 @@ r19    release 1.2, grade at 833 ps          sign-off    +8.3     0        +13.0
 r19    release 1.2, revision 2               sign-off    +45.7    0        +6.9    0         0      54,275
 r20    revision 2's weight cases             bench       --       --       --      --        --     --
 r21    revision 3, metal-only ECO on spares  sign-off    +45.6    0        +2.5    0         0      54,275
+r22    revision 3, flops on tree leaves      sign-off    +45.6    0        +6.8    0         0      54,275
+r22    revision 3's views, pair, exit        sign-off    --       --       --      0         0      --
+       checks
 =====  ====================================  ==========  =======  =======  ======  ========  =====  =========
 
 Records:
@@ -86,3 +89,5 @@ Records:
 * ``r21_rev3_eco.rst`` (revision 3 by a metal-only ECO on the spare cells,
   its routing of the changed nets alone, and its first sign-off, which fails
   on slew)
+* ``r22_rev3_signoff.rst`` (revision 3's flops on leaves of the fabric
+  clock tree, its sign-off, views, pair and exit checks)

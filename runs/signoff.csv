@@ -83,3 +83,31 @@ nbldpc_rev2_pair,setup_slack_ns,-0.165783
 nbldpc_rev2_pair,synth_cells,2
 nbldpc_rev2_pair,timed_endpoints,948
 nbldpc_rev2_pair,wire_length_um,5212.98
+nbldpc_rev3,bench_frame_cycles,2454
+nbldpc_rev3,bench_iteration_cycles,1152
+nbldpc_rev3,cell_area_um2,7067.84
+nbldpc_rev3,core_area_um2,25133.7
+nbldpc_rev3,die_area_um2,25938.9
+nbldpc_rev3,excepted_endpoints,750
+nbldpc_rev3,exceptions,11
+nbldpc_rev3,hold_slack_ns,0.006782
+nbldpc_rev3,max_delays_ns,13.441
+nbldpc_rev3,period_ns,0.941
+nbldpc_rev3,power_mw,84.9897
+nbldpc_rev3,setup_slack_ns,0.045647
+nbldpc_rev3,synth_cells,45450
+nbldpc_rev3,timed_endpoints,27041
+nbldpc_rev3,wire_length_um,446012
+nbldpc_rev3_pair,cell_area_um2,52.663
+nbldpc_rev3_pair,core_area_um2,55641.9
+nbldpc_rev3_pair,die_area_um2,57104.6
+nbldpc_rev3_pair,excepted_endpoints,2
+nbldpc_rev3_pair,exceptions,7
+nbldpc_rev3_pair,hold_slack_ns,-0.217743
+nbldpc_rev3_pair,max_delays_ns,0.941
+nbldpc_rev3_pair,period_ns,0.941
+nbldpc_rev3_pair,power_mw,170.069
+nbldpc_rev3_pair,setup_slack_ns,-0.172717
+nbldpc_rev3_pair,synth_cells,2
+nbldpc_rev3_pair,timed_endpoints,964
+nbldpc_rev3_pair,wire_length_um,5217.38

@@ -32,10 +32,12 @@ the M9 supply straps of releases 1.0 and 1.1 stand closer than the
 technology LEF asks (run r18).
 
 Revision 3 `nbldpc_rev3`, which adds a near-miss interrupt by a metal-only
-ECO on revision 2's spare cells, is built to GDS but not signed off: its
-sign-off fails on the slew of some new wires (run r21, below). Revision 2's
-syndrome weight now also passes 26 new frames of chosen weight, in RTL and
-at gate level (run r20).
+ECO on revision 2's spare cells, passes its whole sign-off with revision 2's
+base layers and grid layers frozen (SIGNOFF PASS, run r22), and its pair
+ends OPEN on the same two `tool:` rows. It is not released: release 1.3's
+rebuild of every design from a clean checkout has not been run. Revision
+2's syndrome weight now also passes 26 new frames of chosen weight, in RTL
+and at gate level (run r20).
 
 ## Targets and results
 
@@ -138,7 +140,7 @@ join, and the ten memories in grey.
 | flat timing | within 10 ps of the views, setup and hold met at SS and FF | every east-west path met, setup by 343.9 ps, hold by 125.4 ps or more; largest difference 0.6 ps (`make rev-flat-timing`) | r18 |
 | pair | signed off | SIGNOFF OPEN on the same two `tool:` rows as the other pairs: -166 ps on 218 of 286 outputs at SS; 118 of 188 hold endpoints by up to 215 ps; 170.0 mW for both copies | r18, r19 |
 
-## Revision 3 `nbldpc_rev3` (not signed off)
+## Revision 3 `nbldpc_rev3`
 
 Revision 2 with a near-miss interrupt: `CONFIG[19:16]` holds a threshold (0
 to 15, reset 0), and `IRQ_STATUS[3]` is set by a frame that did not converge
@@ -146,40 +148,44 @@ with a syndrome weight of 1 to the threshold, enabled into `irq` by
 `IRQ_ENABLE[3]`; `ID[15:8]` reads 0x03 (`doc/plan.rst` and
 `doc/interface.rst`, sections Revision 3). A threshold of 0 never sets the
 bit, so the reset value keeps revision 2's behaviour. `make rev3-gds` makes
-it by a metal-only ECO on revision 2's routed database: 72 of revision 2's
+it by a metal-only ECO on revision 2's routed database: 63 of revision 2's
 spare cells are connected into the change, no cell is added, removed, moved
-or resized, and only the 137 changed nets are routed while every other wire
+or resized, and only the 114 changed nets are routed while every other wire
 stays as released. The RTL and testbench changes are patches in
 `eco/nbldpc_rev3/` on top of revision 2's. Figures come from the layout of
-commit `3d3aa2d` and its first sign-off (run r21). Slack, power and drop are
+commit `d3b35fa` and its sign-off (run r22). Slack, power and drop are
 estimates, as above.
 
 ![revision 3's spares](doc/layout_rev3.png)
 
-The picture is drawn from the first layout's final DEF by
-`make rev3-layout-image` (cell outlines only): the 72 spare cells that the
-change uses in blue, the 456 left in red, the memories in grey.
+The picture is drawn from the final DEF by `make rev3-layout-image` (cell
+outlines only): the 63 spare cells that the change uses in blue, the 465
+left in red (tie cells included), the memories in grey.
 
 | target | for the revision | measured | run |
 |---|---|---|---|
-| function | the near-miss event, `CONFIG[19:16]` and `ID` 0x03, all else as revision 2 | the patched testbench checks them against the model after every frame, 12 of 12 sign-off runs (the near-miss runs as phases of `registers`); `equiv` and `rtl` prove the netlist against the patched RTL; 16 hand-made faults each caught (`make rev3-faults`) | r21 |
-| frozen | base layers, ports, pins, pin order, outline, placement and clock tree of revision 2, and every layer the change does not need | 0 changes; 0 cells added, removed, resized or moved; 137 nets rerouted; V7, M8, V8 and M9 kept, M1 to M7 and V1 to V6 changed | r21 |
-| core clock | 941 ps at SS, both modes | +45.6 ps setup (SS), +2.5 ps hold (FF) | r21 |
-| slew | the block's limits | **open**: 90.2 ps clock slew at TT on the five spare flops of the control register (limit 60 ps); 24 pins over 0.32 ns at SS on three new nets | r21 |
-| spare cells | change on spares only | 72 used (6 flops, 15 buffers, 13 inverters, 10 NAND2, 10 NOR2, 7 AO22, 7 AOI21, 4 OAI21) in 15 groups, 412 of 484 left | r21 |
-| longest new wire | -- | 134.5 um, the control register's gated clock | r21 |
-| insertion delay, skew | 350 ps, 80 ps at SS | `core_clk` 255.2 ps, 29.9 ps; `fab_clk` 161.2 ps, 53.3 ps (revision 2: 110.3 ps, 3.9 ps), on a copy of the layout | r21 |
-| scan, reset | every chain at its new length; four-state reset | 8 chains shift, the fabric chain at 114 flops; `reset-x` 3 passed, on a copy of the layout | r21 |
-| SLVT share | at most 28% | 0% | r21 |
-| static IR drop | 2% with the locked macro estimates | 1.61% VDD, 1.655% VSS | r21 |
-| DRC | clean on three window draws | clean: default, `--seed 2`, `--seed 3` | r21 |
-| power | -- | 84.99 mW at the workload | r21 |
+| sign-off | SIGNOFF PASS with `[frozen]` | PASS, 29 checks | r22 |
+| function | the near-miss event, `CONFIG[19:16]` and `ID` 0x03, all else as revision 2 | the patched testbench checks them against the model after every frame, 12 of 12 sign-off runs (the near-miss runs as phases of `registers`); `equiv` and `rtl` prove the netlist against the patched RTL; 16 hand-made faults each caught (`make rev3-faults`) | r21, r22 |
+| frozen | base layers, ports, pins, pin order, outline, placement and clock tree of revision 2, and every layer the change does not need | 0 changes but the six spare flops, now clock sinks; 0 cells added, removed, resized or moved; 114 nets rerouted; V7, M8, V8 and M9 kept, M1 to M7 and V1 to V6 changed | r22 |
+| core clock | 941 ps at SS, both modes | +45.6 ps setup (SS), +6.8 ps hold (FF) | r22 |
+| slew | the block's limits | 43.4 ps clock slew (limit 60 ps at TT); no pin over 0.32 ns at SS | r22 |
+| insertion delay, skew | 350 ps, 80 ps at SS | `core_clk` 257.6 ps, 29.9 ps; `fab_clk` 122.9 ps, 15.4 ps (revision 2: 110.3 ps, 3.9 ps) | r22 |
+| spare cells | change on spares only | 63 used (6 flops, 6 buffers, 13 inverters, 10 NAND2, 10 NOR2, 7 AO22, 7 AOI21, 4 OAI21) in groups 5_0 to 7_1 and 6_2, 421 of 484 left; a free spare of each kind within 52.1 um of every logic cell (`make rev3-check-spares`) | r22 |
+| longest new wire | -- | 132.4 um, the fabric chain's scan enable to the six flops | r22 |
+| scan, reset | every chain at its new length; four-state reset | 8 chains shift, the fabric chain at 114 flops; `reset-x` 3 passed | r22 |
+| SLVT share | at most 28% | 0% | r22 |
+| static IR drop | 2% with the locked macro estimates | 1.655% on the worst rail | r22 |
+| DRC | clean on three window draws | clean: default, `--seed 2`, `--seed 3` | r22 |
+| power | -- | 84.99 mW at the workload | r22 |
+| views, pair | LEF and Liberty at SS, TT and FF; the pair signed off; flat timing within 10 ps | views in `views/nbldpc_rev3/`; the pair OPEN on the two `tool:` rows only (-173 ps at `dec0_idle` at SS, hold misses of up to 218 ps from the pair inputs); flat timing of the 136 east-west paths met at SS and FF in both modes, within 0.6 ps of the views; `check-lef-pins`, `check-insertion` and `check-pin-load` pass | r22 |
 
-A second edit that clocks the five flops through three spare buffers
-removes both slew misses but puts `fab_clk`'s skew at 103.1 ps against
-80 ps, and is not kept (run r21). The views, pair and flat timing were run
-once on a copy of the first layout to prove their rules; the views are not
-committed and the pair is not signed off, and the revision is not released.
+The threshold and the enable sit behind the control register's clock gate
+in the RTL. In the layout their five spare flops hang on leaves of the
+`fab_clk` tree, as the status flop does, and their D logic holds the value
+between writes: the gate could not drive them within both the clock slew
+and the skew limits (run r21's two layouts, 90.2 ps of slew at TT directly,
+103.1 ps of skew through spare buffers; run r22). `equiv` and `rtl` prove
+the netlist against the RTL.
 
 ## What is closed and what is open
 
@@ -238,17 +244,18 @@ Closed:
   gate level (`make rev2-weight-bench`, `make rev2-weight-gate`, run r20),
   so they found no fault of release 1.2
 * revision 3's specification, review rows N1 to N16, RTL and testbench
-  patches (`eco/nbldpc_rev3/`), the hand-made faults, and its layout to GDS
-  with the `[frozen]` check passing (run r21)
+  patches (`eco/nbldpc_rev3/`), the hand-made faults (run r21), and its
+  layout, signed off with the `[frozen]` check (SIGNOFF PASS, run r22); its
+  clock report, DRC on three draws, scan flush, reset simulation, spare
+  check, views (`views/nbldpc_rev3/`), pair, flat timing and exit checks,
+  and its patched bench on the routed netlist, 15 of 15 runs (`make
+  rev3-bench-gate`, run r22)
 
-Open (each `tool:` row, the outline and revision 3's misses are listed in
-`signoff/pending`):
+Open (each `tool:` row and the outline are listed in `signoff/pending`):
 
-* revision 3's slew on new wires (clock pins of five spare flops, 90.2 ps
-  at TT against 60 ps; 24 pins over 0.32 ns at SS) and its recorded
-  figures, so its sign-off fails; then its clock report, scan flush, reset
-  simulation, views, pair, flat timing, exit checks, hand-off and release
-  1.3
+* release 1.3: `make signoff` on a clean checkout of the release commit,
+  which rebuilds every released design, revision 3 and every pair, and the
+  release bars on each configuration, are not run
 
 * the pair's port budgets and the hold of its inputs, which the sign-off
   counts from the pair's clock port (`tool:`), for the pair of each grade
@@ -333,9 +340,19 @@ Known weaknesses:
   reset (review row N10).
 * Revision 3: the ECO left revision 2's AND of `ID[8]` without a load,
   because `ID[8]` goes back to release 1.0's read term and no cell may be
-  removed. Nine spare buffers repair hold estimated within 10 ps, seven of
-  them on released registers of the control register, because the five new
-  sinks make that gate's clock about 17 ps later at FF.
+  removed.
+* Revision 3: the threshold's and the enable's flops are clocked from tree
+  leaves in the layout but behind the control register's clock gate in the
+  RTL, so the layout's structure differs from the RTL's there; `equiv` and
+  `rtl` prove the two equal at every edge.
+* The kit's flop and clock-gate models keep their state in primitives that
+  the simulator turns into blocking assignments, so two flops in series on
+  one clock can race: with them, revision 3's synthesized netlist failed
+  every gate-level run. `make rev3-bench-gate` builds its sequential cells
+  from their Liberty functions instead (run r22). Revision 2's gate-level
+  weight bench and the scan flush of every design still use the kit's
+  models, so their passes rest on the simulator's ordering; they were not
+  run again with other models.
 * Revision 3: the routing stage accepts overlaps and dead ends where new
   branches meet old metal in the router's wiring check, and rests on the
   sign-off's routing and LVS checks, which pass, for the connections.
@@ -562,8 +579,11 @@ Other targets:
 | `make cases-rev2-weight`, `rev2-weight-bench`, `rev2-weight-gate` | revision 2's weight frames, and revision 2 as released run on them in RTL and on its routed netlist |
 | `make rev3-sources`, `rev3-synth`, `rev3-eco`, `rev3-route`, `rev3-finish`, `rev3-gds` | revision 3: the patched copies, the patched RTL's synthesis, the spare-cell edit, the routing of the changed nets, its finish and GDS, under `build/nbldpc_rev3/` |
 | `make rev3-bench`, `rev3-faults`, `rev3-bench-gate` | revision 3's patched testbench, its hand-made faults, and the bench on its routed netlist |
+| `make rev3-views`, `rev3-release-views`, `rev3-handoff` | revision 3's views, their copy into `views/nbldpc_rev3/`, its hand-off set |
+| `make rev3-pair`, `rev3-flat-timing`, `rev3-clock-report`, `rev3-check-spares` | revision 3's pair, its flat timing, its clock report, the spares used and the spread of those left |
+| `make rev3-check-lef-pins`, `rev3-check-pin-load`, `rev3-check-insertion`, `rev3-scan-flush`, `rev3-reset-x` | exit checks on revision 3's views, its scan flush and four-state reset |
 | `make check-released-stamps` | every released stage's input stamp under each design's make, against `signoff/released_stamps.txt` |
-| `make handoff` | the hand-off sets of all three designs, into `build/nbldpc/handoff/`, `build/nbldpc_g1200/handoff/` and `build/nbldpc_rev2/handoff/` |
+| `make handoff` | the hand-off sets of all four designs, into `build/nbldpc/handoff/`, `build/nbldpc_g1200/handoff/`, `build/nbldpc_rev2/handoff/` and `build/nbldpc_rev3/handoff/` |
 | `make check-lef-pins`, `make check-pin-load`, `make check-insertion` | exit checks on the views |
 | `make pin-order` | the pin-order file alone |
 | `make -f flow/trial/trial.mk outline-trial-...` | the outline trials of r10 and r11 |
