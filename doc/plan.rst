@@ -815,7 +815,7 @@ and is stitched into the fabric scan chain in metal, which grows from 108 to
 Its output drives ``CONFIG[4:0]`` and ``IRQ_ENABLE[2:0]`` within 2 um of it,
 and the nearest five spare flops stand 4 to 54 um away. Wired to the gate
 directly, they saw 90 ps of clock slew at TT against the limit of 60 ps;
-behind spare buffers, which are the weakest clock drivers at hand, they were
+behind spare buffers (BUFx2, far weaker than the tree's BUFx12f), they were
 clocked 103 ps after the earliest register of the ``fab_clk`` tree at SS,
 against the skew limit of 80 ps. Any hold repair uses spare buffers
 and inverters only. A long new wire that breaks an antenna rule is mended by

@@ -351,8 +351,9 @@ Known weaknesses:
   every gate-level run. `make rev3-bench-gate` builds its sequential cells
   from their Liberty functions instead (run r22). Revision 2's gate-level
   weight bench and the scan flush of every design still use the kit's
-  models, so their passes rest on the simulator's ordering; they were not
-  run again with other models.
+  models. A race there shows as a failure (a chain one flop short, a word
+  off by a cycle), so their passes stand, but another netlist can fail
+  them for this reason alone; they were not run with other models.
 * Revision 3: the routing stage accepts overlaps and dead ends where new
   branches meet old metal in the router's wiring check, and rests on the
   sign-off's routing and LVS checks, which pass, for the connections.
