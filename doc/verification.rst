@@ -400,3 +400,87 @@ Weaknesses of the revision's verification
 * No make target runs the revision's testbench outside the sign-off.
   ``signoff run signoff/nbldpc_rev2.toml --only bench`` does, and the landing
   gate runs it with the lock and design checks.
+
+Revision 3
+==========
+
+The testbench of revision 3 is revision 2's with ``eco/nbldpc_rev3/tb.patch``
+applied on top (``make rev3-sources``). Its model of the register block
+takes the near-miss event from the model's weight and outcome of each frame,
+and the patch adds these checks:
+
+* ``CONFIG[19:16]``, ``IRQ_STATUS[3]``, ``IRQ_ENABLE[3]``, ``irq`` and
+  ``ID[15:8]`` (0x03) are compared with the model after every frame of
+  every run, and at every register check.
+* Three phases of the ``registers`` run exercise the event, each from a
+  reset: ``near_miss`` (thresholds 0, 1, 2, 7 and 15, with
+  weights under, at and over each, converged frames and ``max_iterations``
+  0), ``near_miss_collide`` (the event and its clearing write in the same
+  cycle, the enable into ``irq``) and ``near_miss_resets`` (fabric and core
+  resets with the bit set and clear, reads while the snapshot is stale).
+  The sign-off therefore keeps its twelve runs, and ``make rev3-bench`` also
+  runs the three phases alone.
+
+Hand-made faults
+----------------
+
+``make rev3-faults`` applies each patch of ``eco/nbldpc_rev3/faults/`` to a
+copy of the patched RTL and runs the twelve sign-off runs on it. Every fault
+is caught (run r21):
+
+==========================  ==================================================
+fault                       runs that fail
+==========================  ==================================================
+``threshold_plus_one``      ``registers`` (``near_miss``)
+``compare_strict``          ``core_reset``, ``registers`` (``near_miss``)
+``converged_not_excluded``  ``core_reset``, ``registers`` (``near_miss``),
+                            ``link``
+``enable_ignored``          ``core_reset``, ``fab_reset``, ``registers``
+                            (``near_miss_collide``)
+``clear_lost``              ``registers`` (``near_miss``)
+``clear_any_write``         ``core_reset``, ``registers``
+                            (``near_miss_collide``)
+``clear_before_event``      ``registers`` (``near_miss_collide``)
+``threshold_zero_fires``    all twelve
+``threshold_bypass``        ``registers`` (``near_miss_collide``)
+``threshold_not_reset``     ``fab_reset``, ``registers``
+                            (``near_miss_resets``), ``link``
+``weight_high_ignored``     ``registers`` (``near_miss``), ``link``
+``iterations_required``     ``registers`` (``near_miss``)
+``judged_on_last_change``   ``registers`` (``near_miss``)
+``judged_registered``       ``registers`` (``near_miss_collide``)
+``snapshot_late``           ``core_reset``, ``fab_reset``, ``registers``
+                            (``near_miss``)
+``status_link_reset``       ``core_reset``, ``registers``
+                            (``near_miss_resets``)
+==========================  ==================================================
+
+Results
+-------
+
+==========================================  ==================================
+check                                       result
+==========================================  ==================================
+patched testbench on the patched RTL        12 of 12 sign-off runs, and the
+                                            three phases alone (run r21)
+sign-off bench, gate-level simulation,      16 of 16, 24 of 24, pass against
+equivalence and RTL checks                  the patched RTL (run r22)
+patched testbench on the routed netlist     15 of 15 with cell models from
+(``make rev3-bench-gate``)                  Liberty; a netlist with one spare
+                                            input moved fails 5 (run r22)
+``reset-x`` on the patched RTL              3 passed (run r22)
+``rev3-scan-flush`` on the final netlist    all eight chains, the fabric chain
+                                            at 114 flops with the six spare
+                                            flops of the change (run r22)
+==========================================  ==================================
+
+Weaknesses of the revision's verification
+-----------------------------------------
+
+* Dropping only one of the two terms that exclude a converged frame cannot
+  be seen at the ports, since a converged frame always has weight 0 (design
+  review N3).
+* Seven faults are caught only inside the ``registers`` run, where a first
+  failure hides the phases after it.
+* The fabric resets drive random write data, and none holds
+  ``ahb_hwdata`` at all ones through the reset (design review N10).
