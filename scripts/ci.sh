@@ -1,12 +1,11 @@
 #!/usr/bin/env bash
 # Runs each check of the landing gate, logs it under build/ci/, and ends with a count.
+# The checks run in lanes side by side. Each lane runs its steps in order, where one needs another's output or the
+# two write one folder; lanes share no build folder. A lane that stops before its end counts as a failed step.
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-
-passed=0
-failed=0
-failures=()
+rm -rf build/ci/status build/ci/lanes
+mkdir -p build/ci/status build/ci/lanes
 
 step() {
   local name=$1
@@ -14,86 +13,143 @@ step() {
   local start=$SECONDS
   echo "=== $name: $*"
   if "$@" >"build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo passed >"build/ci/status/$name"
     echo "--- $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo failed >"build/ci/status/$name"
     echo "--- $name FAILED in $((SECONDS - start)) s; last lines:"
     tail -n 40 "build/ci/$name.log"
   fi
   grep -E "^(SIGNOFF|LOCK|FIGURE|LATENCY|PASS|FAIL|slvt_share_pct|[0-9]+ passed)" "build/ci/$name.log" | tail -n 20 || true
 }
 
+# lane NAME FUNCTION: runs the function's steps in the background, its output kept for the end
+lanes=()
+lane() {
+  lanes+=("$1")
+  ( "$2" && echo done >"build/ci/lanes/$1.done" ) >"build/ci/lanes/$1.out" 2>&1 &
+}
+
 # QUICK CHECKS
 step lock signoff lock
-step model make model-test
-step cases make check-cases
-step cases_check_fails bash tests/test_check_cases.sh
-step unit make unit
-step reset_x make reset-x
-step reset_x_fails bash tests/test_reset_x.sh
 
-# HAND-OFF, FROM THE COMMITTED VIEWS
-step lef_pins make check-lef-pins
-step pin_load make check-pin-load
+model_lane() {
+  step model make model-test
+  step cases make check-cases
+  step cases_check_fails bash tests/test_check_cases.sh
+}
+
+simulation_lane() {
+  step unit make unit
+  step reset_x make reset-x
+  step reset_x_fails bash tests/test_reset_x.sh
+  step latency make latency
+}
 
 # FUNCTION
-step function make signoff-function
+function_lane() {
+  step function make signoff-function
+}
 
-# FLOW THROUGH PLACEMENT
-step place make place
-step equivalence make equivalence
-step early make signoff-early
-step floorplan make check-floorplan
-step floorplan_check_fails bash tests/test_check_floorplan.sh
-step macro_access make check-macro-access
-step macro_access_fails bash tests/test_check_macro_access.sh
-step vt_share make vt-share
-step latency make latency
-step scan_flush make scan-flush
-step scan_flush_fails bash tests/test_scan_flush.sh
+# FLOW THROUGH PLACEMENT, then the early sign-off beside the own checks of the placed layout. The early sign-off is
+# the command of make signoff-early, called without make, since two makes at once would both write the stages'
+# stamps.
+block_lane() {
+  step place make place
+  step early signoff run signoff/nbldpc.toml -j 8 --early build/nbldpc/place/placed.def --out build/signoff/early &
+  step equivalence make equivalence
+  step floorplan make check-floorplan
+  step floorplan_check_fails bash tests/test_check_floorplan.sh
+  step macro_access make check-macro-access
+  step macro_access_fails bash tests/test_check_macro_access.sh
+  step vt_share make vt-share
+  step scan_flush make scan-flush
+  step scan_flush_fails bash tests/test_scan_flush.sh
+  wait
+}
 
-# PAIR, FROM THE COMMITTED VIEWS
-step pair_function signoff run signoff/nbldpc_pair.toml -j 8 --only lock,design,bench --out build/signoff/pair_function
-step pair_place make pair-place
-step pair_early signoff run signoff/nbldpc_pair.toml -j 8 --early build/nbldpc_pair/place/placed.def --out build/signoff/pair_early
+# HAND-OFF AND PAIR, FROM THE COMMITTED VIEWS
+pair_lane() {
+  step lef_pins make check-lef-pins
+  step pin_load make check-pin-load
+  step pair_function signoff run signoff/nbldpc_pair.toml -j 8 --only lock,design,bench --out build/signoff/pair_function
+  step pair_place make pair-place
+  step pair_early signoff run signoff/nbldpc_pair.toml -j 8 --early build/nbldpc_pair/place/placed.def --out build/signoff/pair_early
+}
 
 # 1.2 GHZ GRADE, FROM ITS COMMITTED VIEWS
 # The grade's ECO starts from the block's routed database and its sign-off parasitics, which take longer than the
 # gate allows; make signoff runs it. Here: its configurations, the exit checks on its views, and its pair's placement.
-step grade_function signoff run signoff/nbldpc_g1200.toml -j 8 --only lock,design --out build/signoff/grade_function
-step grade_lef_pins make grade-check-lef-pins
-step grade_pin_load make grade-check-pin-load
-step grade_pair_function signoff run signoff/nbldpc_g1200_pair.toml -j 8 --only lock,design --out build/signoff/grade_pair_function
-step grade_pair_place make grade-pair-place
-step grade_pair_early signoff run signoff/nbldpc_g1200_pair.toml -j 8 --early build/nbldpc_g1200/pair/place/placed.def --out build/signoff/grade_pair_early
+grade_lane() {
+  step grade_function signoff run signoff/nbldpc_g1200.toml -j 8 --only lock,design --out build/signoff/grade_function
+  step grade_lef_pins make grade-check-lef-pins
+  step grade_pin_load make grade-check-pin-load
+  step grade_pair_function signoff run signoff/nbldpc_g1200_pair.toml -j 8 --only lock,design --out build/signoff/grade_pair_function
+  step grade_pair_place make grade-pair-place
+  step grade_pair_early signoff run signoff/nbldpc_g1200_pair.toml -j 8 --early build/nbldpc_g1200/pair/place/placed.def --out build/signoff/grade_pair_early
+}
 
 # REVISION 2, FROM ITS PATCHES
 # The revision's ECO starts from the block's routed database and its sign-off, as the grade's does; make signoff
 # runs it. Here: the patched copies, the configuration, the patched bench, the spare check's failing cases, the exit
 # checks on its committed views, and its pair's configuration and placement from those views.
-step rev_sources make rev-sources
-step rev_function signoff run signoff/nbldpc_rev2.toml -j 8 --only lock,design,bench --out build/signoff/rev2_function
-step spares_check_fails bash tests/test_check_spares.sh
-step rev_lef_pins make rev-check-lef-pins
-step rev_pin_load make rev-check-pin-load
-step rev_pair_function signoff run signoff/nbldpc_rev2_pair.toml -j 8 --only lock,design --out build/signoff/rev2_pair_function
-step rev_pair_place make rev-pair-place
-step rev_pair_early signoff run signoff/nbldpc_rev2_pair.toml -j 8 --early build/nbldpc_rev2/pair/place/placed.def --out build/signoff/rev2_pair_early
+revision_2_lane() {
+  step rev_sources make rev-sources
+  step rev_function signoff run signoff/nbldpc_rev2.toml -j 8 --only lock,design,bench --out build/signoff/rev2_function
+  step spares_check_fails bash tests/test_check_spares.sh
+  step rev_lef_pins make rev-check-lef-pins
+  step rev_pin_load make rev-check-pin-load
+  step rev_pair_function signoff run signoff/nbldpc_rev2_pair.toml -j 8 --only lock,design --out build/signoff/rev2_pair_function
+  step rev_pair_place make rev-pair-place
+  step rev_pair_early signoff run signoff/nbldpc_rev2_pair.toml -j 8 --early build/nbldpc_rev2/pair/place/placed.def --out build/signoff/rev2_pair_early
+}
 
 # REVISION 3, FROM ITS PATCHES
 # The revision's ECO starts from revision 2's routed database and sign-off, which make signoff builds. Here: the
 # patched copies, the configuration and the patched bench, the exit checks on its committed views, and its pair's
 # configuration and placement from those views.
-step rev3_sources make rev3-sources
-step rev3_function signoff run signoff/nbldpc_rev3.toml -j 8 --only lock,design,bench --out build/signoff/rev3_function
-step rev3_lef_pins make rev3-check-lef-pins
-step rev3_pin_load make rev3-check-pin-load
-step rev3_pair_function signoff run signoff/nbldpc_rev3_pair.toml -j 8 --only lock,design --out build/signoff/rev3_pair_function
-step rev3_pair_place make rev3-pair-place
-step rev3_pair_early signoff run signoff/nbldpc_rev3_pair.toml -j 8 --early build/nbldpc_rev3/pair/place/placed.def --out build/signoff/rev3_pair_early
+revision_3_lane() {
+  step rev3_sources make rev3-sources
+  step rev3_function signoff run signoff/nbldpc_rev3.toml -j 8 --only lock,design,bench --out build/signoff/rev3_function
+  step rev3_lef_pins make rev3-check-lef-pins
+  step rev3_pin_load make rev3-check-pin-load
+  step rev3_pair_function signoff run signoff/nbldpc_rev3_pair.toml -j 8 --only lock,design --out build/signoff/rev3_pair_function
+  step rev3_pair_place make rev3-pair-place
+  step rev3_pair_early signoff run signoff/nbldpc_rev3_pair.toml -j 8 --early build/nbldpc_rev3/pair/place/placed.def --out build/signoff/rev3_pair_early
+}
 
+# The longest lanes start first.
+lane function function_lane
+lane block block_lane
+lane simulation simulation_lane
+lane model model_lane
+lane pair pair_lane
+lane grade grade_lane
+lane revision_2 revision_2_lane
+lane revision_3 revision_3_lane
+wait
+
+passed=0
+failed=0
+failures=()
+for name in "${lanes[@]}"; do
+  echo "##### lane $name"
+  cat "build/ci/lanes/$name.out"
+  if [ ! -f "build/ci/lanes/$name.done" ]; then
+    failed=$((failed + 1))
+    failures+=("lane_$name")
+    echo "--- lane $name stopped before its end"
+  fi
+done
+for file in build/ci/status/*; do
+  if [ "$(cat "$file")" = passed ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$(basename "$file")")
+  fi
+done
+echo "wall time ${SECONDS} s"
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
