@@ -20,7 +20,7 @@ step() {
     echo "--- $name FAILED in $((SECONDS - start)) s; last lines:"
     tail -n 40 "build/ci/$name.log"
   fi
-  grep -E "^(SIGNOFF|LOCK|FIGURE|LATENCY|PASS|FAIL|slvt_share_pct|[0-9]+ passed)" "build/ci/$name.log" | tail -n 20 || true
+  grep -E "^(SIGNOFF|LOCK|FIGURE|LATENCY|PASS|FAIL|slvt_share_pct|[0-9]+ passed|[0-9]+ faults|[a-z_]+: caught)" "build/ci/$name.log" | tail -n 20 || true
 }
 
 # lane NAME FUNCTION: runs the function's steps in the background, its output kept for the end
@@ -91,10 +91,12 @@ grade_lane() {
 
 # REVISION 2, FROM ITS PATCHES
 # The revision's ECO starts from the block's routed database and its sign-off, as the grade's does; make signoff
-# runs it. Here: the patched copies, the configuration, the patched bench, the spare check's failing cases, the exit
-# checks on its committed views, and its pair's configuration and placement from those views.
+# runs it. Here: the patched copies, the configuration, the patched bench, the weight cases in RTL beside them, the
+# spare check's failing cases, the exit checks on its committed views, and its pair's configuration and placement
+# from those views.
 revision_2_lane() {
   step rev_sources make rev-sources
+  step rev2_weight_bench make rev2-weight-bench &
   step rev_function signoff run signoff/nbldpc_rev2.toml -j 8 --only lock,design,bench --out build/signoff/rev2_function
   step spares_check_fails bash tests/test_check_spares.sh
   step rev_lef_pins make rev-check-lef-pins
@@ -102,20 +104,26 @@ revision_2_lane() {
   step rev_pair_function signoff run signoff/nbldpc_rev2_pair.toml -j 8 --only lock,design --out build/signoff/rev2_pair_function
   step rev_pair_place make rev-pair-place
   step rev_pair_early signoff run signoff/nbldpc_rev2_pair.toml -j 8 --early build/nbldpc_rev2/pair/place/placed.def --out build/signoff/rev2_pair_early
+  wait
 }
 
 # REVISION 3, FROM ITS PATCHES
 # The revision's ECO starts from revision 2's routed database and sign-off, which make signoff builds. Here: the
 # patched copies, the configuration and the patched bench, the exit checks on its committed views, and its pair's
-# configuration and placement from those views.
+# configuration and placement from those views. Beside them, four of the change's sixteen hand-made faults must each
+# fail the patched bench: the compare off by one, the converged frame not excluded, the enable ignored and the
+# write-1 clear lost. The other twelve take longer than the gate allows (make rev3-faults runs all sixteen).
+rev3_faults="compare_strict converged_not_excluded enable_ignored clear_lost"
 revision_3_lane() {
   step rev3_sources make rev3-sources
+  step rev3_faults make -j 4 rev3-faults REV3_FAULTS="$rev3_faults" &
   step rev3_function signoff run signoff/nbldpc_rev3.toml -j 8 --only lock,design,bench --out build/signoff/rev3_function
   step rev3_lef_pins make rev3-check-lef-pins
   step rev3_pin_load make rev3-check-pin-load
   step rev3_pair_function signoff run signoff/nbldpc_rev3_pair.toml -j 8 --only lock,design --out build/signoff/rev3_pair_function
   step rev3_pair_place make rev3-pair-place
   step rev3_pair_early signoff run signoff/nbldpc_rev3_pair.toml -j 8 --early build/nbldpc_rev3/pair/place/placed.def --out build/signoff/rev3_pair_early
+  wait
 }
 
 # The longest lanes start first.

@@ -325,9 +325,9 @@ Known weaknesses:
   grade's database would then come out with its released hash was not
   tried. A change to one is not made in the others.
 * Revision 2: the sign-off's runs still give only the weights 0, 2, 24, 66
-  and 266. The 26 weight frames of run r20 run only in `make
-  rev2-weight-bench` and `make rev2-weight-gate`, outside the sign-off and
-  the landing gate; the gate-level run is two-state from one random start
+  and 266. The 26 weight frames of run r20 run outside the sign-off, in
+  RTL in the landing gate (`make rev2-weight-bench`) and at gate level only
+  in `make rev2-weight-gate`; the gate-level run is two-state from one random start
   state, with the cells' timing ignored, and after a restart or a drop
   `LAST` is compared once, about 150 core cycles later.
 * Revision 3: dropping only the `LAST[8]` term or only the nonzero term
@@ -549,11 +549,19 @@ early sign-off; for the 1.2 GHz grade, its lock and design checks, pin match
 and pin load on its committed views, and its pair's lock and design checks,
 placement and early sign-off; for revision 2, its patched sources, its
 lock, design and bench checks (the patched testbench on the patched RTL),
-and the spare check's failing case; for revision 3, its patched sources,
-its lock, design and bench checks, and its pair's lock and design checks.
-The grade's and the revisions' ECOs
+its weight frames in RTL (`make rev2-weight-bench`), the spare check's
+failing cases, the exit checks on its views, and its pair's lock and design
+checks, placement and early sign-off; for revision 3, the same on its own
+patches and views, and four of its sixteen hand-made faults, each of which
+must fail the patched bench (the compare off by one, the converged frame not
+excluded, the enable ignored, the write-1 clear lost; `make rev3-faults`
+runs all sixteen). The grade's and the revisions' ECOs
 need the block's routed database and sign-off, which take longer than the
-gate allows, and run in `make signoff`. It ends with a line `N passed, M failed`.
+gate allows, and run in `make signoff`. The checks run in eight lanes side
+by side (`scripts/ci.sh`): each lane runs its checks in order where one
+needs another's output or both write one folder, and a lane that stops
+before its end counts as a failed step. It ends with a line
+`N passed, M failed`.
 
 Other targets:
 
