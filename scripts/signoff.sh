@@ -51,7 +51,8 @@ step rev_insertion make rev-check-insertion
 # parasitics, so it comes after revision 2's sign-off. Its DRC is drawn on two more sets of windows, whose reports
 # stay out of build/signoff: the pair's levels check takes a run there on the same GDS, and fails on a partial one.
 # Its spare check lets the spares that the ECO's summary lists be connected, and gives the spread of those left.
-step rev3_flow make rev3-gds
+# The ECO reads no synthesis, but the sign-off reads the patched copies and their synthesis, so they are made here.
+step rev3_flow make rev3-gds rev3-synth
 step rev3_signoff signoff run signoff/nbldpc_rev3.toml -j "$cores" --out build/signoff/nbldpc_rev3
 step rev3_drc_2 signoff run signoff/nbldpc_rev3.toml -j "$cores" --only drc --seed 2 --out build/drc_draws/rev3_seed_2
 step rev3_drc_3 signoff run signoff/nbldpc_rev3.toml -j "$cores" --only drc --seed 3 --out build/drc_draws/rev3_seed_3
