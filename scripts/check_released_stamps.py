@@ -29,8 +29,9 @@ MAKE_OWN = ("MAKEFLAGS", "GNUMAKEFLAGS", "MAKEOVERRIDES")
 # sign-off outputs that carry the date of their run in a *DATE line
 DATED_INPUT = re.compile(r"^build/signoff/[^/]+/parasitics/[A-Za-z]+\.spef$")
 DATE_LINE = b"*DATE "
-# files of the block, the grade and revision 2 that own the stages' variables
-OWN_FILES = ("Makefile", "flow/flow.mk", "tools/tools.mk", "flow/nbldpc_g1200/grade.mk", "flow/nbldpc_rev2/rev2.mk")
+# files of the block, the grade and revisions 2 and 3 that own the stages' variables
+OWN_FILES = ("Makefile", "flow/flow.mk", "tools/tools.mk", "flow/nbldpc_g1200/grade.mk", "flow/nbldpc_rev2/rev2.mk",
+             "flow/nbldpc_rev3/rev3.mk", "flow/nbldpc_rev3/route.mk")
 
 
 class CheckError(Exception):

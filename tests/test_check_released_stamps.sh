@@ -1,5 +1,5 @@
 #!/bin/bash
-# The released-stamp check must pass under the block's, the grade's and the revision's make, and fail when a
+# The released-stamp check must pass under the block's, the grade's and each revision's make, and fail when a
 # derived make sets a variable that a released stage hashes, when the record is damaged, and when make cannot give a
 # stamp. It needs the built stages, so make signoff runs it.
 cd "$(dirname "$0")/.."
@@ -58,8 +58,8 @@ fi
 
 # RELEASED STATE
 run_target clean pass "PASS released_stamps" check-released-stamps
-if [ "$(grep -c 'PASS released_stamps' "$work/clean.log")" -ne 3 ]; then
-    echo "FAIL clean: not all three makes (block, grade, revision) passed"
+if [ "$(grep -c 'PASS released_stamps' "$work/clean.log")" -ne 4 ]; then
+    echo "FAIL clean: not all four makes (block, grade, revision 2, revision 3) passed"
     failed=$((failed + 1))
 fi
 
@@ -70,8 +70,8 @@ run_target grade_fill fail "FAIL released_stamps: nbldpc/finish: the stamp would
     -f Makefile -f "$work/fault.mk" check-released-stamps
 also grade_fill_variable grade_fill "nbldpc/finish:   the stamp reads FILL_CELLS, set by command line"
 also grade_fill_settings grade_fill "nbldpc/finish:   settings: added .*DECAPx10_ASAP7_75t_SL"
-if [ "$(grep -c 'PASS released_stamps' "$work/grade_fill.log")" -ne 2 ]; then
-    echo "FAIL grade_fill_plain: the plain and the revision's make did not both pass beside the grade's"
+if [ "$(grep -c 'PASS released_stamps' "$work/grade_fill.log")" -ne 3 ]; then
+    echo "FAIL grade_fill_plain: the plain and the two revisions' makes did not all pass beside the grade's"
     failed=$((failed + 1))
 fi
 run_script grade_fill_alone fail "FAIL released_stamps: nbldpc/route: the stamp would change" "$record" \
