@@ -6,10 +6,11 @@ One row per run that decided something. Slack is at the slow corner (SS,
 0.63 V, 100 C) with 5% derates, 10% on the macros, which have only a typical
 view, so every slack is an estimate. WNS and TNS are setup on ``core_clk``,
 hold is the worst hold slack. A dash means the stage was not reached. Runs
-r15 and r16 and the grade's rows of r17 and r19 are of the 1.2 GHz grade, with
+r15 and r16 and the grade's rows of r17, r19 and r23 are of the 1.2 GHz grade, with
 ``core_clk`` at 833 ps; the others are at 941 ps. Runs r18 and the
-revision's row of r19 are of revision 2, whose cells include 528 spares; r21
-and r22 are of revision 3, which uses 72 and 63 of them.
+revision's rows of r19 and r23 are of revision 2, whose cells include 528
+spares; r21, r22 and the last row of r23 are of revision 3, which uses 72
+and 63 of them.
 
 =====  ====================================  ==========  =======  =======  ======  ========  =====  =========
 run    what                                  stage       WNS ps   TNS ps   hold    overflow  DRC    cells
@@ -47,6 +48,10 @@ r21    revision 3, metal-only ECO on spares  sign-off    +45.6    0        +2.5 
 r22    revision 3, flops on tree leaves      sign-off    +45.6    0        +6.8    0         0      54,275
 r22    revision 3's views, pair, exit        sign-off    --       --       --      0         0      --
        checks
+r23    release 1.3, block                    sign-off    +45.6    0        +12.6   0         0      53,639
+r23    release 1.3, grade at 833 ps          sign-off    +8.3     0        +13.0   0         0      53,883
+r23    release 1.3, revision 2               sign-off    +45.7    0        +6.9    0         0      54,275
+r23    release 1.3, revision 3               sign-off    +45.6    0        +6.8    0         0      54,275
 =====  ====================================  ==========  =======  =======  ======  ========  =====  =========
 
 Records:
@@ -91,3 +96,5 @@ Records:
   on slew)
 * ``r22_rev3_signoff.rst`` (revision 3's flops on leaves of the fabric
   clock tree, its sign-off, views, pair and exit checks)
+* ``r23_release_1_3.rst`` (``make signoff`` and the release bars on the
+  release commit of 1.3, all four designs and their pairs)

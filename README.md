@@ -16,28 +16,25 @@ west and east ends with a column of rows for the port buffers outside them,
 check banks at mid-width of both long edges, logic between them, clock tree
 wires shown.
 
-**Status: release 1.2, not signed off as a whole.** The block passes its
-whole sign-off at 1.0625 GHz (SIGNOFF PASS, runs r12, r14, r17 and r19, also
-with the release bars). So do its 1.2 GHz grade `nbldpc_g1200`, made by a
-timing ECO on the released layout (runs r15, r17 and r19), and revision 2
-`nbldpc_rev2`, which adds the last frame's syndrome weight to `LAST` by a
-functional ECO on the same layout, with spare cells and the M9 grid mended
-(runs r18 and r19). The two-copy level of each reaches GDS, and each pair's
+**Status: release 1.3, not signed off as a whole.** The block passes its
+whole sign-off at 1.0625 GHz (SIGNOFF PASS, runs r12, r14, r17, r19 and
+r23, also with the release bars). So do its 1.2 GHz grade `nbldpc_g1200`,
+made by a timing ECO on the released layout (runs r15, r17, r19 and r23),
+revision 2 `nbldpc_rev2`, which adds the last frame's syndrome weight to
+`LAST` by a functional ECO on the same layout, with spare cells and the M9
+grid mended (runs r18, r19 and r23), and revision 3 `nbldpc_rev3`, which
+adds a near-miss interrupt by a metal-only ECO on revision 2's spare cells,
+with revision 2's base layers and grid layers frozen (runs r22 and r23). The two-copy level of each reaches GDS, and each pair's
 sign-off ends OPEN on two `tool:` rows only: the sign-off command counts a
 pair's port budgets from the pair's clock port rather than from the copies'
 registers. The flat timing of every east-west path passes at SS and FF in
-both modes for all three, within 0.7 ps of the views. The outline is 3.1:1
+both modes for all four, within 0.7 ps of the views. The outline is 3.1:1
 against the specification's 4:1 (design review I1, runs r10 and r11), and
 the M9 supply straps of releases 1.0 and 1.1 stand closer than the
 technology LEF asks (run r18).
 
-Revision 3 `nbldpc_rev3`, which adds a near-miss interrupt by a metal-only
-ECO on revision 2's spare cells, passes its whole sign-off with revision 2's
-base layers and grid layers frozen (SIGNOFF PASS, run r22), and its pair
-ends OPEN on the same two `tool:` rows. It is not released: release 1.3's
-rebuild of every design from a clean checkout has not been run. Revision
-2's syndrome weight now also passes 26 new frames of chosen weight, in RTL
-and at gate level (run r20).
+Revision 2's syndrome weight also passes 26 new frames of chosen weight, in
+RTL and at gate level (run r20), so they found no fault of release 1.2.
 
 ## Targets and results
 
@@ -250,16 +247,14 @@ Closed:
   check, views (`views/nbldpc_rev3/`), pair, flat timing and exit checks,
   and its patched bench on the routed netlist, 15 of 15 runs (`make
   rev3-bench-gate`, run r22)
+* release 1.3: `make signoff` on a clean checkout of the release commit and
+  the release bars on each of the eight levels (run r23)
 
 Open (each `tool:` row and the outline are listed in `signoff/pending`):
 
-* release 1.3: `make signoff` on a clean checkout of the release commit,
-  which rebuilds every released design, revision 3 and every pair, and the
-  release bars on each configuration, are not run
-
 * the pair's port budgets and the hold of its inputs, which the sign-off
   counts from the pair's clock port (`tool:`), for the pair of each grade
-  and of the revision; each copy's own port budgets and the flat timing of
+  and of each revision; each copy's own port budgets and the flat timing of
   every east-west path stand in, and the chip needs no delay on these ports
 * the outline's aspect (3.1:1 for about 4:1): turned memories have no pin
   access with the kit's memory view (r10), and 4:1 with upright memories
@@ -522,6 +517,76 @@ technology LEF asks 1.0 um), which the revision mends. The design is
 therefore not signed off as a whole: the block, the grade and the revision
 pass their sign-off, the three pairs stay open on their `tool:` rows, and
 the outline stays open as a deviation from the specification.
+
+## Release 1.3
+
+Release 1.3 is commit `9cdd0a0`: releases 1.0, 1.1 and 1.2 unchanged, and
+beside them revision 3 `nbldpc_rev3` with its pair, and revision 2's weight
+frames. On a clean checkout of it `make signoff` gave 62 passed, 0 failed in
+2 hours 32 minutes (run r23):
+
+| level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `nbldpc` | SIGNOFF PASS, 29 checks, recorded figures matched | SIGNOFF PASS |
+| `nbldpc_pair` | SIGNOFF OPEN, 29 checks passed, slack open on two `tool:` rows | SIGNOFF FAIL, 29 checks passed, slack failed on the two open `tool:` rows |
+| `nbldpc_g1200` | SIGNOFF PASS, 30 checks with `frozen`, recorded figures matched | SIGNOFF PASS |
+| `nbldpc_g1200_pair` | SIGNOFF OPEN, 29 checks passed, slack open on two `tool:` rows | SIGNOFF FAIL, 29 checks passed, slack failed on the two open `tool:` rows |
+| `nbldpc_rev2` | SIGNOFF PASS, 30 checks with `frozen`, recorded figures matched | SIGNOFF PASS |
+| `nbldpc_rev2_pair` | SIGNOFF OPEN, 29 checks passed, slack open on two `tool:` rows | SIGNOFF FAIL, 29 checks passed, slack failed on the two open `tool:` rows |
+| `nbldpc_rev3` | SIGNOFF PASS, 30 checks with `frozen`, recorded figures matched | SIGNOFF PASS |
+| `nbldpc_rev3_pair` | SIGNOFF OPEN, 29 checks passed, slack open on two `tool:` rows | SIGNOFF FAIL, 29 checks passed, slack failed on the two open `tool:` rows |
+
+Revision 3's figures are those of run r22 (+45.6 ps setup at SS, +6.8 ps
+hold at FF, 84.99 mW, DRC clean on three draws); its clock report, scan
+flush at 114 flops in the fabric chain, reset simulation, spare check and
+exit checks passed again in this run. The released-stamp check passed under
+all four designs' makes, so building the revisions left every released
+stage of 1.0, 1.1 and 1.2 with its released inputs. A first clean checkout,
+of `5d5add8`, failed revision 3's sign-off on design, bench, size, equiv and
+rtl, because the patched copies and their synthesis, which the sign-off
+reads and the ECO does not, were not made by `make signoff`; `92955eb`
+makes them, and `9cdd0a0` adds revision 3's five stages to the
+released-stamp record. The `--release` runs judged the databases that
+`make signoff` built on the release commit's checkout. All `tool:` rows were
+tried again with the installed sign-off command (`signoff 1.6d`) and gave
+the same figures.
+
+Revision 2's weight frames (run r20): revision 2 as released passes all 26
+in RTL and on its routed netlist, so they found no fault of release 1.2.
+They were shown to fail on six hand-made faults that the released runs
+miss.
+
+`make handoff` writes the four hand-off sets, each from its design's
+signed-off database and sign-off parasitics, into `build/nbldpc/handoff/`,
+`build/nbldpc_g1200/handoff/`, `build/nbldpc_rev2/handoff/` and
+`build/nbldpc_rev3/handoff/`, each with the twelve files listed under
+Release 1.1; their LEF and Liberty files, built again by this run, are byte
+for byte those committed in `views/`. Order `nbldpc_rev3` where the
+firmware uses the near-miss interrupt: `ID[15:8]` reads 0x03, and the
+threshold's reset value of 0 keeps revision 2's behaviour. It has revision
+2's cell name, pins, pin order and outline; its masks differ from revision
+2's on M1 to M7 and V1 to V6, and its base layers and V7 to M9 are revision
+2's. `doc/integration.rst` (section Revision 3) says which set to order.
+
+Open items, from `signoff/pending`:
+
+* the `tool:` rows of the four pairs, all from the rule that counts a
+  pair's port budgets from its clock port: the block's pair -163 ps on 218
+  of 286 outputs at SS and 118 of 188 hold endpoints by up to 215 ps; the
+  grade's pair -251 ps at SS and -73 ps at TT, 117 or 118 hold endpoints by
+  up to 208 ps; revision 2's pair -166 ps and 118 hold endpoints by up to
+  215 ps; revision 3's pair -173 ps on 218 outputs at SS and 125 or 126 of
+  196 hold endpoints by up to 218 ps at SS and 147 ps at FF. Each copy's own
+  port budgets and the flat timing of the east-west paths stand in (both
+  pass, run r23).
+* `outline`: the die is 3.1:1 (283.4 x 91.5 um) against about 4:1.
+
+Also open, and not in `signoff/pending` because no sign-off check fails on
+it: the M9 supply spacing of the block and the grade (0.35 um where the
+technology LEF asks 1.0 um), which both revisions mend. The design is
+therefore not signed off as a whole: the block, the grade and both
+revisions pass their sign-off, the four pairs stay open on their `tool:`
+rows, and the outline stays open as a deviation from the specification.
 
 ## Building and testing
 
