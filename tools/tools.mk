@@ -1,6 +1,9 @@
 # SYNTHESIS
 SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
-RUN_SYNTHESIS = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+# A derivative's script may read the block's, so both are inputs of its synthesis.
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_SCRIPTS = $(SYNTH_SCRIPT)
+RUN_SYNTHESIS = gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
 
 # LAYOUT
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
