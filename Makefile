@@ -9,6 +9,9 @@ SIGNOFF_CORES ?= 8
 all: place
 
 include flow/flow.mk
+# The strip derivative's layout runs the block's stage rules in a make of its own (STRIP_LAYOUT=1), which reads
+# none of the other designs' rules, since their file names follow variables that the strip sets.
+ifeq ($(STRIP_LAYOUT),)
 include flow/nbldpc_g1200/grade.mk
 include flow/nbldpc_rev2/rev2.mk
 include flow/nbldpc_rev2/views.mk
@@ -17,7 +20,12 @@ include flow/nbldpc_rev3/bench.mk
 include flow/nbldpc_rev3/views.mk
 include flow/nbldpc_rev3/spares.mk
 include flow/nbldpc_rev2_weight/weight.mk
+include flow/nbldpc_strip/strip.mk
+include flow/nbldpc_strip/bench.mk
 include flow/released_stamps.mk
+else
+include flow/nbldpc_strip/layout.mk
+endif
 
 # MODEL
 model-test:

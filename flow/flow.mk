@@ -20,16 +20,18 @@ export FLOW_DIR = $(CURDIR)/flow
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+# the macros' masters, whose views every stage reads
+MACRO_MASTERS = fakeram_256x128 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export LIB_FILES = $(foreach vt,$(SYNTH_VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
     SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
     AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz)) \
-    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+    $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 # The memories have a typical view alone, which both corners take.
 export FAST_LIB_FILES = $(foreach vt,$(SYNTH_VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
     SEQ_$(vt)_FF_nldm_220123.lib INVBUF_$(vt)_FF_nldm_220122.lib.gz SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
     AO_$(vt)_FF_nldm_211120.lib.gz OA_$(vt)_FF_nldm_211120.lib.gz)) \
-    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+    $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export PLACE_SITE = asap7sc7p5t
@@ -102,8 +104,9 @@ export SCAN_COLUMN_WIDTH = 6
 export MAX_FANOUT = 24
 export PLACE_UTILIZATION_GROWTH = 8
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
+# A derivative's placement settings of its own (spare cells) join the block's.
 PLACE_SETTINGS = $(LAYOUT_VERSION) $(PORT_BUFFER) $(MACRO_EDGE_CHANNEL) $(MACRO_HALO) $(TAP_CELL_NAME) $(TAP_DISTANCE) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) \
-    $(MAX_ROUTING_LAYER) $(SCAN_CHAINS_CORE) $(SCAN_COLUMN_WIDTH) $(MAX_FANOUT)
+    $(MAX_ROUTING_LAYER) $(SCAN_CHAINS_CORE) $(SCAN_COLUMN_WIDTH) $(MAX_FANOUT)$(if $(PLACE_EXTRA_SETTINGS), $(PLACE_EXTRA_SETTINGS))
 
 # CLOCK TREE
 export CTS_WIRE_LAYER = M5
@@ -158,10 +161,17 @@ endef
 
 # the block's own constraints, without those of the pair and of the hand-off views
 BLOCK_SDC = $(filter-out constraints/nbldpc_pair_% constraints/nbldpc_view.sdc,$(wildcard constraints/*.sdc))
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(BLOCK_SDC)
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan.tcl $(BLOCK_SDC)
-PDN_INPUTS = $(FLOORPLAN_DIR)/floorplan.odb flow/pdn.tcl
-PLACE_INPUTS = $(PDN_DIR)/pdn.odb flow/place.tcl flow/scan.tcl $(BLOCK_SDC)
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SCRIPTS) $(BLOCK_SDC)
+# the stage scripts that a derivative may replace, and every script that each stage reads
+FLOORPLAN_SCRIPT = flow/floorplan.tcl
+FLOORPLAN_SCRIPTS = $(FLOORPLAN_SCRIPT)
+PDN_SCRIPT = flow/pdn.tcl
+PDN_SCRIPTS = $(PDN_SCRIPT)
+PLACE_SCRIPT = flow/place.tcl
+PLACE_SCRIPTS = $(PLACE_SCRIPT)
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) flow/scan.tcl $(BLOCK_SDC)
+PDN_INPUTS = $(FLOORPLAN_DIR)/floorplan.odb $(PDN_SCRIPTS)
+PLACE_INPUTS = $(PDN_DIR)/pdn.odb $(PLACE_SCRIPTS) flow/scan.tcl $(BLOCK_SDC)
 CTS_INPUTS = $(PLACE_DIR)/placed.odb flow/cts.tcl $(BLOCK_SDC)
 ROUTE_INPUTS = $(CTS_DIR)/cts.odb flow/route.tcl $(BLOCK_SDC)
 ECO_INPUTS = $(ROUTE_DIR)/routed.odb flow/eco.tcl $(BLOCK_SDC)
@@ -217,16 +227,16 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256
-	RESULTS_DIR=$(FLOORPLAN_DIR) $(RUN_LAYOUT) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
+	RESULTS_DIR=$(FLOORPLAN_DIR) $(RUN_LAYOUT) $(FLOORPLAN_SCRIPT) > $(FLOORPLAN_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
 	$(call unmatched,$(FLOORPLAN_DIR)/floorplan.log)
 
 pdn: $(PDN_DIR)/pdn.odb
 $(PDN_DIR)/pdn.odb: $(PDN_DIR)/inputs.sha256
-	RESULTS_DIR=$(PDN_DIR) INPUT_DB=$(FLOORPLAN_DIR)/floorplan.odb $(RUN_LAYOUT) flow/pdn.tcl > $(PDN_DIR)/pdn.log 2>&1 || { tail -20 $(PDN_DIR)/pdn.log; exit 1; }
+	RESULTS_DIR=$(PDN_DIR) INPUT_DB=$(FLOORPLAN_DIR)/floorplan.odb $(RUN_LAYOUT) $(PDN_SCRIPT) > $(PDN_DIR)/pdn.log 2>&1 || { tail -20 $(PDN_DIR)/pdn.log; exit 1; }
 
 place: $(PLACE_DIR)/placed.odb
 $(PLACE_DIR)/placed.odb: $(PLACE_DIR)/inputs.sha256
-	RESULTS_DIR=$(PLACE_DIR) INPUT_DB=$(PDN_DIR)/pdn.odb $(RUN_LAYOUT) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
+	RESULTS_DIR=$(PLACE_DIR) INPUT_DB=$(PDN_DIR)/pdn.odb $(RUN_LAYOUT) $(PLACE_SCRIPT) > $(PLACE_DIR)/place.log 2>&1 || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
 	$(call unmatched,$(PLACE_DIR)/place.log)
 $(PLACE_DIR)/placed.def $(PLACE_DIR)/placed.v: $(PLACE_DIR)/placed.odb ;
 

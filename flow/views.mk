@@ -14,7 +14,7 @@ VIEW_SDC = constraints/$(DESIGN_NAME)_view.sdc
 export TYPICAL_LIB_FILES = $(foreach vt,$(SYNTH_VT),$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
     SEQ_$(vt)_TT_nldm_220123.lib INVBUF_$(vt)_TT_nldm_220122.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
     AO_$(vt)_TT_nldm_211120.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz)) \
-    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+    $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 VIEW_SPEF_ss = $(VIEW_SIGNOFF_DIR)/parasitics/SS.spef
 VIEW_SPEF_tt = $(VIEW_SIGNOFF_DIR)/parasitics/TT.spef
 VIEW_SPEF_ff = $(VIEW_SIGNOFF_DIR)/parasitics/FF.spef

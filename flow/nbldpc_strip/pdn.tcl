@@ -1,0 +1,63 @@
+source $::env(FLOW_DIR)/pdn.tcl
+
+# M8 NOTCHES
+# Where an M8 strap over a north macro that faces east ends in the halo, its via up to M9 overhangs the strap's end
+# and comes 38 nm above the M8 pad of the next stack from the rails, under the 40 nm spacing. The two are of one net, so the gap
+# is filled, and so is any other gap under the spacing between two M8 shapes of one net.
+set tech [[ord::get_db] getTech]
+set layer [$tech findLayer M8]
+set spacing [$layer getSpacing]
+set step [$layer getMinStep]
+set filled 0
+
+# The fill spans the two shapes' common stretch. Where their ends lie closer than a minimum step, it runs to the
+# outer one and covers the nearer shape to its far side, so that no short step is left.
+proc notch_span {a0 a1 b0 b1 step} {
+    set low [expr {max($a0, $b0)}]
+    set high [expr {min($a1, $b1)}]
+    set widened 0
+    if {abs($a0 - $b0) < $step && $a0 != $b0} { set low [expr {min($a0, $b0)}]; set widened 1 }
+    if {abs($a1 - $b1) < $step && $a1 != $b1} { set high [expr {max($a1, $b1)}]; set widened 1 }
+    return [list $low $high $widened]
+}
+
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set boxes {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                if {[$box getTechLayer] eq $layer} { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+                continue
+            }
+            foreach shape [$box getViaBoxes] {
+                if {[$shape getTechLayer] eq $layer} { lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] }
+            }
+        }
+    }
+    set fill [odb::dbSWire_create $net ROUTED]
+    foreach a $boxes {
+        lassign $a ax0 ay0 ax1 ay1
+        foreach b $boxes {
+            lassign $b bx0 by0 bx1 by1
+
+            # b above a, overlapping in x and closer than the spacing
+            if {$by0 > $ay1 && $by0 - $ay1 < $spacing && min($ax1, $bx1) > max($ax0, $bx0)} {
+                lassign [notch_span $ax0 $ax1 $bx0 $bx1 $step] x0 x1 widened
+                odb::dbSBox_create $fill $layer $x0 [expr {$widened ? $ay0 : $ay1}] $x1 $by0 DRCFILL
+                incr filled
+            }
+
+            # b east of a, overlapping in y and closer than the spacing
+            if {$bx0 > $ax1 && $bx0 - $ax1 < $spacing && min($ay1, $by1) > max($ay0, $by0)} {
+                lassign [notch_span $ay0 $ay1 $by0 $by1 $step] y0 y1 widened
+                odb::dbSBox_create $fill $layer [expr {$widened ? $ax0 : $ax1}] $y0 $bx0 $y1 DRCFILL
+                incr filled
+            }
+        }
+    }
+}
+puts "pdn: $filled M8 notches filled"
+
+write_db $::env(RESULTS_DIR)/pdn.odb
+write_def $::env(RESULTS_DIR)/pdn.def
