@@ -263,6 +263,11 @@ proc check {} {
     }
 
     # SCAN CHAINS
+    check_chains $block
+}
+
+# Flops named by a pattern of off_chain may stay off the chains.
+proc check_chains {block {off_chain {}}} {
     set chains [expr {[setting SCAN_CHAINS_CORE] + 1}]
     set on_chain {}
     for {set index 0} {$index < $chains} {incr index} {
@@ -292,14 +297,20 @@ proc check {} {
         if {!$length} { fail "chain $index holds no flop" }
         puts "chain $index: $length flops ($domain)"
     }
+    set skipped 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         set name [$inst getName]
-        if {[string match SDF* $master] && ![dict exists $on_chain $name]} { fail "scan flop $name is on no chain" }
+        if {[string match SDF* $master] && ![dict exists $on_chain $name]} {
+            set listed 0
+            foreach pattern $off_chain { if {[string match $pattern $name]} { set listed 1 } }
+            if {$listed} { incr skipped } else { fail "scan flop $name is on no chain" }
+        }
         if {[regexp {^DFF} $master] && ![regexp {(^|[./])first_stage([$\[.]|$)} $name]} {
             fail "flop $name has no scan twin"
         }
     }
+    if {[llength $off_chain]} { puts "$skipped scan flops off the chains ([join $off_chain {, }])" }
 }
 
 # The scan inputs and the scan output port that a net reaches, through the buffers and inverters that repair put in.
@@ -339,6 +350,9 @@ proc clock_port {net} {
     }
     return ""
 }
+
+# The strip's check sources this file for its procedures and runs checks of its own.
+if {[info exists check_floorplan_procedures_only]} return
 
 if {[catch check message]} {
     puts "FAIL the check could not run: $message"

@@ -1,4 +1,7 @@
+import gzip
+import os
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -398,3 +401,144 @@ def test_released_stamps_fail_on_missing_or_undated_parasitics(tmp_path, monkeyp
     spef.unlink()
     with pytest.raises(module.CheckError):
         module.undated(stamp)
+
+
+# FLOORPLAN CHECK OF THE STRIP
+# The case is a floorplan of the strip cut down by tests/cases/scripts/cut_strip_floorplan.py, checked through the
+# strip's make with the macro lists that made it, under an arrangement of its own.
+STRIP_LISTS = {"MACROS_WEST": "STRIP_MACROS_WEST", "MACROS_EAST": "STRIP_MACROS_EAST",
+               "MACROS_NORTH": "STRIP_MACROS_MIDDLE_NORTH", "MACROS_SOUTH": "STRIP_MACROS_MIDDLE_SOUTH"}
+STRIP_CHECK = "openroad -exit -no_init -threads 1 scripts/check_floorplan_strip.tcl"
+
+
+def strip_lists(**changes):
+    lists = dict(line.split(" ", 1) for line in (CASES / "strip_floorplan_macros.txt").read_text().splitlines())
+    lists.update(changes)
+    return lists
+
+
+def strip_layout(tmp_path, pattern=None, replacement=None):
+    text = gzip.decompress((CASES / "strip_floorplan.def.gz").read_bytes()).decode()
+    if pattern:
+        changed = re.sub(pattern, replacement, text, count=1)
+        assert changed != text
+        text = changed
+    layout = tmp_path / "strip.def"
+    layout.write_text(text)
+    return layout
+
+
+def strip_check(layout, stage="floorplan", lists=None, command=None):
+    settings = [f"{STRIP_LISTS[name]}_case={value}" for name, value in (lists or strip_lists()).items()]
+    if command:
+        settings.append(f"CHECK_FLOORPLAN={command}")
+    environment = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    return subprocess.run(["make", "-s", "--no-print-directory", "strip-check-def", "STRIP_ARRANGEMENT=case",
+                           f"DEF_FILE={layout}", f"CHECK_STAGE={stage}", *settings],
+                          cwd=ROOT, env=environment, capture_output=True, text=True)
+
+
+def test_strip_floorplan_passes_on_its_floorplan(tmp_path):
+    result = strip_check(strip_layout(tmp_path))
+    assert result.returncode == 0, result.stdout
+    assert "utilization 53.82 %" in result.stdout
+    assert "die 319.68 x 81.54 um, aspect 3.921" in result.stdout
+    assert "pins: 68 west, 68 east, 69 north, 107 south" in result.stdout
+    assert "strip floorplan check (floorplan stage): 0 failures" in result.stdout
+    assert "FAIL" not in result.stdout
+
+
+def test_strip_floorplan_fails_on_a_turned_macro(tmp_path):
+    layout = strip_layout(tmp_path, r"(- u_intrinsic0\.u_macro_lo \S+ \+ FIXED \( \d+ \d+ \)) FN", r"\1 N")
+    result = strip_check(layout)
+    assert result.returncode != 0
+    assert "FAIL macro u_intrinsic0.u_macro_lo is R0, not MY" in result.stdout
+    assert "FAIL macro u_intrinsic0.u_macro_lo has its pins toward the core's edge" in result.stdout
+
+
+def test_strip_floorplan_fails_on_a_macro_on_the_other_edge(tmp_path):
+    layout = strip_layout(tmp_path, r"(- u_intrinsic2\.u_macro_lo \S+ \+ FIXED \( \d+ )\d+", r"\g<1>1104")
+    result = strip_check(layout)
+    assert result.returncode != 0
+    assert "FAIL macro u_intrinsic2.u_macro_lo stands 37.36 um off the core's north edge" in result.stdout
+
+
+def test_strip_floorplan_fails_on_halves_sharing_an_x(tmp_path):
+    layout = strip_layout(tmp_path, r"(- u_intrinsic0\.u_macro_hi \S+ \+ FIXED \( )\d+", r"\g<1>10000")
+    result = strip_check(layout)
+    assert result.returncode != 0
+    assert ("FAIL macro u_intrinsic0.u_macro_lo on the north edge shares an x with u_intrinsic0.u_macro_hi on the "
+            "south edge") in result.stdout
+    assert "FAIL macros u_intrinsic0.u_macro_hi and u_intrinsic0.u_macro_lo overlap" in result.stdout
+
+
+def test_strip_floorplan_fails_on_a_macro_off_the_straps(tmp_path):
+    layout = strip_layout(tmp_path, r"(- u_check_bank1\.u_macro \S+ \+ FIXED \( )\d+", r"\g<1>166000")
+    result = strip_check(layout)
+    assert result.returncode != 0
+    assert "FAIL macro u_check_bank1.u_macro has its pin edge 0.455 um off the middle between two M9 straps" in result.stdout
+
+
+def test_strip_floorplan_fails_on_a_moved_west_pin(tmp_path):
+    layout = strip_layout(tmp_path, r"(- west_data\[5\] .*?\+ FIXED \( \d+ )(\d+)",
+                          lambda match: match.group(1) + str(int(match.group(2)) + 48))
+    result = strip_check(layout)
+    assert result.returncode != 0
+    assert re.search(r"FAIL port east_data\[5\] is at [0-9.]+ um, its west twin at [0-9.]+ um", result.stdout)
+
+
+def test_strip_floorplan_fails_on_a_stretched_die(tmp_path):
+    layout = strip_layout(tmp_path, r"DIEAREA \( 0 0 \) \( 319680 81540 \)", "DIEAREA ( 0 0 ) ( 319680 91337 )")
+    result = strip_check(layout)
+    assert result.returncode != 0
+    assert "FAIL die aspect 3.500 is outside 3.8 to 4.2" in result.stdout
+    assert "FAIL die area 29198.6 um2 is over 26400 um2" in result.stdout
+
+
+def test_strip_floorplan_fails_on_a_macro_listed_twice(tmp_path):
+    lists = strip_lists()
+    lists["MACROS_NORTH"] += " u_check_bank3.u_macro R0"
+    result = strip_check(strip_layout(tmp_path), lists=lists)
+    assert result.returncode != 0
+    assert "FAIL macro u_check_bank3.u_macro is listed twice" in result.stdout
+
+
+def test_strip_floorplan_fails_on_an_unlisted_macro(tmp_path):
+    lists = strip_lists(MACROS_SOUTH="u_check_bank3.u_macro R0 u_check_bank4.u_macro R0")
+    result = strip_check(strip_layout(tmp_path), lists=lists)
+    assert result.returncode != 0
+    assert "FAIL macro u_check_bank5.u_macro is in no list" in result.stdout
+
+
+def test_strip_floorplan_fails_on_a_row_in_a_halo(tmp_path):
+    layout = strip_layout(tmp_path, r"(ROW ROW_293_1 \S+ 1080 80190 FS DO) 63", r"\1 200")
+    result = strip_check(layout)
+    assert result.returncode != 0
+    assert "FAIL row ROW_293_1 reaches into the keep-out of u_intrinsic0.u_macro_lo" in result.stdout
+
+
+def test_strip_floorplan_fails_on_a_wire_over_the_signal_layers(tmp_path):
+    layout = strip_layout(tmp_path, r"(- west_valid \( PIN west_valid \))", r"\1 + ROUTED M8 ( 1000 1000 ) ( 2000 * )")
+    result = strip_check(layout)
+    assert result.returncode != 0
+    assert "FAIL a signal wire runs on M8" in result.stdout
+
+
+def test_strip_floorplan_fails_on_a_floorplan_checked_as_placed(tmp_path):
+    result = strip_check(strip_layout(tmp_path), stage="placed")
+    assert result.returncode != 0
+    assert "FAIL 9349 cells are not placed" in result.stdout
+
+
+def test_strip_floorplan_fails_on_a_missing_setting(tmp_path):
+    layout = strip_layout(tmp_path)
+    for name in ("LIMITS_FILE", "MACROS_SOUTH", "PIN_LAYERS_WEST_EAST"):
+        result = strip_check(layout, command=f"env -u {name} {STRIP_CHECK}")
+        assert result.returncode != 0
+        assert f"FAIL the check could not run: setting {name} is missing" in result.stdout
+
+
+def test_strip_floorplan_fails_without_a_layout(tmp_path):
+    result = strip_check(tmp_path / "absent.def")
+    assert result.returncode != 0
+    assert "FAIL the check could not run: no layout" in result.stdout
