@@ -1,4 +1,13 @@
-source $::env(FLOW_DIR)/pdn.tcl
+# MACRO GRID
+# The block's script names its macro masters for the grid over their pins. The strip's intrinsic macros are the
+# 256x64 ones, so the script is read with that name substituted, and fails where the list is not there exactly once.
+set file [open $::env(FLOW_DIR)/pdn.tcl]
+set script [read $file]
+close $file
+if {[regsub -all {\-cells \{fakeram_256x128 fakeregfile_64x64\}} $script {-cells {fakeram_256x64 fakeregfile_64x64}} script] != 1} {
+    error "the block's grid script does not name its macro masters exactly once"
+}
+eval $script
 
 # M8 NOTCHES
 # Where an M8 strap over a north macro that faces east ends in the halo, its via up to M9 overhangs the strap's end
