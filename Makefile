@@ -22,6 +22,8 @@ include flow/nbldpc_rev3/spares.mk
 include flow/nbldpc_rev2_weight/weight.mk
 include flow/nbldpc_strip/strip.mk
 include flow/nbldpc_strip/bench.mk
+include flow/nbldpc_strip/views.mk
+include flow/nbldpc_strip/checks.mk
 include flow/released_stamps.mk
 else
 include flow/nbldpc_strip/layout.mk

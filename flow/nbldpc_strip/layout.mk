@@ -21,3 +21,8 @@ CHECK_FLOORPLAN = CHECK_STAGE=$(CHECK_STAGE) openroad -exit -no_init -threads 1 
 check-floorplan-floorplan: CHECK_STAGE = floorplan
 check-floorplan-floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 	DEF_FILE=$(FLOORPLAN_DIR)/floorplan.def $(CHECK_FLOORPLAN)
+
+# the picture rule of the strip's make, which reads the strip's views of the cells and macros
+.PHONY: layout-image-strip-here
+layout-image-strip-here:
+	openroad -exit -no_init scripts/layout_image_routed.tcl

@@ -114,3 +114,9 @@ STRIP_TRIAL_DIR = $(STRIP_DIR)/trial
 strip-trial-%: strip-synth
 	$(MAKE) --no-print-directory $(STRIP_VARIABLES) $(call STRIP_ARRANGEMENT_VARIABLES,$*) \
 	    BUILD_DIR=$(STRIP_TRIAL_DIR)/$* SYNTH_DIR=$(STRIP_DIR)/synth global-route
+
+# the same arrangement through the tree, routing, repair and GDS, in its trial folder
+.PHONY: strip-trial-finish-%
+strip-trial-finish-%: strip-synth
+	$(MAKE) --no-print-directory $(STRIP_VARIABLES) $(call STRIP_ARRANGEMENT_VARIABLES,$*) \
+	    BUILD_DIR=$(STRIP_TRIAL_DIR)/$* SYNTH_DIR=$(STRIP_DIR)/synth finish
