@@ -391,7 +391,7 @@ def check(args):
         print(f"largest distance to a group: {largest:.2f} um, at {at} (limit {args.max_distance} um)")
         if largest > args.max_distance:
             faults.append(f"logic cell {at} is {largest:.2f} um from the nearest group, over {args.max_distance} um")
-    if not args.used:
+    if not args.used and args.max_free_distance is None:
         return faults
 
     # USED AND LEFT BY KIND
@@ -417,8 +417,13 @@ def check(args):
         if targets:
             largest, at = farthest(logic_points, targets)
             print(f"largest distance to a free {kind_name(master)}: {largest:.2f} um, at {at}")
+            if args.max_free_distance is not None and largest > args.max_free_distance:
+                faults.append(f"logic cell {at} is {largest:.2f} um from the nearest free {kind_name(master)}, "
+                              f"over {args.max_free_distance} um")
         else:
             print(f"largest distance to a free {kind_name(master)}: none left")
+            if args.max_free_distance is not None:
+                faults.append(f"no free {kind_name(master)} is left")
     return faults
 
 
@@ -431,6 +436,8 @@ def main():
     parser.add_argument("--min-share", type=float, default=0.8, help="percent of the logic cells")
     parser.add_argument("--max-share", type=float, default=1.5, help="percent of the logic cells")
     parser.add_argument("--used", metavar="FILE", help="spares connected by an ECO, one instance a line")
+    parser.add_argument("--max-free-distance", type=float, metavar="UM",
+                        help="um from a logic cell to the nearest free spare of each kind")
     args = parser.parse_args()
 
     try:

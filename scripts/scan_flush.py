@@ -259,7 +259,12 @@ def main():
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--spares", metavar="PATTERN",
                         help="scan flops whose names match this glob are spare cells, which belong to no chain")
+    parser.add_argument("--macro-model", action="append", metavar="FILE",
+                        help="a macro model in place of the block's, once for each model")
     arguments = parser.parse_args()
+    if arguments.macro_model:
+        global MACRO_MODELS
+        MACRO_MODELS = arguments.macro_model
     os.makedirs(arguments.out, exist_ok=True)
     start = time.time()
     try:

@@ -205,6 +205,8 @@ run_check groups_removed "$work/groups_removed.def" fail "from the nearest group
 # the same good layout held to a tighter distance and a smaller share
 run_check distance_limit "$layout" fail "from the nearest group, over 5.0 um" --max-distance 5
 run_check share_limit "$layout" fail "of the logic cells, outside 0.8% to 0.5%" --max-share 0.5
+run_check free_distance "$layout" pass "largest distance to a free SDFHx1: " --max-free-distance 100
+run_check free_distance_limit "$layout" fail "from the nearest free [A-Za-z0-9]*, over 5.0 um" --max-free-distance 5
 
 damage cell_removed
 run_check cell_removed "$work/cell_removed.def" fail "missing {'NAND2xp5_ASAP7_75t_R': 1}"

@@ -542,3 +542,79 @@ def test_strip_floorplan_fails_without_a_layout(tmp_path):
     result = strip_check(tmp_path / "absent.def")
     assert result.returncode != 0
     assert "FAIL the check could not run: no layout" in result.stdout
+
+
+# ROUTER MARKERS BY LAYER
+MARKER_M2 = ("violation type: Short\n\tsrcs: net:net12 net:net13\n"
+             "\tbbox = (10.0440, 2.1600) - (10.0620, 2.1780) on Layer M2\n")
+MARKER_M8 = ("violation type: Metal Spacing\n\tsrcs: net:VDD net:VSS\n"
+             "\tbbox = (2.9300, 0.0000) - (3.2800, 81.5300) on Layer M8\n")
+
+
+def routed_stage(tmp_path, report_text, finished=True):
+    # the stage's stamp, then the report, then the database, one second apart unless the route did not end
+    stamp = tmp_path / "inputs.sha256"
+    report = tmp_path / "eco_drc.rpt"
+    database = tmp_path / "eco.odb"
+    stamp.write_text("stamp\n")
+    report.write_text(report_text)
+    database.write_text("database\n")
+    start = 1_700_000_000
+    os.utime(stamp, (start, start))
+    os.utime(report, (start + 2, start + 2))
+    os.utime(database, (start + (3 if finished else 1),) * 2)
+    return report, "--stage-stamp", stamp, "--stage-database", database
+
+
+def test_router_markers_fail_on_an_m8_marker(tmp_path):
+    result = run("router_markers.py", *routed_stage(tmp_path, MARKER_M2 + MARKER_M8))
+    assert result.returncode == 1
+    assert "markers by layer: M2 1, M8 1" in result.stdout
+    assert "FAIL router_markers: 1 markers on M8, V8, M9" in result.stdout
+
+
+def test_router_markers_pass_with_markers_below_m8(tmp_path):
+    result = run("router_markers.py", *routed_stage(tmp_path, MARKER_M2 * 3))
+    assert result.returncode == 0
+    assert "markers by layer: M2 3" in result.stdout
+    assert "PASS router_markers" in result.stdout
+
+
+def test_router_markers_pass_on_the_empty_report_of_a_clean_route(tmp_path):
+    result = run("router_markers.py", *routed_stage(tmp_path, ""))
+    assert result.returncode == 0
+    assert "0 markers" in result.stdout
+
+
+def test_router_markers_fail_on_an_empty_report_of_an_unfinished_route(tmp_path):
+    result = run("router_markers.py", *routed_stage(tmp_path, "", finished=False))
+    assert result.returncode == 1
+    assert "the route did not end" in result.stdout
+
+
+def test_router_markers_fail_on_a_report_older_than_the_stage(tmp_path):
+    arguments = routed_stage(tmp_path, "")
+    os.utime(arguments[0], (1_600_000_000,) * 2)
+    result = run("router_markers.py", *arguments)
+    assert result.returncode == 1
+    assert "the stage did not write it" in result.stdout
+
+
+def test_router_markers_fail_on_a_garbled_report(tmp_path):
+    result = run("router_markers.py", *routed_stage(tmp_path, MARKER_M2 + "violation type: Short\n\tbbox = (1.0, 2.0\n"))
+    assert result.returncode == 1
+    assert "cannot read" in result.stdout
+
+
+def test_router_markers_fail_on_a_marker_without_a_box(tmp_path):
+    result = run("router_markers.py", *routed_stage(tmp_path, "violation type: Short\n\tsrcs: net:net12\n"))
+    assert result.returncode == 1
+    assert "has no box" in result.stdout
+
+
+def test_router_markers_fail_on_a_missing_report(tmp_path):
+    arguments = routed_stage(tmp_path, "")
+    arguments[0].unlink()
+    result = run("router_markers.py", *arguments)
+    assert result.returncode == 1
+    assert "no report" in result.stdout
