@@ -3,7 +3,8 @@
 
 Each stage's stamp text comes from its print-stamp rule, which runs no stage, and its hash is compared with the
 record. The make arguments given here, and those that an enclosing make passes down, apply as they would to the
-stage itself.
+stage itself. A make that stamps only some of the released stages checks those (--check); every released stage must
+still be in the record, and one that is not fails the check under every make.
 
 A stamp that lists a sign-off run's parasitics (build/signoff/*/parasitics/*.spef) is compared with the hash of
 each such file taken without its *DATE line, since every sign-off run writes the date of its extraction there;
@@ -29,9 +30,11 @@ MAKE_OWN = ("MAKEFLAGS", "GNUMAKEFLAGS", "MAKEOVERRIDES")
 # sign-off outputs that carry the date of their run in a *DATE line
 DATED_INPUT = re.compile(r"^build/signoff/[^/]+/parasitics/[A-Za-z]+\.spef$")
 DATE_LINE = b"*DATE "
-# files of the block, the grade and revisions 2 and 3 that own the stages' variables
+STAGE_NAME = re.compile(r"^[A-Za-z0-9_]+/[a-z]+$")
+# files of the block, the grade, revisions 2 and 3 and the strip that own the stages' variables
 OWN_FILES = ("Makefile", "flow/flow.mk", "tools/tools.mk", "flow/nbldpc_g1200/grade.mk", "flow/nbldpc_rev2/rev2.mk",
-             "flow/nbldpc_rev3/rev3.mk", "flow/nbldpc_rev3/route.mk")
+             "flow/nbldpc_rev3/rev3.mk", "flow/nbldpc_rev3/route.mk", "flow/nbldpc_strip/strip.mk",
+             "flow/nbldpc_strip/layout.mk")
 
 
 class CheckError(Exception):
@@ -42,8 +45,20 @@ def stamp_path(stage):
     return os.path.join("build", stage, "inputs.sha256")
 
 
-def print_target(stage):
-    return "print-stamp-" + stage.replace("/", "-")
+def print_target(stage, printed_as):
+    design, name = stage.split("/")
+    return f"print-stamp-{printed_as.get(design, design)}-{name}"
+
+
+def read_printed_as(entries):
+    """Designs whose stages this make prints under another design's print-stamp rules, as DESIGN=NAME."""
+    printed_as = {}
+    for entry in entries:
+        design, _, name = entry.partition("=")
+        if not re.fullmatch(r"[A-Za-z0-9_]+", design) or not re.fullmatch(r"[A-Za-z0-9_]+", name):
+            raise CheckError(f"--printed-as {entry}: not DESIGN=NAME")
+        printed_as[design] = name
+    return printed_as
 
 
 def undated_hash(path):
@@ -222,10 +237,28 @@ def split_stamp(text):
     return inputs, settings
 
 
+def stages_checked(args, expected, record):
+    """The stages that this make stamps, each a released one: all of them unless --check names some."""
+    if args.check is None:
+        return expected or list(record)
+    checked = args.check.split()
+    if not checked:
+        raise CheckError("--check names no stage, so this make would check nothing")
+    for stage in checked:
+        if not STAGE_NAME.match(stage):
+            raise CheckError(f"--check {stage}: not a design/stage name")
+        if expected and stage not in expected:
+            raise CheckError(f"--check {stage}: not a released stage")
+    return checked
+
+
 def check(args):
     record = read_record(args.record)
     failures = []
     expected = args.stages.split() if args.stages else []
+    checked = stages_checked(args, expected, record)
+    printed_as = read_printed_as(args.printed_as)
+    # A released stage without a recorded hash has nothing to compare with, so it fails here, under every make.
     for stage in expected:
         if stage not in record:
             failures.append(f"{stage}: not in the record {args.record}")
@@ -237,20 +270,27 @@ def check(args):
     overrides = sorted(name for name, origin in database["origins"].items()
                        if origin in ("command line", "environment override", "'override' directive")
                        and not name.startswith(".") and name not in MAKE_OWN)
-    print(f"released_stamps: {len(record)} stages, command-line variables: {' '.join(overrides) or 'none'}")
+    print(f"released_stamps: {len(record)} stages recorded, {len(checked)} checked under this make, "
+          f"command-line variables: {' '.join(overrides) or 'none'}")
 
-    for stage, recorded in record.items():
+    for stage in checked:
+        if stage not in record:
+            if not expected:
+                failures.append(f"{stage}: not in the record {args.record}")
+            continue
+        recorded = record[stage]
         path = stamp_path(stage)
+        printer = print_target(stage, printed_as)
         stamp_call = database["calls"].get(path)
-        print_call = database["calls"].get(print_target(stage))
+        print_call = database["calls"].get(printer)
         if stamp_call is None or stamp_call[0] != "stamp":
             failures.append(f"{stage}: make has no stamp rule for {path}")
             continue
         if print_call is None or print_call[0] != "print_stamp":
-            failures.append(f"{stage}: make has no rule {print_target(stage)}")
+            failures.append(f"{stage}: make has no rule {printer}")
             continue
         if print_call[1] != stamp_call[1]:
-            failures.append(f"{stage}: {print_target(stage)} prints other arguments than the stamp rule of {path}")
+            failures.append(f"{stage}: {printer} prints other arguments than the stamp rule of {path}")
             continue
         read = variables_read(database, stamp_call[1])
 
@@ -261,9 +301,9 @@ def check(args):
                 failures.append(f"{stage}: the stamp reads {name}, which {target} sets for its prerequisites "
                                 f"({origin})")
 
-        result = run_make(args.make, args.make_arguments, [print_target(stage)])
+        result = run_make(args.make, args.make_arguments, [printer])
         if result.returncode != 0:
-            failures.append(f"{stage}: {print_target(stage)} failed (exit {result.returncode}): "
+            failures.append(f"{stage}: {printer} failed (exit {result.returncode}): "
                             + result.stderr.decode(errors="replace").strip()[-400:])
             continue
         printed = result.stdout
@@ -291,7 +331,7 @@ def write(args):
         raise CheckError("no stage to record")
     lines = [f"{HEADER} from the built stamp of each released stage"]
     for stage in stages:
-        if not re.fullmatch(r"[A-Za-z0-9_]+/[a-z]+", stage):
+        if not STAGE_NAME.match(stage):
             raise CheckError(f"{stage}: not a design/stage name")
         try:
             with open(stamp_path(stage), "rb") as text:
@@ -307,6 +347,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--record", required=True, help="the record of released stamps")
     parser.add_argument("--stages", default="", help="the released stages, as design/stage")
+    parser.add_argument("--check", help="the released stages that this make stamps (default: every one)")
+    parser.add_argument("--printed-as", action="append", default=[], metavar="DESIGN=NAME",
+                        help="this make prints the stamps of DESIGN's stages with its print-stamp-NAME-* rules")
     parser.add_argument("--write", action="store_true", help="write the record from the built stamps")
     parser.add_argument("--make", default="make")
     parser.add_argument("make_arguments", nargs="*", help="variables for make, as NAME=value")
@@ -323,7 +366,7 @@ def main():
         print(f"FAIL released_stamps: {failure}")
     if failures:
         sys.exit(1)
-    print("PASS released_stamps: every recorded stage keeps its released stamp")
+    print("PASS released_stamps: every stage checked under this make keeps its released stamp")
 
 
 if __name__ == "__main__":

@@ -126,9 +126,25 @@ revision_3_lane() {
   wait
 }
 
+# STRIP DERIVATIVE, FROM ITS SOURCES
+# The strip is laid out from its own sources, so it goes through placement here as the block does. Its patched
+# copies come first. The sign-off runs are called without make and go beside the makes, of which only one at a time
+# runs in this lane, since each of them writes the strip's stamps.
+strip_lane() {
+  step strip_sources make strip-sources
+  step strip_function signoff run signoff/nbldpc_strip.toml -j 8 --only lock,design,bench --out build/signoff/strip_function &
+  step strip_wrapper_bench make strip-wrapper-bench
+  step strip_wrapper_faults make strip-wrapper-faults
+  step strip_place make strip-place
+  step strip_early signoff run signoff/nbldpc_strip.toml -j 8 --early build/nbldpc_strip/place/placed.def --out build/signoff/strip_early &
+  step strip_floorplan make strip-check-floorplan
+  wait
+}
+
 # The longest lanes start first.
 lane function function_lane
 lane block block_lane
+lane strip strip_lane
 lane simulation simulation_lane
 lane model model_lane
 lane pair pair_lane

@@ -23,7 +23,7 @@ step() {
     echo "--- $name FAILED in $((SECONDS - start)) s; last lines:"
     tail -n 20 "build/signoff_logs/$name.log"
   fi
-  grep -E "^(SIGNOFF|FIGURE|PASS|FAIL|slvt_share_pct|clock report|macro access|floorplan check|flat timing|failing_|[0-9]+ passed|core_clk|fab_clk)" \
+  grep -E "^(SIGNOFF|FIGURE|PASS|FAIL|slvt_share_pct|clock report|macro access|floorplan check|flat timing|failing_|[0-9]+ passed|[0-9]+ faults|core_clk|fab_clk)" \
     "build/signoff_logs/$name.log" | tail -n 20 || true
 }
 
@@ -67,6 +67,30 @@ step rev3_pair_signoff signoff run signoff/nbldpc_rev3_pair.toml -j "$cores" --o
 step rev3_flat_timing make rev3-flat-timing
 step rev3_insertion make rev3-check-insertion
 
+# STRIP DERIVATIVE: revision 3's function laid out again from its own sources as a strip of about 4:1, on no other
+# design's database. Its DRC is drawn on two more sets of windows outside build/signoff, as revision 3's is, because
+# the strip pair's levels check takes the strip's run there.
+step strip_flow make strip-gds
+step strip_signoff signoff run signoff/nbldpc_strip.toml -j "$cores" --out build/signoff/nbldpc_strip
+step strip_drc_2 signoff run signoff/nbldpc_strip.toml -j "$cores" --only drc --seed 2 --out build/drc_draws/strip_seed_2
+step strip_drc_3 signoff run signoff/nbldpc_strip.toml -j "$cores" --only drc --seed 3 --out build/drc_draws/strip_seed_3
+step strip_router_markers make strip-router-markers
+step strip_clock_report make strip-clock-report
+step strip_floorplan make strip-check-floorplan
+step strip_vt_share make strip-vt-share
+step strip_scan_flush make strip-scan-flush
+step strip_reset_x make strip-reset-x
+step strip_latency make strip-latency
+step strip_spares make strip-check-spares
+step strip_wrapper_bench make strip-wrapper-bench
+step strip_wrapper_faults make strip-wrapper-faults
+step strip_bench_gate make strip-bench-gate
+step strip_views make strip-views
+step strip_pair_flow make strip-pair
+step strip_pair_signoff signoff run signoff/nbldpc_strip_pair.toml -j "$cores" --out build/signoff/nbldpc_strip_pair
+step strip_flat_timing make strip-flat-timing
+step strip_insertion make strip-check-insertion
+
 # BLOCK: own checks
 step clock_report make clock-report SIGNOFF_SPEF=build/signoff/nbldpc/parasitics/SS.spef
 step floorplan make check-floorplan
@@ -109,6 +133,8 @@ step rev_lef_pins make rev-check-lef-pins RELEASED_LEF=build/nbldpc_rev2/handoff
 step rev_pin_load make rev-check-pin-load RELEASED_SLOW_LIB=build/nbldpc_rev2/handoff/nbldpc_ss.lib
 step rev3_lef_pins make rev3-check-lef-pins RELEASED_LEF=build/nbldpc_rev3/handoff/nbldpc.lef
 step rev3_pin_load make rev3-check-pin-load RELEASED_SLOW_LIB=build/nbldpc_rev3/handoff/nbldpc_ss.lib
+step strip_lef_pins make strip-check-lef-pins RELEASED_LEF=build/nbldpc_strip/handoff/nbldpc.lef
+step strip_pin_load make strip-check-pin-load RELEASED_SLOW_LIB=build/nbldpc_strip/handoff/nbldpc_ss.lib
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
