@@ -9,7 +9,7 @@ STRIP_VIEW_VARIABLES = VIEW_SDC=$(STRIP_SDC_DIR)/view.sdc VIEW_SIGNOFF_DIR=$(STR
     HANDOFF_DIR=$(STRIP_VIEWS) HANDOFF_SDC_PREFIX=$(STRIP_SDC_DIR)/ \
     SIGNOFF_SPEF=$(STRIP_SIGNOFF_DIR)/parasitics/SS.spef CLOCK_REPORT_SDC=$(STRIP_SDC_DIR)/func.sdc \
     PIN_LOAD_SDC="$(STRIP_SDC_DIR)/flow.sdc $(STRIP_SDC_DIR)/func.sdc $(STRIP_SDC_DIR)/shift.sdc" \
-    PAIR_DIR=$(STRIP_PAIR_DIR) PAIR_SOURCES_TOML=signoff/$(STRIP)_pair_common.toml
+    PAIR_DIR=$(STRIP_PAIR_DIR) PAIR_SOURCES_TOML=signoff/$(STRIP)_pair_common.toml CLOCK_REPORT_SPARES='spare_*'
 STRIP_VIEW_MAKE = $(STRIP_MAKE) $(STRIP_VIEW_VARIABLES)
 
 .PHONY: strip-gds strip-views strip-release-views strip-handoff strip-pair strip-pair-place strip-pair-sources \
@@ -36,8 +36,12 @@ strip-pair-sources: strip-pair
 	$(STRIP_VIEW_MAKE) pair-sources
 strip-flat-timing: strip-gds
 	$(STRIP_VIEW_MAKE) -k flat-timing
+# The 38 spare flops have their clock pins tied, so the report leaves them out and must count exactly those.
+STRIP_SPARE_FLOPS = 38
 strip-clock-report: strip-gds
 	$(STRIP_VIEW_MAKE) clock-report
+	@grep -q '^$(STRIP_SPARE_FLOPS) spare flops ' $(STRIP_DIR)/finish/clock_report_ss.txt || { \
+	    echo "FAIL strip-clock-report: the report does not leave out exactly $(STRIP_SPARE_FLOPS) spare flops"; exit 1; }
 strip-check-insertion: strip-gds
 	$(STRIP_VIEW_MAKE) check-insertion
 # the exit checks on the committed views, or on the hand-off set with RELEASED_LEF and RELEASED_SLOW_LIB
