@@ -137,6 +137,62 @@ block's set. Its LEF and Liberty files are committed in
 ``[frozen]`` check against revision 2's layout, run r22), and its pair stays
 open on the same two ``tool:`` rows as the other pairs.
 
+Strip derivative
+================
+
+The strip derivative ``nbldpc_strip`` is revision 3 laid out again from its
+RTL for a strip of about 4:1, with each intrinsic memory made of two
+half-height macros (specification, section Strip derivative). The chip sees
+revision 3's function, ports, cycles and registers, with ``ID[15:8]`` at
+0x04 (interface specification, section Strip derivative). It departs on
+purpose from the memories of the requirements, and the released block stays
+the design that meets them.
+
+``nbldpc_strip`` is not signed off. Its hand-off set will be built into
+``build/nbldpc_strip/handoff/``, with the same files as the block's set, and
+its LEF and Liberty files committed in ``views/nbldpc_strip/``, once it is
+signed off. Until then, order one of the four signed-off sets above.
+
+What the strip changes for the chip:
+
+* Outline. The die is a rectangle of about 4:1 (3.8 to 4.2), long side
+  east-west, at most 26,400 um2, so at most about 81 x 325 um. The exact
+  die comes from the layout and is given in the results table of the
+  README. Its short edges are lower than the block's 91.5 um, so strip
+  copies abut only with strip copies.
+* Pin positions. The pins follow the block's rules on every edge, since
+  the strip's floorplan runs the block's pin placement. The ``west_`` and
+  ``east_`` pins stand on the short edges at the same offsets, in the same
+  order and on the same layers (M4 and M6 by turns), centred on the edge,
+  so abutted strip copies join pin to pin. The ``dec_`` pins stand at
+  mid-width of the north edge on M5 and M7. The clocks stand at the centre
+  of the south edge on M7, the core's control and scan pins to their west
+  and the AHB-Lite pins to their east, on M5 and M7. The pin pitch is
+  0.192 um. Offsets measured from a corner differ from the block's, because
+  the die differs.
+* Pin order. The ports and their order are the block's, so the pin-order
+  file and the connections of the strip are those of the other sets.
+* ``ID``. ``ID[15:8]`` reads 0x04, which firmware uses to tell the strip from
+  revision 3 (0x03). Every other register behaves as in revision 3.
+* Memories. The macro contains all of its memories: eight ``fakeram_256x64``
+  intrinsic macros and the six ``fakeregfile_64x64`` banks. The chip orders
+  no memory for it, as for the other sets.
+
+=========================  ====================  ===================================
+                           ``nbldpc_rev3``       ``nbldpc_strip``
+=========================  ====================  ===================================
+``ID[15:8]``               0x03                  0x04
+outline                    3.1:1, 283.4 x 91.5   about 4:1, at most 26,400 um2
+                           um
+intrinsic macros           four 256x128          eight 256x64
+check banks                six 64x64             six 64x64
+made by                    metal-only ECO on     the flow from synthesis
+                           revision 2's layout
+signed off                 yes (run r22)         no
+hand-off set               ``build/nbldpc_rev3/  ``build/nbldpc_strip/handoff/``,
+                           handoff/``            once signed off
+=========================  ====================  ===================================
+
 Hand-off
 ========
 

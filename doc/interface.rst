@@ -123,25 +123,27 @@ ignore writes. HRESP is always OKAY.
 offset   name            access  reset      fields
 =======  ==============  ======  =========  ==============================================
 0x00     ``ID``          RO      see text   [31:16] 0x4E42, [15:8] 0x01 (0x02 in
-                                            ``nbldpc_rev2``, 0x03 in ``nbldpc_rev3``),
-                                            [7:4] ``CANDIDATES``, [1:0] ``strap_id``
+                                            ``nbldpc_rev2``, 0x03 in ``nbldpc_rev3``,
+                                            0x04 in ``nbldpc_strip``), [7:4]
+                                            ``CANDIDATES``, [1:0] ``strap_id``
 0x04     ``CONFIG``      RW      0x8        [4:0] ``max_iterations`` (0 to 31),
                                             [19:16] near-miss threshold (0 to 15,
-                                            ``nbldpc_rev3`` only)
+                                            ``nbldpc_rev3`` and ``nbldpc_strip``)
 0x08     ``IRQ_STATUS``  RW1C    0          [0] frame done, [1] frame not converged,
                                             [2] ingress error, [3] near miss
-                                            (``nbldpc_rev3`` only)
+                                            (``nbldpc_rev3`` and ``nbldpc_strip``)
 0x0C     ``IRQ_ENABLE``  RW      0          [2:0] enable of each status bit, [3]
                                             enable of the near miss (``nbldpc_rev3``
-                                            only)
+                                            and ``nbldpc_strip``)
 0x10     ``FRAMES``      RO      0          [15:0] frames read out, [31:16] frames not
                                             converged (both saturate)
 0x14     ``ERRORS``      RO      0          [7:0] ``busy_drops``, [15:8] ``stray_words``,
                                             [23:16] ``restarts`` (each saturates at 255)
 0x18     ``LAST``        RO      0          [4:0] iterations of the last frame,
                                             [8] it converged, [24:16] its
-                                            syndrome weight (``nbldpc_rev2`` and
-                                            ``nbldpc_rev3``, 0 otherwise)
+                                            syndrome weight (``nbldpc_rev2``,
+                                            ``nbldpc_rev3`` and ``nbldpc_strip``,
+                                            0 otherwise)
 0x1C     ``STATUS``      RO      0          [0] core idle, [1] configuration
                                             acknowledged
 =======  ==============  ======  =========  ==============================================
@@ -409,3 +411,27 @@ core reset after a done event  The reset falls between a frame's done event and 
                                whole or not at all.
 both                           Each as above.
 =============================  =======================================================
+
+Strip derivative
+================
+
+The strip derivative ``nbldpc_strip`` is revision 3 laid out again from its
+RTL as a strip of about 4:1, with each intrinsic memory made of two 256x64
+macros (specification, section Strip derivative). Its ports, cycles,
+throughput, latency and registers are revision 3's, with one exception:
+``ID[15:8]`` reads 0x04, so that software can tell it apart.
+
+===============  ===============  ================  ========
+field            ``nbldpc_rev3``  ``nbldpc_strip``  reset
+===============  ===============  ================  ========
+``ID[15:8]``     0x03             0x04              constant
+===============  ===============  ================  ========
+
+Every other field, its reset value and every outcome at collisions and
+resets is as in section Revision 3 and the sections before it. The memory
+split is not visible at the ports.
+
+The derivative departs on purpose from the memories of the requirements.
+It has fourteen macros (eight 256x64 intrinsic macros and the six 64x64
+banks) and no 256x128 macro. The released block stays the design that meets
+the requirements' memories.

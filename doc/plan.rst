@@ -525,6 +525,21 @@ more wire and 13 to 23 ps of slack on global routes.
   strap of its own net is tied up to M8. The straps keep crossing the banks,
   which draw their current sideways through them (run r12).
 
+1.2 GHz grade
+=============
+
+The grade ``nbldpc_g1200`` (release 1.1) is the released block with
+``core_clk`` at 833 ps. It has the same logic, RTL, pins, pin order and
+outline. ``make grade-gds`` makes it by a timing ECO on the released routed
+database, and ``signoff/nbldpc_g1200.toml`` signs it off with the block's
+limits and a ``[frozen]`` check against the released layout. The ECO swaps
+the threshold of cells on the failing paths, which moves no cell and no
+wire, and then repairs hold (run r15). It times on the parasitics of the
+block's sign-off rather than on the flow's own extraction (see the
+verification notes, section Known weaknesses). The port budgets stay the
+same in picoseconds, so the grade's ports leave 108 ps less inside the block
+(integration notes, section Port budgets).
+
 Revision 2
 ==========
 
@@ -532,8 +547,13 @@ Revision ``nbldpc_rev2`` (release 1.2) reports the last frame's syndrome
 weight in ``LAST[24:16]`` and reads 0x02 in ``ID[15:8]``. The ports, the
 schedule, the throughput, the latency and every other register stay as in
 release 1.0. The revision is made as a functional ECO on release 1.0's routed
-database. The released RTL and testbench stay as they are, and the change to
-each is a patch under ``eco/nbldpc_rev2/`` that make applies to copies. The
+database (``make rev-gds``), timed on the parasitics of the block's
+sign-off. The released RTL and testbench stay as they are, and the change to
+each is a patch under ``eco/nbldpc_rev2/`` that make applies to copies under
+``build/nbldpc_rev2/``. The same ECO places 528 spare cells for later
+metal-only changes and narrows the M9 straps to the technology LEF's
+spacing. ``signoff/nbldpc_rev2.toml`` signs it off with the block's limits
+unchanged and a ``[frozen]`` check against the released layout. The
 1.2 GHz grade ``nbldpc_g1200`` keeps release 1.1's function, so its
 ``LAST[24:16]`` reads 0 and its ``ID[15:8]`` reads 0x01. The fields and their
 reset values are in the interface specification (section Revision 2).
@@ -668,6 +688,14 @@ from repair and resizing. The spare flops therefore belong to no scan chain
 and to no clock. The scan shift check skips them by name (``spare_*``), and
 the revision's sign-off configuration lists them among the exceptions of its
 ``frozen`` check, which counts them as registers added to the clock tree.
+
+.. figure:: layout_rev2.png
+
+   Revision 2's cells, drawn from the final DEF by ``make rev-layout-image``
+   (cell outlines only, no wires): the 44 spare groups in red on their 11 by
+   4 grid, the ECO's 81 gates and 27 new flops in blue, in two clusters
+   beside the released cells whose logic they join, and the ten memories in
+   grey.
 
 ==============================  ===========================================
 item                            result (run r18)
@@ -814,15 +842,193 @@ and is stitched into the fabric scan chain in metal, which grows from 108 to
 114 flops. The control clock gate cannot serve the threshold and the enable.
 Its output drives ``CONFIG[4:0]`` and ``IRQ_ENABLE[2:0]`` within 2 um of it,
 and the nearest five spare flops stand 4 to 54 um away. Wired to the gate
-directly, they saw 90 ps of clock slew at TT against the limit of 60 ps;
-behind spare buffers (BUFx2, far weaker than the tree's BUFx12f), they were
-clocked 103 ps after the earliest register of the ``fab_clk`` tree at SS,
-against the skew limit of 80 ps. Any hold repair uses spare buffers
-and inverters only. A long new wire that breaks an antenna rule is mended by
+directly, they saw 90.2 ps of clock slew at TT against the limit of 60 ps.
+Behind spare buffers (BUFx2, far weaker than the tree's BUFx12f), they were
+clocked 103.1 ps after the earliest register of the ``fab_clk`` tree at SS,
+against the skew limit of 80 ps (run r21's two layouts). Any hold repair
+uses spare buffers and inverters only. A long new wire that breaks an antenna rule is mended by
 a change of layer, since no diode can be added.
+
+The change connects 63 of revision 2's spare cells and routes only the 114
+changed nets, and every other wire stays as released (run r22).
+
+.. figure:: layout_rev3.png
+
+   Revision 3's spares, drawn from the final DEF by ``make rev3-layout-image``
+   (cell outlines only): the 63 spare cells that the change uses in blue, the
+   465 left in red (tie cells included), and the memories in grey.
 
 The six flops keep their spare names (``spare_<column>_<row>_SDFHx1_0``),
 because renaming a cell is not a metal-only change. Revision 2's scan shift
 check skips every ``spare_*`` flop by name. The revision's scan flush takes
 exactly the six used flops out of that exception, so they are checked on
 the fabric chain, and the other 38 spare flops stay skipped.
+
+Strip derivative
+================
+
+The strip derivative ``nbldpc_strip`` has revision 3's function and
+registers (interface specification, section Strip derivative). It is laid
+out from its RTL as a strip of about 4:1, and for that each intrinsic memory
+is made of two half-height macros. The check banks are the block's six
+``fakeregfile_64x64`` macros. The derivative therefore departs on purpose
+from the memories of the requirements (fourteen macros, no 256x128), and
+the released block stays the design that meets them.
+
+Memory organization
+-------------------
+
+Each of the four intrinsic memories (``nbldpc_intrinsic_ram``) is two
+``fakeram_256x64`` macros of 16.72 x 42.0 um. Both take the same clock,
+enable, write enable and address, so they are read and written together at
+one address. ``u_macro_lo`` holds bits 63:0 of the 128-bit word and
+``u_macro_hi`` bits 127:64. The word's contents, its three column slots and
+every read and write cycle are those of the block (section Intrinsic
+memories).
+
+Neither macro has a write mask, so both halves take every write of a word.
+The block's full-width macro has none either, so the design already writes
+whole words only (a load writes a whole word, and a decision write-back
+writes the stored decisions of discarded columns again), and the split needs
+no new write.
+
+A column slot holds 40 bits at ``40s+39:40s``. Slot 0 (bits 39:0) lies in
+``u_macro_lo`` and slot 2 (bits 119:80) in ``u_macro_hi``, but slot 1 (bits
+79:40) spans the split:
+
+==========  ==============  ====================================
+word bits   macro           field of slot 1
+==========  ==============  ====================================
+55:40       ``u_macro_lo``  symbols a0 to a3
+63:56       ``u_macro_lo``  offset o0 and bits 2:0 of o1
+75:64       ``u_macro_hi``  bits 4:3 of o1, offsets o2 and o3
+79:76       ``u_macro_hi``  current decision
+==========  ==============  ====================================
+
+A word, and slot 1 in particular, is therefore only meaningful when both
+halves are read in the same cycle. The wrapper guarantees this, because the
+halves share every control and address pin and the design has no path that
+reads or writes one half alone. Bits 127:120 of ``u_macro_hi`` stay zero, as
+in the block.
+
+The fourteen macros take the area of the ten. The eight half-width macros
+cover 8 x 16.72 x 42.0 = 5,617.92 um2, as the four full-width ones did
+(4 x 16.72 x 84.0 = 5,617.92 um2), and with the six banks (6 x 8.36 x 28.0 =
+1,404.48 um2) the macros still take 7,022 um2 of the outline's derivation.
+
+The kit gives no power estimate for the half-width macro. The drop analysis
+therefore counts each of the eight at 2.0 mW, the full-width macro's
+estimate, as an upper bound, so the intrinsic memories count 16.0 mW in the
+strip against 8.0 mW in the block. The banks stay at 1.0 mW each.
+
+The kit's Liberty views of the two macros (``fakeram_256x64.lib`` and
+``fakeram_256x128.lib`` of the ASAP7 platform) differ only in the word
+width (64 against 128 bits of ``rd_out`` and ``wd_in``) and the area
+(687.971 against 1,375.941). Every other figure is the same in both:
+
+* the clock pin's internal energy, 1.345 pJ at each rising and each falling
+  edge at both input slews (the library's units are 1 V and 1 pF), and its
+  capacitance of 0.025 pF,
+* 0.013 pJ at each edge of every ``ce_in``, ``we_in``, ``addr_in`` and
+  ``wd_in`` pin,
+* a leakage of 128.9 uW, and every timing arc.
+
+Each half-width macro thus carries the full macro's clock energy and
+leakage. The macros' clock pins take ``core_clk`` in every cycle, as in the
+block, so the clock pin alone takes 2 x 1.345 pJ x 1.0625 GHz = 2.86 mW of
+each macro, and the eight halves take about twice the clock power and twice
+the leakage of the four full-width macros. The energy of the write data
+stays as it was, because the 128 ``wd_in`` pins of a memory are split
+between its halves, while the enable, write enable and address pins are
+doubled. These figures rest on the typical-only views and are estimates.
+
+Floorplan
+---------
+
+The outline comes from the netlist as for the block: standard cells at the
+area of their scan twins (6,543 um2) plus the fourteen macros (7,022 um2) at
+54% give a core of 25,121 um2. At an aspect ratio of 1:4 the core is 79.38 um
+tall (294 rows) and 317.52 um wide, rounded up so that the die is a whole
+number of 0.192 um pin steps wide. With the 1.08 um margin the die is
+319.68 x 81.54 um (26,067 um2, 3.92:1). The numbers are recomputed by query
+at every run.
+
+A half-width macro is 42 um tall, so one on each long edge at the same x
+would need 84 um and a halo between them. Every half-width macro therefore
+has an x of its own, while a bank (28 um) can share its x with a bank on
+the other edge. The macros stand as follows, from west to east:
+
+=================  ======  ==========  ====================  ==============
+macro              edge    pins face   x (um)                reason
+=================  ======  ==========  ====================  ==============
+intrinsic 0 low    north   east        6.7 to 23.4           lane 0
+intrinsic 0 high   south   west        43.6 to 60.4          lane 0
+intrinsic 2 high   south   east        62.0 to 78.7          lane 0
+intrinsic 2 low    north   west        99.0 to 115.7         lane 0
+banks 0, 1, 2      north   W, W, E     136.8 to 184.0        check update
+banks 3, 4, 5      south   W, W, E     136.8 to 184.0        check update
+intrinsic 3 low    north   east        203.7 to 220.4        lane 1
+intrinsic 3 high   south   west        240.7 to 257.4        lane 1
+intrinsic 1 high   south   east        259.1 to 275.8        lane 1
+intrinsic 1 low    north   west        296.0 to 312.7        lane 1
+=================  ======  ==========  ====================  ==============
+
+* Data flow. Lane 0 reads memories 0 and 2 and lane 1 memories 1 and 3, so
+  each lane's four half-width macros stand at its end of the strip, as the
+  block's memories do. The two halves of one memory face each other across a
+  single 20 um pin channel, one on each long edge, so a 128-bit read leaves
+  both halves within about 55 um and its 64-bit halves meet in the channel
+  between them. The halves' pins overlap in height only between 37.4 and
+  43.1 um, so the channel serves both. The two memories of an end stand back
+  to back on the south edge, one halo apart. The input stage writes all
+  eight macros from the west pins through its staging words, as in the
+  block.
+* Check-state traffic. The router and the four check-update units sit
+  between the north and south banks at mid-width, with the read-out to the
+  ``dec_`` pins at mid-width of the north edge. Every wire across the middle
+  passes the 19 um of rows between the two bank groups or crosses a bank on
+  M5 to M7, because the macros block M1 to M4. The global route's crowded
+  edges lie there (run r24).
+* Forwarded bus. The ``west_`` and ``east_`` pins stand at mid-height of the
+  81.5 um short edges, 68 of them at the 0.192 um pin pitch (13 um), on M4
+  and M6. Each forwarded bit crosses the 320 um of the long side in its
+  cycle: 521 ps from the west pin to the forwarding register (941 ps less
+  30 ps of uncertainty and the 390 ps input budget) and 330 ps from the
+  register to the east pin. The forwarding registers are placed where the
+  repair leaves them, mostly in the east half.
+* Port columns. A column of rows 3.78 um wide runs between each short edge
+  and its outer macro for the port buffers, as in the block.
+* Pins. Pin sides, order, layers and pitch are the block's (section
+  Floorplan); only the positions along each edge follow the strip's outline.
+* Keep-outs. Rows are cut 2.16 um around every macro. Every macro moves by
+  up to 0.68 um along its edge so that its pin edge lies midway between two
+  M9 straps.
+
+Power grid
+----------
+
+The grid is the block's (section Floorplan) with three changes:
+
+* The grid over the macro pins names the strip's masters, so every M4 rail
+  of a half-width macro gets its stack from the M9 straps above it, as the
+  block's full-width ones do (110 rail shapes a macro).
+
+* The M9 straps are 0.85 um wide, the width that revision 2 mended them to.
+  At the block's 1.0 um on the 1.35 um step, straps of the two nets stand
+  0.35 um apart, where the technology LEF asks 1.0 um beside a strap of that
+  width. The strip's own variable ``STRIP_M9_WIDTH`` sets it from the start.
+* Over a north macro whose pins face east, an M8 strap that runs along a
+  macro rail ends in the halo, and the via up to M9 at its end overhangs it
+  by 0.24 um, 38 nm above the M8 pad of the next stack from the rails. The
+  grid fills such gaps of one net on M8 (seven of them), so the router
+  reports no marker on M8.
+
+Two macro backs never meet across the long edges. The grid moves each M8
+strap that crosses a macro onto a rail of its own net, across the macro and
+both halos, so a north and a south macro one halo apart would want one
+strap at two heights. A wider gap would leave short rails between the halos
+that reach no strap.
+
+The drop analysis counts each half-width macro at 2.0 mW, as above, and
+feeds the straps from the same bump array as the block, at the strip's own
+straps.

@@ -208,6 +208,98 @@ grade hold against the released layout and the synthesized netlist.
 
 Each is seen to fail on a broken input by a test in ``tests/``.
 
+Landing gate
+============
+
+``make ci`` is the landing gate, and ``.ci/run`` calls it on every landing.
+It ends with a line ``N passed, M failed``. The checks run in eight lanes
+side by side (``scripts/ci.sh``). Each lane runs its checks in order where
+one needs another's output or both write one folder, and a lane that stops
+before its end counts as a failed step.
+
+* The block: the sign-off command's lock comparison, the model tests, a
+  fresh write of the bench vectors compared byte for byte with the
+  committed ones (with its failing cases), the unit benches, the sign-off
+  command's lock, design, bench, coverage and mutants checks, the flow
+  through placement, equivalence of the placed netlist with the RTL, the
+  early sign-off on the placed DEF, the floorplan and scan check, the macro
+  access check (each with its failing cases), the SLVT share and the
+  latency measurement, and the pin match and pin load checks on the
+  committed views.
+* The pair: the lock, design and bench checks, its placement from the
+  committed views and its early sign-off.
+* The 1.2 GHz grade: its lock and design checks, pin match and pin load on
+  its committed views, and its pair's lock and design checks, placement and
+  early sign-off.
+* Revision 2: its patched sources, its lock, design and bench checks (the
+  patched testbench on the patched RTL), its weight frames in RTL
+  (``make rev2-weight-bench``), the spare check's failing cases, the exit
+  checks on its views, and its pair's lock and design checks, placement and
+  early sign-off.
+* Revision 3: the same on its own patches and views, and four of its
+  sixteen hand-made faults, each of which must fail the patched bench (the
+  compare off by one, the converged frame not excluded, the enable ignored,
+  the write-1 clear lost). ``make rev3-faults`` runs all sixteen.
+
+The grade's and the revisions' ECOs need the block's routed database and
+sign-off, which take longer than the gate allows, and run in
+``make signoff``.
+
+Results of the block
+====================
+
+The block's figures come from the flow at commit ``d1b1017`` (run r12) and
+from the views, pair and own checks of run r13, unless a row names another
+run. The clean checkouts of the release commits gave the same figures (runs
+r14, r17, r19 and r23). Slack, power and drop rest on the SRAMs'
+typical-only views and are estimates. The figures of the other designs are
+in their own sections below.
+
+==============================  ==========================  ==============================================  ==============
+target                          specification               measured                                        run
+==============================  ==========================  ==============================================  ==============
+core clock                      1.0625 GHz at SS, 0.63 V,   +45.6 ps setup (SS), +12.6 ps hold (FF), both   r12
+                                100 C                       modes, all corners met
+throughput                      1,152 cycles an iteration,  1,152 (``FIGURE iteration_cycles``)             r12, bench
+                                no stall                                                                    ``workload``
+frame                           --                          2,454 cycles for a one-iteration frame          r12, bench
+                                                            (``FIGURE frame_cycles``)                       ``workload``
+read-to-write latency           at most 9 cycles            7 cycles at the bank pins                       ``make
+                                                                                                            latency``
+cells                           about 48,000                45,067 synthesized, 53,639 placed and routed    r12
+candidates                      3 to 5                      5                                               r01
+outline                         about 4:1, long side        3.1:1, die 283.4 x 91.5 um (25,939 um2, goal    r12, open
+                                east-west, 54%              at most 26,400), 54% at floorplan, 56.4% final
+SLVT share                      at most 28%                 0% (``scripts/vt_share.py`` on the placed       r12
+                                                            layout)
+routing layers                  signals M1 to M7, grid M8   as set; 0 markers in the sign-off's routing     r12, r18
+                                and M9                      check, which leaves supply-to-supply spacing
+                                                            to the DRC; the router's own check leaves 207
+                                                            M9 spacing markers between the VDD and VSS
+                                                            straps (open, see Known weaknesses)
+static IR drop                  2% in the block, 1% at the  1.68% VDD, 1.65% VSS in the block; the pair's   r12, r13
+                                pair                        from the same 25 um bump array
+insertion delay, skew           350 ps, 80 ps at SS         ``core_clk`` 254 ps, 30 ps; ``fab_clk`` 110     r12
+                                                            ps, 5 ps (``make clock-report``)
+DRC                             clean on three window       clean: default, ``--seed 2``, ``--seed 3``      r12
+                                draws
+power                           --                          84.9 mW at the workload (61.5 mW macros)        r12
+pins match                      exit criteria               68 pairs match in offset, order, layer and      r13
+                                                            shape (``make check-lef-pins``)
+timing models                   exit criteria: within 10    every east-west path met by 125 ps or more;     r13
+                                ps of flat timing, setup    largest difference 0.6 ps (``make
+                                and hold met at SS and FF   flat-timing``)
+clock insertion in the views    exit criteria               views within 0.06 ps of the clock report at     r13
+                                                            SS, TT and FF (``make check-insertion``)
+west pin load                   east outputs timed with at  1.17 fF at most, against 4 fF (``make           r13
+                                least the west pin          check-pin-load``)
+                                capacitance
+mutants                         85% overall, 70% control    27 of 30, 20 of 20                              r12
+coverage                        --                          99.7% of lines, 99.5% of branches               r12
+pair                            both levels signed off      block SIGNOFF PASS; pair SIGNOFF OPEN on two    r12, r13
+                                                            ``tool:`` rows
+==============================  ==========================  ==============================================  ==============
+
 Known weaknesses
 ================
 
@@ -229,6 +321,128 @@ Known weaknesses
   the pair's connections; the decoding core's coverage comes from the
   block's own bench, as ``[[coverage.exclude]]`` in the pair's configuration
   says.
+
+* The sign-off's DRC deck runs on a sample of the block's windows. Three
+  draws were run on the final block (default, ``--seed 2`` and
+  ``--seed 3``), all clean. The pair's draw found two faults of the block's
+  grid that the block's own draws had missed (run r12). The release run r23
+  repeated only the default draw of the block, the grade and revision 2.
+* The drop analysis treats each copy in the pair as one node tied to its
+  pins, so the pair's figure is the drop through the pair's own straps and
+  bands.
+* The drop is 1.68% against 2%, on estimated macro power, and most of it is
+  in the hookup of one bank.
+* The own clock report and the views use different constraints at the
+  clock port (a driving cell in the functional SDC, none in the view SDC),
+  so their insertion delays differ by about 16 ps. Each is compared like
+  with like.
+* The M9 supply spacing of releases 1.0 and 1.1 is open. Their 1.0 um VDD
+  and VSS straps stand 0.35 um apart, where the technology LEF's table asks
+  1.0 um, so the router leaves 207 markers in the block and 1,242 in each
+  pair (run r18). Revision 2 mends them with 0.85 um straps. The sign-off's
+  DRC deck flags these gaps as M9.S.8, the revision's 0.5 um gaps too, and
+  the sign-off reports that rule among the stock markers without judging
+  it, so the sign-off of all three passes with them. The item is not in
+  ``signoff/pending``, because no check of the sign-off fails on it.
+* The kit's flop and clock-gate models keep their state in primitives that
+  the simulator turns into blocking assignments, so two flops in series on
+  one clock can race. With them, revision 3's synthesized netlist failed
+  every gate-level run, and ``make rev3-bench-gate`` builds its sequential
+  cells from their Liberty functions instead (run r22). Revision 2's
+  gate-level weight bench and the scan flush of every design still use the
+  kit's models. A race there shows as a failure (a chain one flop short, a
+  word off by a cycle), so their passes stand, but another netlist can fail
+  them for this reason alone. They were not run with other models.
+* KLayout ends a script with status 0 when it calls ``sys.exit`` with a
+  message, so the GDS merges' own failures passed silently until the
+  grade's pair showed it. They now print and fail.
+
+1.2 GHz grade
+=============
+
+The grade ``nbldpc_g1200`` runs release 1.0's RTL and testbench, which
+stand in the specification's lock, and changes no logic, which the
+sign-off's ``frozen`` and ``equiv`` checks of the grade hold against the
+released layout and the synthesized netlist. Its figures come from the ECO
+of commit ``17bdd3a`` and its sign-off (run r15), and from the grade's
+views, pair and exit checks (run r16). The clean checkouts of the release
+commits ``27be417`` and ``8cc8f92`` gave the same figures (runs r17 and
+r19). Slack, power and drop are estimates, as above.
+
+==============================  ==========================  ==============================================  ==============
+target                          for the grade               measured                                        run
+==============================  ==========================  ==============================================  ==============
+core clock                      833 ps (1.2 GHz) at SS,     +8.3 ps setup (SS), +13.0 ps hold (FF), both    r15
+                                0.63 V, 100 C; ``fab_clk``  modes; goal ``period_ns`` at most 0.833 met
+                                400 MHz, shift 100 MHz
+port budgets                    330 ps east and west (+60   all met; north outputs +44.0 ps with 323 ps     r15
+                                ps kept for abutment), 420  inside
+                                ps north, 1.25 ns AHB-Lite
+frozen                          logic, ports, pins, pin     0 changes; 244 cells added, 0 removed, 2,270    r15
+                                order and outline of        resized, 0 moved, 4,051 nets rerouted
+                                release 1.0
+insertion delay, skew           350 ps, 80 ps at SS         ``core_clk`` 253.8 ps, 30.1 ps; ``fab_clk``     r15
+                                                            109.9 ps, 4.9 ps (``make grade-clock-report``)
+SLVT share                      at most 28%                 2,083 of 53,883 cells, 3.87%                    r15
+                                                            (``scripts/vt_share.py`` on the final layout)
+static IR drop                  2% in the block, with the   1.87% VDD, 1.83% VSS; the macro estimates were  r15
+                                locked macro estimates      not scaled with the clock
+DRC                             clean on three window       clean: default, ``--seed 2``, ``--seed 3``      r15
+                                draws
+power                           --                          94.1 mW at the workload at 1.2 GHz (67.5 mW     r15
+                                                            macros)
+views, pin match, pin load      as the block's              views in ``views/nbldpc_g1200/``; 68 pairs      r16
+                                                            match; 1.17 fF at most against 4 fF
+flat timing                     within 10 ps of the views,  every east-west path met by 139 ps or more;     r16
+                                setup and hold met at SS    largest difference 0.7 ps (``make
+                                and FF                      grade-flat-timing``)
+clock insertion in the views    within 1 ps of the clock    within 1 ps at SS, TT and FF (``make            r16
+                                report                      grade-check-insertion``)
+pair                            signed off                  SIGNOFF OPEN on the same two ``tool:`` rows as  r16
+                                                            the block's pair
+==============================  ==========================  ==============================================  ==============
+
+Weaknesses of the grade
+-----------------------
+
+* The flow's own extraction reads the released layout's setup miss at
+  833 ps 34 ps smaller, and its hold at FF 29 ps worse, than the sign-off's
+  parasitics (run r15). The grade's ECO therefore times on the sign-off's
+  parasitics of the released layout, and ``make grade-eco`` needs the
+  block's sign-off first (it checks the layout's hash in that run's
+  report). The block's own flow still repairs on its own extraction, with a
+  25 ps margin.
+* The grade's setup slack at SS is +8.3 ps, on the input sort's paths from
+  the forwarding register. The ECO aimed at 10 ps on the released
+  parasitics, and the nets it rerouted carry estimates until sign-off.
+* The sign-off's frozen check counts 4,051 rerouted nets, where the ECO
+  took the wires off 456, because the router redraws neighbours' wires as
+  it goes.
+* The grade's pair's power was first recorded (r16) from a run in which no
+  run of the grade had judged its GDS, so the copies' power was left out
+  (0.10 mW for 188.3 mW). Only the record check of the release run (r17)
+  showed it.
+* The grade's make once set a variable (``FILL_CELLS``) that the block's
+  own stages hash, and so rebuilt the block's routing. Rebuilt with the
+  block's settings, the block's database had its released hash again (run
+  r16). ``make check-released-stamps`` now compares every released stage's
+  input stamp, under the make of each derived design, with
+  ``signoff/released_stamps.txt``. Its test re-creates the ``FILL_CELLS``
+  fault and fails on it. Both need the built stages, so they run in
+  ``make signoff`` and not in the landing gate.
+* The grade's and the revisions' ECO stages hash the block's sign-off
+  parasitics, which carry the date of each sign-off run, so these stages
+  run again after every sign-off of the block, and the released-stamp check
+  compares those files without their date line. Until run r19 the check
+  hashed them whole and failed on the grade's ECO stage at every clean
+  rebuild. The grade's database still came out byte for byte as released.
+* The grade's and revision 2's ECO scripts repeat the legalization,
+  rerouting and report steps of the block's repair round (``flow/eco.tcl``),
+  because the block's scripts stay as released. They do not share these
+  steps with each other either, because a shared file would change the
+  input stamp of the grade's released ECO stage, and whether the grade's
+  database would then come out with its released hash was not tried. A
+  change to one is not made in the others.
 
 Revision 2
 ==========
@@ -354,6 +568,70 @@ until its exceptions named ``spare_*``, and ``record`` had no row of the
 revision yet. The second run, with ``--record``, gave SIGNOFF PASS on all 29
 checks (run r18).
 
+Layout and sign-off
+-------------------
+
+Revision 2's layout figures come from the ECO flow of commit ``32df935``
+and the configuration of ``bc09095`` (run r18). The clean checkout of the
+release commit ``8cc8f92`` gave the same figures (run r19), the pair's with
+the figures recorded then. Slack, power and drop are estimates, as above.
+
+=====================================  ==========================  ==============================================  =========
+target                                 for the revision            measured                                        run
+=====================================  ==========================  ==============================================  =========
+function                               ``LAST[24:16]`` the         the patched testbench checks both against the   r18
+                                       frame's syndrome weight,    model on every frame, 16 of 16 in the
+                                       ``ID[15:8]`` 0x02, all      sign-off's bench check; 24 of 24 at gate
+                                       else as 1.0                 level; ``equiv`` proves the netlist against
+                                                                   the patched RTL's synthesis and ``rtl``
+                                                                   against the patched RTL
+core clock                             941 ps at SS, both modes    +45.65 ps setup (SS), +6.93 ps hold (FF)        r18
+frozen                                 ports, pins, pin order,     0 changes; 636 cells added (change 108, spares  r18
+                                       outline, placement and      528, repair 0), 0 removed, 0 resized, 0 moved,
+                                       clock tree of 1.0           272 nets rerouted
+spare cells                            about 1%, no logic cell     528 in 44 groups, 0.98% of 53,747 logic cells,  r18
+                                       farther than about 25 um    17.53 um at most, 47.47 um2, about 37 nW
+                                       from a group                leakage at TT (``make rev-check-spares``)
+insertion delay, skew                  350 ps, 80 ps at SS         ``core_clk`` 253.8 ps, 30.1 ps; ``fab_clk``     r18
+                                                                   110.3 ps, 3.9 ps (``make rev-clock-report``)
+SLVT share                             at most 28%                 0%                                              r18
+static IR drop                         2% with the locked macro    1.61% VDD, 1.655% VSS                           r18
+                                       estimates
+DRC                                    clean on three window       clean: default, ``--seed 2``, ``--seed 3``      r18
+                                       draws
+M9 grid                                the technology LEF's        straps 0.85 um wide at the released centres,    r18
+                                       spacing between the         0.5 um apart; 0 router markers on M8, V8 and
+                                       supplies                    M9
+power                                  --                          84.97 mW at the workload                        r18
+scan, reset                            every chain at its new      8 chains shift, the fabric chain at 108 flops;  r18
+                                       length; four-state reset    ``reset-x`` 3 passed
+mutants, coverage                      as the block's              27 of 30, 20 of 20 control; 99.7% of lines,     r18
+                                                                   99.5% of branches
+views, pin match, pin load, insertion  as the block's              views in ``views/nbldpc_rev2/``; 68 pairs       r18
+                                                                   match; 1.169 fF at least on every east output;
+                                                                   within 1 ps of the clock report
+flat timing                            within 10 ps of the views,  every east-west path met, setup by 343.9 ps,    r18
+                                       setup and hold met at SS    hold by 125.4 ps or more; largest difference
+                                       and FF                      0.6 ps (``make rev-flat-timing``)
+pair                                   signed off                  SIGNOFF OPEN on the same two ``tool:`` rows as  r18, r19
+                                                                   the other pairs: -166 ps on 218 of 286 outputs
+                                                                   at SS; 118 of 188 hold endpoints by up to 215
+                                                                   ps; 170.0 mW for both copies
+=====================================  ==========================  ==============================================  =========
+
+Weight frames
+-------------
+
+Run r20 added 26 generated frames (``tests/cases/rev2_weight/``,
+``make cases-rev2-weight``) in which every bit of ``LAST[24:16]`` is 1 and
+0, with weight 288, caps of 1 to 31 iterations, and restarts and busy drops
+behind capped frames. Revision 2 as released passes them in RTL and at gate
+level (``make rev2-weight-bench``, ``make rev2-weight-gate``, 4 passed each),
+so they found no fault of release 1.2. They were seen to fail on six
+hand-made faults that the released runs miss or nearly miss. The RTL runs
+are part of the landing gate, and the gate-level runs stay outside it and
+outside the sign-off.
+
 Mutants of the revision
 -----------------------
 
@@ -381,9 +659,14 @@ on the revision.
 Weaknesses of the revision's verification
 -----------------------------------------
 
-* The cases give only the weights 0, 2, 24, 66 and 266, so bits 0, 2, 5 and
-  7 of ``LAST[24:16]`` are never 1 in any run. A weight of 288 and a frame
-  capped at 31 iterations are not run.
+* The sign-off's runs give only the weights 0, 2, 24, 66 and 266, so bits
+  0, 2, 5 and 7 of ``LAST[24:16]`` are never 1 in them. A weight of 288 and
+  a frame capped at 31 iterations are not run there. The 26 weight frames
+  of run r20 run outside the sign-off, in RTL in the landing gate and at
+  gate level only in ``make rev2-weight-gate``. The gate-level run is
+  two-state from one random start state, with the cells' timing ignored,
+  and after a restart or a drop ``LAST`` is compared once, about 150 core
+  cycles later.
 * Restarts and busy drops are checked only behind converged frames, so a
   weight cleared by either would still read 0 (design review V12).
 * The 40 cycles after which the background reader reads ``LAST`` are taken
@@ -400,6 +683,18 @@ Weaknesses of the revision's verification
 * No make target runs the revision's testbench outside the sign-off.
   ``signoff run signoff/nbldpc_rev2.toml --only bench`` does, and the landing
   gate runs it with the lock and design checks.
+* The three surviving mutants are of the same kind and place as release
+  1.0's, and their port-by-port comparison was not repeated on the
+  revision.
+* The spare flops' clock and scan pins are tied low like their other
+  inputs, so they are on no clock and no chain. A change that uses one must
+  cut its tie and reach a clock leaf and a chain in metal.
+* 703 rail stacks at the edge of an M9 strap have one V8 cut where they had
+  two. The drop stays within the limit (1.655%, run r18).
+* The split of the 636 added cells by purpose is the ECO's own count, and
+  the sign-off counts only the total. The sign-off counts 272 nets rerouted
+  where the ECO took the wires off 41. The spares' leakage is a sum from the
+  library's tables, not a sign-off figure.
 
 Revision 3
 ==========
@@ -474,13 +769,88 @@ patched testbench on the routed netlist     15 of 15 with cell models from
                                             flops of the change (run r22)
 ==========================================  ==================================
 
+Layout and sign-off
+-------------------
+
+Revision 3's layout figures come from the layout of commit ``d3b35fa`` and
+its sign-off (run r22). The clean checkout of the release commit
+``9cdd0a0`` gave the same figures (run r23). Slack, power and drop are
+estimates, as above.
+
+==============================  ==========================  ==================================================  =========
+target                          for the revision            measured                                            run
+==============================  ==========================  ==================================================  =========
+sign-off                        SIGNOFF PASS with           PASS, 29 checks                                     r22
+                                ``[frozen]``
+function                        the near-miss event,        the patched testbench checks them against the       r21, r22
+                                ``CONFIG[19:16]`` and       model after every frame, 12 of 12 sign-off runs
+                                ``ID`` 0x03, all else as    (the near-miss runs as phases of ``registers``);
+                                revision 2                  ``equiv`` and ``rtl`` prove the netlist against
+                                                            the patched RTL; 16 hand-made faults each caught
+                                                            (``make rev3-faults``)
+frozen                          base layers, ports, pins,   0 changes but the six spare flops, now clock        r22
+                                pin order, outline,         sinks; 0 cells added, removed, resized or moved;
+                                placement and clock tree    114 nets rerouted; V7, M8, V8 and M9 kept, M1 to
+                                of revision 2, and every    M7 and V1 to V6 changed
+                                layer the change does not
+                                need
+core clock                      941 ps at SS, both modes    +45.6 ps setup (SS), +6.8 ps hold (FF)              r22
+slew                            the block's limits          43.4 ps clock slew (limit 60 ps at TT); no pin      r22
+                                                            over 0.32 ns at SS
+insertion delay, skew           350 ps, 80 ps at SS         ``core_clk`` 257.6 ps, 29.9 ps; ``fab_clk`` 122.9   r22
+                                                            ps, 15.4 ps (revision 2: 110.3 ps, 3.9 ps)
+spare cells                     change on spares only       63 used (6 flops, 6 buffers, 13 inverters, 10       r22
+                                                            NAND2, 10 NOR2, 7 AO22, 7 AOI21, 4 OAI21) in
+                                                            groups 5_0 to 7_1 and 6_2, 421 of 484 left; a free
+                                                            spare of each kind within 52.1 um of every logic
+                                                            cell (``make rev3-check-spares``)
+longest new wire                --                          132.4 um, the fabric chain's scan enable to the     r22
+                                                            six flops
+scan, reset                     every chain at its new      8 chains shift, the fabric chain at 114 flops;      r22
+                                length; four-state reset    ``reset-x`` 3 passed
+SLVT share                      at most 28%                 0%                                                  r22
+static IR drop                  2% with the locked macro    1.655% on the worst rail                            r22
+                                estimates
+DRC                             clean on three window       clean: default, ``--seed 2``, ``--seed 3``          r22
+                                draws
+power                           --                          84.99 mW at the workload                            r22
+views, pair                     LEF and Liberty at SS, TT   views in ``views/nbldpc_rev3/``; the pair OPEN on   r22
+                                and FF; the pair signed     the two ``tool:`` rows only (-173 ps at
+                                off; flat timing within 10  ``dec0_idle`` at SS, hold misses of up to 218 ps
+                                ps                          from the pair inputs); flat timing of the 136
+                                                            east-west paths met at SS and FF in both modes,
+                                                            within 0.6 ps of the views; ``check-lef-pins``,
+                                                            ``check-insertion`` and ``check-pin-load`` pass
+==============================  ==========================  ==================================================  =========
+
+The threshold and the enable sit behind the control register's clock gate
+in the RTL. In the layout their five spare flops hang on leaves of the
+``fab_clk`` tree, as the status flop does, and their D logic holds the value
+between writes. The gate could not drive them within both the clock slew
+and the skew limits (run r21's two layouts: 90.2 ps of slew at TT wired
+directly, 103.1 ps of skew through spare buffers; run r22). ``equiv`` and
+``rtl`` prove the netlist against the RTL.
+
 Weaknesses of the revision's verification
 -----------------------------------------
 
-* Dropping only one of the two terms that exclude a converged frame cannot
-  be seen at the ports, since a converged frame always has weight 0 (design
-  review N3).
+* Dropping only the ``LAST[8]`` term or only the nonzero term from the
+  event changes nothing at the ports, since a converged frame always has
+  weight 0 (design review N3). Such a fault cannot be caught and was seen
+  to survive all runs.
 * Seven faults are caught only inside the ``registers`` run, where a first
   failure hides the phases after it.
 * The fabric resets drive random write data, and none holds
   ``ahb_hwdata`` at all ones through the reset (design review N10).
+* The ECO left revision 2's AND of ``ID[8]`` without a load, because
+  ``ID[8]`` goes back to release 1.0's read term and no cell may be
+  removed.
+* The threshold's and the enable's flops are clocked from tree leaves in
+  the layout but behind the control register's clock gate in the RTL, so
+  the layout's structure differs from the RTL's there. ``equiv`` and
+  ``rtl`` prove the two equal at every edge.
+* The routing stage accepts overlaps and dead ends where new branches meet
+  old metal in the router's wiring check, and rests on the sign-off's
+  routing and LVS checks, which pass, for the connections.
+* The sign-off's mutation and coverage checks pass on the patched RTL (run
+  r23), but their counts were not recorded for the revision.
