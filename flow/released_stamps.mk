@@ -44,7 +44,7 @@ print-stamp-$(REV3)-finish:
 # stages. Its layout stages are stamped by its own make, which reads none of these rules and prints their stamps with
 # the block's print-stamp-$(DESIGN_NAME)-* rules, so they are checked under that make alone. Its sources are stamped
 # by this make (flow/nbldpc_strip/strip.mk), and checked here and under the other designs' makes.
-STRIP_RELEASED =
+STRIP_RELEASED = 1
 STRIP_LAYOUT_STAGES = $(addprefix $(STRIP)/,synth floorplan pdn place cts route eco finish)
 RELEASED_STAGES_HERE = $(filter-out $(STRIP_LAYOUT_STAGES),$(RELEASED_STAGES))
 .PHONY: print-stamp-$(STRIP)-sources
