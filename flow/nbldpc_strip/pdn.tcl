@@ -9,6 +9,68 @@ if {[regsub -all {\-cells \{fakeram_256x128 fakeregfile_64x64\}} $script {-cells
 }
 eval $script
 
+# STACKS BESIDE THE JOINTS
+# A moved M8 strap's joint reaches up to a rail pitch beyond the strap, and the side it shows there is 60 to 120 nm
+# long, which the deck holds 60 or 80 nm from any other M8. At a macro's pin side the joint stands 52 nm from the
+# column of stacks under the next M9 strap, so a stack of the other net whose M8 pad comes within 80 nm of a joint is
+# taken out. Its rail keeps the stacks under the other straps.
+set block [ord::get_db_block]
+set reach 80
+set joints {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M8" || [$box getDY] <= [$box getDX]} continue
+            dict lappend joints $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+proc near_joint {joints x0 y0 x1 y1 reach} {
+    foreach joint $joints {
+        lassign $joint jx0 jy0 jx1 jy1
+        if {$x0 < $jx1 + $reach && $x1 > $jx0 - $reach && $y0 < $jy1 + $reach && $y1 > $jy0 - $reach} { return 1 }
+    }
+    return 0
+}
+set beside 0
+foreach {net_name other} {VDD VSS VSS VDD} {
+    if {![dict exists $joints $other]} continue
+    set net [$block findNet $net_name]
+    set doomed {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                foreach shape [$box getViaBoxes] {
+                    if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "M8"} continue
+                    if {[near_joint [dict get $joints $other] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $reach]} {
+                        dict set doomed [$box getViaXY] 1
+                    }
+                }
+            } elseif {[[$box getTechLayer] getName] eq "M8" && [$box getWireShapeType] eq "DRCFILL"} {
+                if {[near_joint [dict get $joints $other] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $reach]} {
+                    dict set doomed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] 1
+                }
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set place [$box getViaXY]
+            } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+                set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            } else {
+                continue
+            }
+            if {[dict exists $doomed $place]} { odb::dbSBox_destroy $box }
+        }
+    }
+    incr beside [dict size $doomed]
+}
+puts "pdn: $beside stacks taken out beside the joints of the other net"
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # M8 NOTCHES
 # Where an M8 strap over a north macro that faces east ends in the halo, its via up to M9 overhangs the strap's end
 # and comes 38 nm above the M8 pad of the next stack from the rails, under the 40 nm spacing. The two are of one net, so the gap
