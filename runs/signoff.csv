@@ -113,17 +113,30 @@ nbldpc_rev3_pair,timed_endpoints,964
 nbldpc_rev3_pair,wire_length_um,5217.38
 nbldpc_strip,bench_frame_cycles,2454
 nbldpc_strip,bench_iteration_cycles,1152
-nbldpc_strip,cell_area_um2,7253.74
+nbldpc_strip,cell_area_um2,7233.62
 nbldpc_strip,core_area_um2,25204.7
 nbldpc_strip,die_area_um2,26066.7
 nbldpc_strip,die_aspect,3.92053
 nbldpc_strip,excepted_endpoints,750
 nbldpc_strip,exceptions,11
-nbldpc_strip,hold_slack_ns,0.010487
+nbldpc_strip,hold_slack_ns,0.013135
 nbldpc_strip,max_delays_ns,13.441
 nbldpc_strip,period_ns,0.941
-nbldpc_strip,power_mw,106.215
-nbldpc_strip,setup_slack_ns,0.033701
+nbldpc_strip,power_mw,106.371
+nbldpc_strip,setup_slack_ns,0.031654
 nbldpc_strip,synth_cells,45170
 nbldpc_strip,timed_endpoints,27121
-nbldpc_strip,wire_length_um,492696
+nbldpc_strip,wire_length_um,498141
+nbldpc_strip_pair,cell_area_um2,53.3191
+nbldpc_strip_pair,core_area_um2,56109.9
+nbldpc_strip_pair,die_area_um2,57707.8
+nbldpc_strip_pair,excepted_endpoints,2
+nbldpc_strip_pair,exceptions,7
+nbldpc_strip_pair,hold_slack_ns,-0.229089
+nbldpc_strip_pair,max_delays_ns,0.941
+nbldpc_strip_pair,period_ns,0.941
+nbldpc_strip_pair,power_mw,212.522
+nbldpc_strip_pair,setup_slack_ns,-0.15526
+nbldpc_strip_pair,synth_cells,2
+nbldpc_strip_pair,timed_endpoints,964
+nbldpc_strip_pair,wire_length_um,5085.55
