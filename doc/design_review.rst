@@ -677,3 +677,178 @@ after every frame of every other run.
      - the revision's ``make scan-flush`` (fabric chain of 114 flops, 38
        spare flops skipped) and the crossing check of the revision's
        sign-off, neither run yet
+
+Strip derivative
+================
+
+The strip derivative ``nbldpc_strip`` (specification, section Strip
+derivative) was reviewed twice. The review of the architecture plan
+(design review of the architecture plan, section Review of the strip
+derivative plan) gave rows P1 to P5 before any layout. A second review, given
+only the requirements, the specification and its strip section, gave rows S1
+to S19. It was run after the first routed layout of the strip, not before
+it, and every finding is a fault of the specification's text, fixed there.
+None needed a change of the RTL or the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Fourteen macros and no 256x128 depart from the requirements'
+       memories, and the drop rule gives no estimate for a 256x64.
+     - serious
+     - The strip is a second design beside the released block, which still
+       meets the requirements; its specification, README column and
+       integration notes say so. Each 256x64 counts 2.0 mW.
+     - the strip's locked limits; sign-off ``ir`` (run r25)
+   * - P2
+     - The block's 1.0 um M9 straps stand 0.35 um apart where the LEF asks
+       1.0 um, and the sign-off would not catch it.
+     - serious
+     - The strip's grid uses revision 2's 0.85 um straps by a variable of
+       its own.
+     - ``make strip-router-markers`` (0 on M8, V8 and M9, run r25); the
+       released-stamp test fails on the block's 1.0 um straps
+   * - P3
+     - Any 4:1 die at 54% passes both outline goals, so a listed outline
+       miss would cover no failing check, and stopping before routing leaves
+       nothing to release.
+     - serious
+     - The arrangements were judged at global route and the best routed and
+       signed off.
+     - runs r24 and r25
+   * - P4
+     - Neither macro has a write mask, yet a test of each mask lane was
+       planned.
+     - minor
+     - Both halves take every word write, and the wrapper bench writes a
+       different pattern into each half across the split slot.
+     - ``make strip-wrapper-bench`` and ``make strip-wrapper-faults``
+   * - P5
+     - A new locked limits file makes the lock check fail on a clean
+       checkout of an older release commit.
+     - minor
+     - The release note of 1.4 will say from which release the lock holds
+       the strip's limits.
+     - none yet: release 1.4 is not made
+   * - S1
+     - The drop analysis counts each half at 2.0 mW, while the kit's Liberty
+       view gives each about 3.0 mW at the workload, so a pass at the
+       estimate does not show the drop at the Liberty figure.
+     - serious
+     - The specification states that the counts are the requirements'
+       estimates, that the Liberty view is no bound for them, and gives the
+       workload figure (24.2 mW for the eight). The weakness is listed.
+     - sign-off ``ir`` and ``power`` (run r25); verification notes, strip
+       weaknesses
+   * - S2
+     - The table gave only the pin side, so a north macro could be flipped
+       about x and the 128-bit read would span the core's height.
+     - serious
+     - Every macro's instance, edge and orientation are given, and no macro
+       is flipped about x.
+     - ``make strip-check-floorplan`` (orientations, edges, order)
+   * - S3
+     - The drop analysis' feed points were not defined for the strip's die.
+     - serious
+     - The bump array (pitch, pad size, origin, points a strap) is given.
+     - ``make strip-sources-toml``; sign-off ``ir`` (run r25)
+   * - S4
+     - The router and check-update units need about 4,000 um2 of rows, more
+       than the 900 um2 between the bank groups that the text gave them.
+     - serious
+     - The text gives the region they are placed in (x 118 to 202 um) and
+       says that no fence holds them.
+     - sign-off ``slack`` (run r25)
+   * - S5
+     - The macros' x had no frame, and the alignment move no direction.
+     - minor
+     - The die's frame is stated, every macro's final x is given, and the
+       move to the M9 straps is explained.
+     - ``make strip-check-floorplan``
+   * - S6
+     - The back-to-back halves stand 1.67 um apart, not one halo.
+     - minor
+     - The text gives the nominal halo and the gap after the strap
+       alignment.
+     - ``make strip-check-floorplan`` (gaps within the alignment nudge)
+   * - S7
+     - The width was said to follow from the aspect ratio, while the script
+       takes it from the area.
+     - minor
+     - The height follows from the aspect ratio and the width from the
+       area, rounded up to pin steps; the core and utilization are given.
+     - ``make strip-check-floorplan-floorplan`` (53.8%, 3.92)
+   * - S8
+     - Bank numbers were not tied to block rows or instances.
+     - minor
+     - Bank k holds block row k/2 at parity k mod 2, and each instance has
+       its row in the table.
+     - the bench's check-state runs (``make strip-bench``)
+   * - S9
+     - The halves' pin overlap mixed the core's and the die's frames.
+     - minor
+     - Both ranges are given in the die's frame.
+     - none needed
+   * - S10
+     - "110 rail shapes a macro" was read as the full-width macro's count.
+     - minor
+     - 110 a half-width macro, 55 a net, 880 in all.
+     - ``make strip-check-macro-access`` (880 of 880)
+   * - S11
+     - The M8 gap fill had no threshold and no count.
+     - minor
+     - The rule (same-net gaps under 40 nm), the count (7) and the macros
+       are given.
+     - ``make strip-router-markers``
+   * - S12
+     - The deck's M9.S.8 still flags 0.5 um gaps.
+     - minor
+     - The text says that the sign-off does not judge it, since stock blocks
+       break it too.
+     - sign-off ``drc`` (run r25)
+   * - S13
+     - Abutted copies could put two M9 straps of one net too close.
+     - minor
+     - The first strap stands 1.35 um in, so neighbouring copies' straps
+       stand 2.43 um apart.
+     - the strip pair's ``drc`` (run r25)
+   * - S14
+     - The drop counts and the block's workload figures were mixed up.
+     - minor
+     - The counts are the specification's fixed estimates for every macro.
+     - none needed
+   * - S15
+     - The ``dec_`` group reaches 1.4 um over bank 1.
+     - minor
+     - The text gives each group's centre and the crossing on M5 and M7.
+     - ``make strip-check-floorplan`` (pin edges); sign-off ``routing``
+   * - S16
+     - It was not stated whether the strip has spare cells.
+     - minor
+     - 456 spares in 38 groups from the start, off the chains; the fabric
+       chain holds 114 flops.
+     - ``make strip-check-spares``, ``make strip-scan-flush``
+   * - S17
+     - The block's band of rows above the memories was neither kept nor
+       dropped.
+     - minor
+     - It sets only a least core height, which the strip exceeds.
+     - none needed
+   * - S18
+     - Figures named no run, and the forwarding registers' placement had no
+       rule.
+     - minor
+     - Runs are named, and only the two budgets are judged.
+     - sign-off ``slack`` (run r25); ``make strip-flat-timing``
+   * - S19
+     - "Half-height" and "half-width" named one macro.
+     - minor
+     - One term, half-width, defined once.
+     - none needed

@@ -142,24 +142,27 @@ Strip derivative
 
 The strip derivative ``nbldpc_strip`` is revision 3 laid out again from its
 RTL for a strip of about 4:1, with each intrinsic memory made of two
-half-height macros (specification, section Strip derivative). The chip sees
+half-width macros (specification, section Strip derivative). The chip sees
 revision 3's function, ports, cycles and registers, with ``ID[15:8]`` at
 0x04 (interface specification, section Strip derivative). It departs on
 purpose from the memories of the requirements, and the released block stays
 the design that meets them.
 
-``nbldpc_strip`` is not signed off. Its hand-off set will be built into
-``build/nbldpc_strip/handoff/``, with the same files as the block's set, and
-its LEF and Liberty files committed in ``views/nbldpc_strip/``, once it is
-signed off. Until then, order one of the four signed-off sets above.
+``nbldpc_strip`` gives SIGNOFF PASS with its locked limits (run r25). Its
+hand-off set is built into ``build/nbldpc_strip/handoff/`` by
+``make handoff`` (or ``make strip-handoff`` alone), with the same files as
+the block's set, and its LEF and Liberty files are committed in
+``views/nbldpc_strip/``. Order that set for a strip of about 4:1, and one of
+the four other sets for the 3.1:1 outline. Like every pair, its two-copy
+level stays open on the sign-off's two ``tool:`` rows (``signoff/pending``),
+and the flat timing of its east-west paths stands in (run r25).
 
 What the strip changes for the chip:
 
-* Outline. The die is a rectangle of about 4:1 (3.8 to 4.2), long side
-  east-west, at most 26,400 um2, so at most about 81 x 325 um. The exact
-  die comes from the layout and is given in the results table of the
-  README. Its short edges are lower than the block's 91.5 um, so strip
-  copies abut only with strip copies.
+* Outline. The die is 319.68 x 81.54 um (26,067 um2, 3.92:1), long side
+  east-west. Its short edges are lower than the block's 91.5 um, so strip
+  copies abut only with strip copies. A strip of four copies is 1,278.7 um
+  long.
 * Pin positions. The pins follow the block's rules on every edge, since
   the strip's floorplan runs the block's pin placement. The ``west_`` and
   ``east_`` pins stand on the short edges at the same offsets, in the same
@@ -168,8 +171,20 @@ What the strip changes for the chip:
   mid-width of the north edge on M5 and M7. The clocks stand at the centre
   of the south edge on M7, the core's control and scan pins to their west
   and the AHB-Lite pins to their east, on M5 and M7. The pin pitch is
-  0.192 um. Offsets measured from a corner differ from the block's, because
-  the die differs.
+  0.192 um. The ``west_`` and ``east_`` groups are centred on 40.77 um and
+  the ``dec_`` group on 159.84 um. Offsets measured from a corner differ from
+  the block's, because the die differs.
+* Clocks. Insertion delay at SS with the functional constraints is
+  286.4 ps on ``core_clk`` (skew 37.5 ps) and 129.4 ps on ``fab_clk`` (skew
+  5.3 ps), against the block's 254 ps and 110 ps (run r25). The views carry
+  the strip's own clock tree arcs, which ``make strip-check-insertion``
+  holds within 1 ps of the clock reports of each corner. Balance strip
+  copies against each other, not against copies of the other sets.
+* Power. At the workload the strip draws 106.4 mW, 81.6 mW of it in the
+  macros (block 84.9 and 61.5 mW), because each half-width macro carries
+  the full macro's clock energy and leakage in the kit's view. The drop is
+  1.89% on the worst rail with the block's bump array (run r25). These are
+  estimates on the typical-only views.
 * Pin order. The ports and their order are the block's, so the pin-order
   file and the connections of the strip are those of the other sets.
 * ``ID``. ``ID[15:8]`` reads 0x04, which firmware uses to tell the strip from
@@ -182,15 +197,15 @@ What the strip changes for the chip:
                            ``nbldpc_rev3``       ``nbldpc_strip``
 =========================  ====================  ===================================
 ``ID[15:8]``               0x03                  0x04
-outline                    3.1:1, 283.4 x 91.5   about 4:1, at most 26,400 um2
+outline                    3.1:1, 283.4 x 91.5   3.92:1, 319.68 x 81.54 um
                            um
 intrinsic macros           four 256x128          eight 256x64
 check banks                six 64x64             six 64x64
 made by                    metal-only ECO on     the flow from synthesis
                            revision 2's layout
-signed off                 yes (run r22)         no
-hand-off set               ``build/nbldpc_rev3/  ``build/nbldpc_strip/handoff/``,
-                           handoff/``            once signed off
+signed off                 yes (run r22)         yes (run r25)
+hand-off set               ``build/nbldpc_rev3/  ``build/nbldpc_strip/handoff/``
+                           handoff/``
 =========================  ====================  ===================================
 
 Hand-off
@@ -357,6 +372,8 @@ all macros turned, 4:1      319.7 x 81.3    1,036 memory pins without access (r1
 upright memories, 4:1       366.1 x 91.5    41.7%, 6 to 7% more wire, 13 to 23 ps
                                             less slack on global routes (r11)
 upright memories, 3.1:1     283.4 x 91.5    released
+half-width memories, 4:1    319.7 x 81.5    the strip derivative ``nbldpc_strip``
+                                            (r24, r25)
 ==========================  ==============  ==========================================
 
 Both grades have this outline. A strip of four copies is 1,133.6 um long. The die's width is a whole
@@ -371,5 +388,6 @@ These are listed in ``signoff/pending`` with their figures:
 * ``outline``: 3.1:1 rather than 4:1, for the reasons above.
 * the pair's port budgets and the hold of its inputs, which the sign-off
   command counts from the pair's clock port (``tool:``, run r13), and the
-  same two rows for the pair of ``nbldpc_g1200`` (run r16). The chip needs no
-  delay on the copies' inputs.
+  same two rows for the pairs of ``nbldpc_g1200`` (run r16),
+  ``nbldpc_rev2`` (run r18), ``nbldpc_rev3`` (run r22) and ``nbldpc_strip``
+  (run r25). The chip needs no delay on the copies' inputs.

@@ -870,7 +870,8 @@ Strip derivative
 The strip derivative ``nbldpc_strip`` has revision 3's function and
 registers (interface specification, section Strip derivative). It is laid
 out from its RTL as a strip of about 4:1, and for that each intrinsic memory
-is made of two half-height macros. The check banks are the block's six
+is made of two half-width macros (``fakeram_256x64``, half the word width
+and half the height of the block's macro). The check banks are the block's six
 ``fakeregfile_64x64`` macros. The derivative therefore departs on purpose
 from the memories of the requirements (fourteen macros, no 256x128), and
 the released block stays the design that meets them.
@@ -916,10 +917,17 @@ cover 8 x 16.72 x 42.0 = 5,617.92 um2, as the four full-width ones did
 (4 x 16.72 x 84.0 = 5,617.92 um2), and with the six banks (6 x 8.36 x 28.0 =
 1,404.48 um2) the macros still take 7,022 um2 of the outline's derivation.
 
-The kit gives no power estimate for the half-width macro. The drop analysis
-therefore counts each of the eight at 2.0 mW, the full-width macro's
-estimate, as an upper bound, so the intrinsic memories count 16.0 mW in the
-strip against 8.0 mW in the block. The banks stay at 1.0 mW each.
+The requirements give no estimate for the half-width macro. The drop
+analysis therefore counts each of the eight at 2.0 mW, the full-width
+macro's estimate, as an upper bound on that basis, so the intrinsic memories
+count 16.0 mW in the strip against 8.0 mW in the block. The banks count
+1.0 mW each. These are the specification's fixed counts for every macro, not
+the workload's activity. Note that the kit's Liberty view is no bound for
+them: at the workload the sign-off's power analysis gives each half-width
+macro 3.0 mW (24.2 mW for the eight, run r25), as it gives each full-width
+one of the block 3.0 mW, against the 2.0 mW estimate. The drop figures rest
+on the estimates, as for the block (verification notes, section Strip
+derivative).
 
 The kit's Liberty views of the two macros (``fakeram_256x64.lib`` and
 ``fakeram_256x128.lib`` of the ASAP7 platform) differ only in the word
@@ -946,63 +954,98 @@ Floorplan
 ---------
 
 The outline comes from the netlist as for the block: standard cells at the
-area of their scan twins (6,543 um2) plus the fourteen macros (7,022 um2) at
-54% give a core of 25,121 um2. At an aspect ratio of 1:4 the core is 79.38 um
-tall (294 rows) and 317.52 um wide, rounded up so that the die is a whole
-number of 0.192 um pin steps wide. With the 1.08 um margin the die is
-319.68 x 81.54 um (26,067 um2, 3.92:1). The numbers are recomputed by query
-at every run.
+area of their scan twins (6,543 um2 in run r25) plus the fourteen macros
+(7,022 um2) at 54% give 25,121 um2. The height follows from a 4:1 core,
+79.25 um, rounded up to 294 rows (79.38 um). The width follows from the area,
+316.46 um, rounded up until the die is a whole number of 0.192 um pin steps
+wide, 317.52 um. The core is therefore 25,205 um2 and the utilization at the
+floorplan 53.8%. With the 1.08 um margin the die is 319.68 x 81.54 um
+(26,067 um2, 3.92:1). The numbers are recomputed by query at every run.
+Coordinates below are in the die's frame.
 
 A half-width macro is 42 um tall, so one on each long edge at the same x
-would need 84 um and a halo between them. Every half-width macro therefore
-has an x of its own, while a bank (28 um) can share its x with a bank on
-the other edge. The macros stand as follows, from west to east:
+would need 84 um and a halo between them, more than the core's 79.38 um.
+Every half-width macro therefore has an x of its own, while a bank (28 um)
+can share its x with a bank on the other edge. No macro is flipped about x,
+and every low half stands on the north edge, every high half on the south
+edge. The macros stand as follows, from west to east (R0 has the pins on
+the west edge, MY on the east edge; bank k holds block row k/2 at parity
+k mod 2, as in section Check banks):
 
-=================  ======  ==========  ====================  ==============
-macro              edge    pins face   x (um)                reason
-=================  ======  ==========  ====================  ==============
-intrinsic 0 low    north   east        6.7 to 23.4           lane 0
-intrinsic 0 high   south   west        43.6 to 60.4          lane 0
-intrinsic 2 high   south   east        62.0 to 78.7          lane 0
-intrinsic 2 low    north   west        99.0 to 115.7         lane 0
-banks 0, 1, 2      north   W, W, E     136.8 to 184.0        check update
-banks 3, 4, 5      south   W, W, E     136.8 to 184.0        check update
-intrinsic 3 low    north   east        203.7 to 220.4        lane 1
-intrinsic 3 high   south   west        240.7 to 257.4        lane 1
-intrinsic 1 high   south   east        259.1 to 275.8        lane 1
-intrinsic 1 low    north   west        296.0 to 312.7        lane 1
-=================  ======  ==========  ====================  ==============
+===========================  ======  ======  ================  ============
+instance                     edge    orient  x (um)            reason
+===========================  ======  ======  ================  ============
+``u_intrinsic0.u_macro_lo``  north   MY      6.68 to 23.40     lane 0
+``u_intrinsic0.u_macro_hi``  south   R0      43.63 to 60.35    lane 0
+``u_intrinsic2.u_macro_hi``  south   MY      62.02 to 78.74    lane 0
+``u_intrinsic2.u_macro_lo``  north   R0      98.98 to 115.70   lane 0
+``u_check_bank0.u_macro``    north   R0      136.80 to 145.16  check update
+``u_check_bank1.u_macro``    north   R0      165.07 to 173.43  check update
+``u_check_bank2.u_macro``    north   MY      175.60 to 183.96  check update
+``u_check_bank3.u_macro``    south   R0      136.80 to 145.16  check update
+``u_check_bank4.u_macro``    south   R0      165.07 to 173.43  check update
+``u_check_bank5.u_macro``    south   MY      175.60 to 183.96  check update
+``u_intrinsic3.u_macro_lo``  north   MY      203.72 to 220.44  lane 1
+``u_intrinsic3.u_macro_hi``  south   R0      240.67 to 257.39  lane 1
+``u_intrinsic1.u_macro_hi``  south   MY      259.06 to 275.78  lane 1
+``u_intrinsic1.u_macro_lo``  north   R0      296.02 to 312.74  lane 1
+===========================  ======  ======  ================  ============
+
+The floorplan script places each sequence from its port column inward at
+the nominal gaps (a 20 um pin channel where a pin edge lies between two
+macros, one 2.16 um halo where two backs meet), and then moves every macro
+by up to 0.68 um along its edge so that its pin edge lies midway between two
+M9 straps, which is why the positions above differ from the nominal ones by
+that much. The two backs of an end stand 1.67 um apart after that move; the
+rows are cut around both, so none lies between them.
 
 * Data flow. Lane 0 reads memories 0 and 2 and lane 1 memories 1 and 3, so
   each lane's four half-width macros stand at its end of the strip, as the
   block's memories do. The two halves of one memory face each other across a
   single 20 um pin channel, one on each long edge, so a 128-bit read leaves
   both halves within about 55 um and its 64-bit halves meet in the channel
-  between them. The halves' pins overlap in height only between 37.4 and
-  43.1 um, so the channel serves both. The two memories of an end stand back
+  between them. A north half's pins lie between 38.5 and 80.1 um and a
+  south half's between 1.2 and 42.8 um, so they share only 4.3 um of the
+  channel's height. The two memories of an end stand back
   to back on the south edge, one halo apart. The input stage writes all
   eight macros from the west pins through its staging words, as in the
   block.
-* Check-state traffic. The router and the four check-update units sit
-  between the north and south banks at mid-width, with the read-out to the
-  ``dec_`` pins at mid-width of the north edge. Every wire across the middle
-  passes the 19 um of rows between the two bank groups or crosses a bank on
-  M5 to M7, because the macros block M1 to M4. The global route's crowded
-  edges lie there (run r24).
+* Check-state traffic. The router and the four check-update units are
+  placed in the middle of the strip, from the inner halo of intrinsic 2's
+  low half to that of intrinsic 3's (x 118 to 202 um, full height, about
+  4,500 um2 of rows with the banks and their halos taken out), since the 19 um of
+  rows between the two bank groups hold only about 900 um2. Their registers
+  lie at a median x of 152 um (router) and 192 um (check update) in run r25.
+  The read-out leaves at mid-width of the north edge. Every wire across the
+  middle passes the rows between the bank groups or crosses a bank on M5 to
+  M7, because the macros block M1 to M4. The global route's crowded edges
+  lie there (run r24). No region or fence holds any of this logic; the
+  placement is judged by the setup slack of the sign-off.
 * Forwarded bus. The ``west_`` and ``east_`` pins stand at mid-height of the
   81.5 um short edges, 68 of them at the 0.192 um pin pitch (13 um), on M4
   and M6. Each forwarded bit crosses the 320 um of the long side in its
   cycle: 521 ps from the west pin to the forwarding register (941 ps less
   30 ps of uncertainty and the 390 ps input budget) and 330 ps from the
-  register to the east pin. The forwarding registers are placed where the
-  repair leaves them, mostly in the east half.
+  register to the east pin. No placement rule holds the forwarding
+  registers; only the two budgets are judged. In run r25 their median x is
+  240 um.
 * Port columns. A column of rows 3.78 um wide runs between each short edge
   and its outer macro for the port buffers, as in the block.
 * Pins. Pin sides, order, layers and pitch are the block's (section
-  Floorplan); only the positions along each edge follow the strip's outline.
-* Keep-outs. Rows are cut 2.16 um around every macro. Every macro moves by
-  up to 0.68 um along its edge so that its pin edge lies midway between two
-  M9 straps.
+  Floorplan). Each group is centred as in the block: the ``west_`` and
+  ``east_`` groups on mid-height of their edges (40.77 um), the ``dec_``
+  group on mid-width of the north edge (153.2 to 166.5 um, reaching
+  1.4 um over bank 1, which it crosses on M5 and M7), and the clocks on
+  mid-width of the south edge.
+* Keep-outs. Rows are cut 2.16 um around every macro. The block's band of
+  3 um of rows above the memories only sets a least core height (47.2 um
+  here), which the 79.38 um core exceeds, so it does not bind.
+* Spare cells. Unlike the block, the strip has spare cells from the start:
+  456 cells in 38 groups on a 13 by 3 grid (revision 2's kinds, about 0.8%
+  of the cells), placed after global placement with their inputs tied, so
+  every logic cell has a spare of each kind within 18.4 um (run r25). The 38
+  spare flops stay off the scan chains, and the fabric chain holds 114
+  flops, as in revision 3.
 
 Power grid
 ----------
@@ -1011,7 +1054,8 @@ The grid is the block's (section Floorplan) with three changes:
 
 * The grid over the macro pins names the strip's masters, so every M4 rail
   of a half-width macro gets its stack from the M9 straps above it, as the
-  block's full-width ones do (110 rail shapes a macro).
+  block's full-width ones do (110 rail shapes a half-width macro, 55 a net,
+  880 in all).
 
 * The M9 straps are 0.85 um wide, the width that revision 2 mended them to.
   At the block's 1.0 um on the 1.35 um step, straps of the two nets stand
@@ -1020,8 +1064,15 @@ The grid is the block's (section Floorplan) with three changes:
 * Over a north macro whose pins face east, an M8 strap that runs along a
   macro rail ends in the halo, and the via up to M9 at its end overhangs it
   by 0.24 um, 38 nm above the M8 pad of the next stack from the rails. The
-  grid fills such gaps of one net on M8 (seven of them), so the router
-  reports no marker on M8.
+  grid fills every gap under the LEF's 40 nm M8 spacing between two M8
+  shapes of one net (seven in all, beside ``u_intrinsic0.u_macro_lo`` and
+  ``u_intrinsic3.u_macro_lo``), so the router reports no marker on M8.
+* At a macro's pin side, the joint of a moved M8 strap reaches 78 to 102 nm
+  beyond the strap, and the deck holds a side of 60 to 120 nm at 60 or 80 nm
+  from any other M8. The stack of the other net under the next M9 strap
+  stands 52 nm from it, so every stack of the other net whose M8 pad comes
+  within 80 nm of a joint is taken out (75 in all). Each of those rails
+  keeps the stacks under its other straps.
 
 Two macro backs never meet across the long edges. The grid moves each M8
 strap that crosses a macro onto a rail of its own net, across the macro and
@@ -1029,6 +1080,15 @@ both halos, so a north and a south macro one halo apart would want one
 strap at two heights. A wider gap would leave short rails between the halos
 that reach no strap.
 
-The drop analysis counts each half-width macro at 2.0 mW, as above, and
-feeds the straps from the same bump array as the block, at the strip's own
-straps.
+The M9 straps start 1.35 um from the die's west edge, as in the block, so
+the last one of a copy stands 1.08 um from its east edge and 2.43 um from
+the first strap of the next copy. The deck's M9 spacing rule that asks
+1.0 um beside any strap (M9.S.8) is one that stock blocks break too, so the
+sign-off does not judge it (verification notes, revision 2's grid).
+
+The drop analysis counts the macros as above and feeds the straps from the
+chip's bump array: 16 um pads at a 25 um pitch in both directions, VDD and
+VSS in a checkerboard, the rows centred on the die's height and the first
+column half a pitch in from the west edge. A pad feeds every M9 strap of
+its net under it at four points, 2 and 6 um either side of its centre
+(``scripts/bump_sources.py``, 468 VDD and 440 VSS points on the strip).

@@ -854,3 +854,97 @@ Weaknesses of the revision's verification
   routing and LVS checks, which pass, for the connections.
 * The sign-off's mutation and coverage checks pass on the patched RTL (run
   r23), but their counts were not recorded for the revision.
+
+Strip derivative
+================
+
+The strip derivative ``nbldpc_strip`` runs revision 3's patched testbench
+with ``ID`` 0x04 (``strip/tb.patch``) and an own model of the 256x64 macro
+(``strip/tb/fakeram_256x64.v``), which writes a whole word, puts the old word
+on the output and leaves the output unknown after an edge with the macro
+disabled, as the released models do. Its figures come from the layout of
+commit ``b1cb21c`` and its sign-off (run r25). Slack, power and drop are
+estimates, as above.
+
+Wrapper bench
+-------------
+
+``make strip-wrapper-bench`` drives the intrinsic memory's wrapper with two
+instances of the model in the four-state simulator. It writes a different
+pattern into each half at all 256 addresses, reads both back, checks slot 1,
+which spans the split, and issues a write followed by a read of one word in
+consecutive cycles, the order the design uses (a load write, then pass 0's
+read). It ends with ``PASS intrinsic_ram_tb: 8458 checks``.
+``make strip-wrapper-faults`` applies each fault of ``strip/faults`` to a
+copy and requires the bench to fail:
+
+==========================  ============================
+fault                       checks that fail
+==========================  ============================
+halves swapped              7,424 of 8,458
+high half's write dropped   3,840 of 8,458
+==========================  ============================
+
+Layout and sign-off
+-------------------
+
+==============================  ==========================  ==================================================  =========
+target                          for the strip               measured                                            run
+==============================  ==========================  ==================================================  =========
+sign-off                        SIGNOFF PASS with the       PASS, 28 checks                                     r25
+                                strip's limits
+function                        revision 3's, ``ID`` 0x04   16 of 16 bench runs; 15 of 15 on the routed         r25
+                                                            netlist with Liberty-function cell models
+                                                            (``make strip-bench-gate``)
+outline                         3.8 to 4.2, at most 26,400  3.92:1, 319.68 x 81.54 um, 26,067 um2; 53.8% at     r25
+                                um2, 54% at the floorplan   the floorplan (``make strip-check-floorplan``)
+core clock                      941 ps at SS, both modes    +31.7 ps setup (SS), +13.1 ps hold (FF)             r25
+insertion delay, skew           350 ps, 80 ps at SS         ``core_clk`` 286.4 ps, 37.5 ps; ``fab_clk`` 129.4   r25
+                                                            ps, 5.3 ps
+SLVT share                      at most 28%                 0%                                                  r25
+read-to-write latency           at most 9 cycles            7 cycles (``make strip-latency``)                   r25
+static IR drop                  2% with the locked macro    1.89% on the worst rail                             r25
+                                estimates
+DRC                             clean on three window       clean: default, ``--seed 2``, ``--seed 3``          r25
+                                draws
+router markers                  0 on M8, V8 and M9          0 (``make strip-router-markers``)                   r25
+macro access                    every pin and rail          2,360 signal pins, 880 rail shapes                  r25
+spare cells                     about 1%, each kind within  456 in 38 groups (0.81%), within 18.4 um            r25
+                                about 25 um
+scan, reset                     every chain shifts;         8 chains with the kit's and with Liberty-function   r25
+                                four-state reset            models (7 of 865 flops, the fabric chain of 114);
+                                                            ``reset-x`` 3 passed
+mutants, coverage               85% overall, 70% control    27 of 30, 20 of 20; 99.7% of lines, 99.5% of        r25
+                                                            branches
+power                           --                          106.4 mW at the workload, 81.6 mW in the macros     r25
+                                                            (block 84.9 and 61.5 mW)
+views, flat timing, exit        views at SS, TT and FF;     views in ``views/nbldpc_strip/``; 136 east-west     r25
+checks                          within 10 ps                paths met at SS and FF in both modes, within 1.1
+                                                            ps; ``check-lef-pins``, ``check-insertion`` and
+                                                            ``check-pin-load`` pass
+==============================  ==========================  ==================================================  =========
+
+Weaknesses of the strip's verification
+--------------------------------------
+
+* The drop analysis counts each half-width macro at the requirements'
+  2.0 mW estimate. The kit's Liberty view gives each 3.0 mW at the workload
+  (24.2 mW for the eight, run r25), so the drop at the Liberty figure was
+  not measured (design review S1).
+* The 256x64 model is the project's own; the kit ships no behavioural
+  model of the macro.
+* The wrapper bench cannot see an address mapping applied alike to reads and
+  writes (for instance the high half's address bit 0 inverted), which no
+  test at the ports can see either.
+* The three mutants that survive are those of releases 1.0, 2 and 3, at the
+  same places. Why they change no port was worked out on release 1.0 only.
+* The routed netlist's bench runs one seed, as revision 3's does.
+* The grid's M8 gap fill was seen to leave two minimum-step markers in the
+  ``staggered`` arrangement of run r24, which the strip does not use.
+* The block's pin-side M8 joints have the same geometry as the strip's that
+  broke M8.S.4 and M8.S.5. The block's three draws found none, but its
+  unsampled windows were not checked.
+* The strip's placement misses the 5% placed-timing bar of its floorplan
+  trials (run r24); only the signed-off slack shows the timing met.
+* The review of the strip's specification was run after its first routed
+  layout, not before it.

@@ -98,3 +98,7 @@ Records:
   clock tree, its sign-off, views, pair and exit checks)
 * ``r23_release_1_3.rst`` (``make signoff`` and the release bars on the
   release commit of 1.3, all four designs and their pairs)
+* ``r24_strip_floorplan.rst`` (the strip's two macro arrangements placed
+  and globally routed beside r11)
+* ``r25_strip_signoff.rst`` (the strip's grid faults and their fixes, its
+  sign-off, own checks, views, pair and exit checks)

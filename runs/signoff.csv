@@ -127,16 +127,16 @@ nbldpc_strip,setup_slack_ns,0.031654
 nbldpc_strip,synth_cells,45170
 nbldpc_strip,timed_endpoints,27121
 nbldpc_strip,wire_length_um,498141
-nbldpc_strip_pair,cell_area_um2,53.3191
+nbldpc_strip_pair,cell_area_um2,53.4065
 nbldpc_strip_pair,core_area_um2,56109.9
 nbldpc_strip_pair,die_area_um2,57707.8
 nbldpc_strip_pair,excepted_endpoints,2
 nbldpc_strip_pair,exceptions,7
-nbldpc_strip_pair,hold_slack_ns,-0.229089
+nbldpc_strip_pair,hold_slack_ns,-0.227877
 nbldpc_strip_pair,max_delays_ns,0.941
 nbldpc_strip_pair,period_ns,0.941
-nbldpc_strip_pair,power_mw,212.522
-nbldpc_strip_pair,setup_slack_ns,-0.15526
+nbldpc_strip_pair,power_mw,212.838
+nbldpc_strip_pair,setup_slack_ns,-0.205644
 nbldpc_strip_pair,synth_cells,2
 nbldpc_strip_pair,timed_endpoints,964
-nbldpc_strip_pair,wire_length_um,5085.55
+nbldpc_strip_pair,wire_length_um,5092.51
