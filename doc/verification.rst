@@ -212,7 +212,7 @@ Landing gate
 ============
 
 ``make ci`` is the landing gate, and ``.ci/run`` calls it on every landing.
-It ends with a line ``N passed, M failed``. The checks run in eight lanes
+It ends with a line ``N passed, M failed``. The checks run in nine lanes
 side by side (``scripts/ci.sh``). Each lane runs its checks in order where
 one needs another's output or both write one folder, and a lane that stops
 before its end counts as a failed step.
@@ -240,6 +240,9 @@ before its end counts as a failed step.
   sixteen hand-made faults, each of which must fail the patched bench (the
   compare off by one, the converged frame not excluded, the enable ignored,
   the write-1 clear lost). ``make rev3-faults`` runs all sixteen.
+* The strip derivative: its sources, its lock, design and bench checks, the
+  wrapper bench and its two faults, its flow through placement, the strip's
+  floorplan check on that placement and the early sign-off on it.
 
 The grade's and the revisions' ECOs need the block's routed database and
 sign-off, which take longer than the gate allows, and run in

@@ -136,7 +136,7 @@ The test command is
 It is the landing gate. It runs the lock, design and bench checks of the
 sign-off, the model and unit tests, the flow through placement with its
 equivalence check and early sign-off, and, for every released design and
-its pair, the checks that need no routed database, in eight lanes side by
+its pair, the checks that need no routed database, in nine lanes side by
 side (`scripts/ci.sh`), and ends with a
 line `N passed, M failed`. The [verification notes](doc/verification.rst)
 (section Landing gate) list its steps.
