@@ -927,6 +927,29 @@ checks                          within 10 ps                paths met at SS and 
                                                             ``check-pin-load`` pass
 ==============================  ==========================  ==================================================  =========
 
+Scan flush with Liberty-function models
+---------------------------------------
+
+``make scan-flush-liberty`` runs the scan flush with the sequential cells'
+models written from their Liberty functions, the models of the gate-level
+benches, in place of the kit's. It ran once on every released design's
+routed netlist and on the strip's (run r25):
+
+=========================  ======  ========================  ================  ===============
+netlist                    result  chains 0 to 6             chain 7           spares off
+=========================  ======  ========================  ================  ===============
+``nbldpc``                 pass    862 or 863 flops          99 flops          none
+``nbldpc_g1200``           pass    as the block              99 flops          none
+``nbldpc_rev2``            pass    chain 4 of 881            108 flops         44
+``nbldpc_rev3``            pass    chain 4 of 881            114 flops         38
+``nbldpc_strip``           pass    865 flops each            114 flops         38
+=========================  ======  ========================  ================  ===============
+
+The chain lengths and the shifted patterns are those of the runs with the
+kit's models, so the Liberty-function models found no fault that the kit's
+models hide. A copy of the block's netlist with one flop's scan enable tied
+low failed (520 of 992 bits wrong on chain 3).
+
 Weaknesses of the strip's verification
 --------------------------------------
 
