@@ -90,5 +90,13 @@ files equal them byte for byte. The flat timing of the strip's pair met all
 (68 pairs), ``check-insertion`` (6 clock and corner pairs within 1 ps) and
 ``check-pin-load`` (at least 1.131 fF on every east output) pass.
 
+The release bars on the working build of commit ``f92b4c0``::
+
+    SIGNOFF PASS nbldpc_strip: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL nbldpc_strip_pair (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, goals, faults
+
+The pair's slack fails only on its two open ``tool:`` rows, as every pair's
+does under the bars.
+
 Not run: a second placement of ``ends``, and the sign-off of any other
 arrangement.
