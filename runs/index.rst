@@ -102,3 +102,5 @@ Records:
   and globally routed beside r11)
 * ``r25_strip_signoff.rst`` (the strip's grid faults and their fixes, its
   sign-off, own checks, views, pair and exit checks)
+* ``r26_release_1_4_partial.rst`` (``make signoff`` on a clean checkout
+  toward release 1.4, stopped after 67 passed steps)

@@ -101,8 +101,9 @@ Open, as listed in `signoff/pending`:
   other memories than the requirements name, so the row stays open for the
   design that meets them.
 * release 1.4, which would add the strip: `make signoff` on a clean
-  checkout of its release commit and `signoff run --release` on each
-  configuration have not been run.
+  checkout of `f92b4c0` passed its first 67 steps, the strip's whole section
+  among them, and was stopped before its end (run r26); the release bars of
+  the eight released configurations were not run again on that commit.
 
 Also open, and not in `signoff/pending` because no sign-off check fails on
 it: the M9 supply straps of releases 1.0 and 1.1 stand closer than the
