@@ -4,7 +4,7 @@ r26: clean rebuild toward release 1.4, unfinished
 
 ``make signoff`` was run on a clean checkout of commit ``f92b4c0`` with an
 empty HOME and ``SIGNOFF_CORES=12``. It had not ended when the run was
-stopped, after 1 hour 51 minutes, with 67 steps passed and none failed. The
+stopped, after 2 hours 52 minutes, with 67 steps passed and none failed. The
 steps left were the grade's pair sign-off, flat timing and insertion check,
 the released-stamp check and its test, and the hand-off with its exit checks.
 
