@@ -133,7 +133,7 @@ A case whose cover is not built yet says so.
      - serious
      - Each domain runs a four-phase reset handshake with the other, which
        waits for its echo to drain, so both ends are reset together whatever
-       the pulse width.
+       the pulse width in cycles, down to one cycle of its clock.
      - ``core_reset``, ``fab_reset`` (one-cycle pulses)
    * - S4
      - Five macros in one row were taken as 5 x 84 um, wider than the
@@ -410,8 +410,9 @@ ran in the revision's sign-off, whose bench check passed 16 of 16 (run r18).
        together, and release 1.0 has the same window for ``LAST[4:0]``.
      - minor
      - The interface specification (section Registers) states that a
-       frame's completion is judged by ``IRQ_STATUS[0]`` or a change of
-       ``FRAMES``, not by ``STATUS[0]``. The RTL is unchanged.
+       frame's completion is judged by ``IRQ_STATUS[0]``, or by a change of
+       ``FRAMES`` until it saturates, not by ``STATUS[0]``. The RTL is
+       unchanged.
      - no run polls ``STATUS[0]``; the order of the two snapshots is
        covered as for V1
 

@@ -263,6 +263,11 @@ Abutment
   in reset. The east outputs of the eastmost copy may stay open.
 * The grid on M8 and M9 runs to the die edges, so the supplies of abutted
   copies join. Connect the strip from M9 or above.
+* The two-copy level ``nbldpc_pair`` holds ``u_west`` (strap 0, ``dec0_``,
+  ``ahb0_``, ``irq0``, scan chains 7:0), which takes the pair's ``west_``
+  pins, and ``u_east`` (strap 1, ``dec1_``, ``ahb1_``, ``irq1``, chains
+  15:8), which takes ``u_west``'s east outputs. The east outputs of
+  ``u_east`` are the pair's.
 
 Clocks and resets
 =================
@@ -290,9 +295,12 @@ Clocks and resets
   of ``nbldpc_g1200`` carry the same figures to 0.01 ps (runs r15 and r16),
   and ``make grade-check-insertion`` holds them against that grade's clock
   reports.
-* ``core_rst_n`` is asynchronous and is synchronized inside the block.
-  ``fab_rst_n`` is the AHB-Lite HRESETn and must be released in step with
-  ``fab_clk``. Either may be pulsed alone, for any width.
+* ``core_rst_n`` is asynchronous and is synchronized inside the block. It
+  acts only when a rising edge of a running ``core_clk`` samples it low, so
+  it must stay low for at least one ``core_clk`` period with the clock
+  running. A shorter pulse may be ignored. ``fab_rst_n`` is the AHB-Lite
+  HRESETn and must be released in step with ``fab_clk``. Either reset may be
+  asserted alone, and once taken it may last any number of cycles.
 * In test mode ``test_mode`` is high, and ``core_rst_n`` then drives the core
   reset directly.
 

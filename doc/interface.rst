@@ -86,6 +86,10 @@ cycle between is a restart.
 
 While the core is in reset no word is taken, and the ingress is idle after it.
 Own words of a frame that was cut by the reset are then counted as stray.
+``core_rst_n`` acts through a two-flop synchronizer, so an own word in the
+cycle of either edge of ``core_rst_n``, or in the two cycles after it, is
+handled either as before that edge or as after it. ``dec_idle``, like
+``dec_valid``, falls within three cycles of ``core_rst_n`` falling.
 
 The east outputs repeat the west inputs one cycle later, for every word and
 whatever the tag. The forwarding register has no reset and keeps forwarding
@@ -117,7 +121,8 @@ Registers
 The register block is an AHB-Lite slave on ``fab_clk`` with zero wait states.
 Only word transfers (``ahb_hsize`` = 2) to aligned addresses are defined;
 other sizes read and write the whole word. Unused addresses read as zero and
-ignore writes. HRESP is always OKAY.
+ignore writes. Bits outside the listed fields read 0 and ignore writes. HRESP
+is always OKAY.
 
 =======  ==============  ======  =========  ==============================================
 offset   name            access  reset      fields
@@ -144,29 +149,39 @@ offset   name            access  reset      fields
                                             syndrome weight (``nbldpc_rev2``,
                                             ``nbldpc_rev3`` and ``nbldpc_strip``,
                                             0 otherwise)
-0x1C     ``STATUS``      RO      0          [0] core idle, [1] configuration
-                                            acknowledged
+0x1C     ``STATUS``      RO      0          [0] ``dec_idle`` as last sent by the
+                                            core, [1] configuration acknowledged
 =======  ==============  ======  =========  ==============================================
 
 * ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
 * A write of 1 to an ``IRQ_STATUS`` bit clears it. An event that arrives in
   the same cycle as its clearing write sets the bit again.
-* ``FRAMES``, ``ERRORS``, ``LAST`` and ``STATUS`` show the last snapshot from
-  the core. They lag the core by a few fabric cycles. When no status transfer
-  is pending, an event reaches ``IRQ_STATUS`` and ``irq`` within two core
-  cycles and four fabric cycles. The counters are kept in the core and are
-  reset only by the core reset.
-* A frame's completion must be judged by ``IRQ_STATUS[0]`` or by a change of
-  ``FRAMES``, not by ``STATUS[0]``. At the end of a frame the first snapshot
-  that shows the core idle can still carry the previous frame's ``FRAMES``
-  and ``LAST``. The frame done event arrives in the same snapshot as the new
-  frame's ``FRAMES`` and ``LAST``.
+* ``FRAMES``, ``ERRORS``, ``LAST`` and ``STATUS[0]`` show the last snapshot
+  from the core. They show a change in the core, and ``IRQ_STATUS`` and
+  ``irq`` show its event, within 8 core and 9 fabric cycles of the core edge
+  that samples the word that causes it on the pins (an own ingress word or
+  the north word taken), or at which ``dec_idle`` changes, when no reset
+  intervenes (counted as in section Revision 3). When no status transfer is
+  pending, an event reaches ``IRQ_STATUS`` and ``irq`` within two core cycles
+  and four fabric cycles. The counters are kept in the core and are reset
+  only by the core reset.
+* ``STATUS[1]`` is not part of the snapshot. It reads 0 from a ``CONFIG``
+  write, or from the start of a link reset, until the configuration sent
+  after it has been acknowledged. A ``CONFIG`` write reaches the core, and
+  ``STATUS[1]`` reads 1, within 12 core and 14 fabric cycles of its data
+  phase when no reset intervenes.
+* A frame's completion must be judged by ``IRQ_STATUS[0]``, or by a change of
+  ``FRAMES`` until it saturates, not by ``STATUS[0]``. At the end of a frame
+  the first snapshot that shows the core idle can still carry the previous
+  frame's ``FRAMES`` and ``LAST``. The frame done event arrives in the same
+  snapshot as the new frame's ``FRAMES`` and ``LAST``.
 * The frame done event is raised when the last word of a frame leaves the
   north port, and the not-converged event with it for a frame that hit the
   iteration cap.
-* ``max_iterations`` is captured at each accepted ``west_sof``. A write during
-  a decode applies from the next frame. With 0 the frame leaves after pass 0
-  with the initial decisions, converged if they satisfy every check.
+* ``max_iterations`` is captured at each accepted ``west_sof`` and at each
+  restart. A write during a decode applies from the next frame. With 0 the
+  frame leaves after pass 0 with the initial decisions, converged if they
+  satisfy every check.
 
 Resets
 ======
@@ -190,8 +205,15 @@ both                each as above
 
 A reset of either domain alone leaves every crossing able to complete its
 next transfer, whatever the number of earlier transfers and however short the
-reset. Events that happen while the link is in reset are counted but raise no
-interrupt.
+reset, down to one cycle of its clock. After a reset ends (the later one, if
+both), ``dec_idle`` is high again within 20 core and 14 fabric cycles if the
+core holds no frame, and ``STATUS[1]`` reads 1 within 12 core and 14 fabric
+cycles after that.
+
+Events during a link reset are counted. An event during a reset, or within
+12 core cycles after the later reset ends, raises no interrupt. An event more
+than 20 core and 14 fabric cycles after it sets its ``IRQ_STATUS`` bit.
+Between the two, either outcome is allowed.
 
 Collisions
 ==========
@@ -332,10 +354,10 @@ the done event of every frame that ends with ``LAST[8]`` = 0,
 3 is never set without the other two. A frame whose done event falls while
 the link is in reset raises no interrupt and sets none of them.
 
-The bound of section Registers does not apply here, because at the end of a
-frame a snapshot without the done flag is normally in flight. Counted from
-the edge that takes the frame's last north word (``core_clk`` 941 ps,
-``fab_clk`` 2.5 ns):
+The bound of section Registers for the case with no status transfer pending
+does not apply here, because at the end of a frame a snapshot without the
+done flag is normally in flight. Counted from the edge that takes the
+frame's last north word (``core_clk`` 941 ps, ``fab_clk`` 2.5 ns):
 
 * Two core edges later the done event is counted (specification, section
   Revision 2). ``dec_idle`` has been high since the edge before, so at this

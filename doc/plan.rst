@@ -108,6 +108,10 @@ parameter accepts 3 to 5.
   moves from ``d`` to ``d + e/h``) at cost ``r``.
 * An empty deviation slot holds all zeros. Deviations are kept in increasing
   order of the key ``(r, p, e)``, with empty slots last.
+* The requirements' rule that ties go to the lower symbol applies to the
+  intrinsic list and the decision. Deviations that tie in ``r`` go by the
+  offset symbol ``e`` within a column, and by the position ``p`` first
+  between columns.
 
 The state word holds ``4 + 12*CANDIDATES`` bits: ``S`` in bits 3:0, then
 deviation ``i`` in bits ``12i+15:12i+4`` as ``e`` (3:0), ``r`` (7:4) and ``p``
@@ -318,11 +322,16 @@ drain after the stop      12
 read-out                  at least 168 (126 north words)
 ========================  ==========================================
 
-A frame that needs ``n`` iterations therefore costs about
-``1,160 + 1,152 n + 190`` cycles when the north port does not stall. The
-workload run of the testbench measures ``iteration_cycles`` from the decode
-times of frames with different iteration counts, and ``frame_cycles`` from
-the first ingress word to the last north word.
+With the load at full rate and no stall on the north port, the last north
+word leaves 1,338 cycles after the first ingress word for a frame that leaves
+after pass 0. For a frame that reaches the cap after iteration ``n``, it
+leaves ``1,347 + 1,152 n`` cycles after. For an early stop in cycle ``k``
+(0 to 1,151) of iteration ``n``, it leaves ``1,351 + 1,152 (n - 1) + k``
+cycles after. A stop in the last cycle of the last allowed iteration ends as
+the cap does. The workload run of the testbench measures
+``iteration_cycles`` from the decode times of frames with different
+iteration counts, and ``frame_cycles`` from the first ingress word to the
+last north word.
 
 Clocks and resets
 =================
@@ -372,8 +381,8 @@ Link reset
 ----------
 
 A reset of either domain alone must reset both ends of every crossing
-together, whatever its width. Each domain runs its own handshake with the
-other (``nbldpc_link_reset``):
+together, whatever its width in cycles. Each domain runs its own handshake
+with the other (``nbldpc_link_reset``):
 
 #. While its reset is asserted, the domain holds its request low.
 #. After its reset ends it waits until its echo is low, so that the tail of an

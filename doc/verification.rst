@@ -52,10 +52,12 @@ run                 what it shows
 
 All twelve runs pass on the RTL in about 2.8 s of simulation (run r12).
 
-The interface specification gives the lag of the status registers only as a
-few fabric cycles. The ``ingress`` run holds ``irq`` to at most two core
+The interface specification bounds the lag of the status registers, the
+configuration transfer and the link's return after a reset (sections
+Registers and Resets). The bench holds only the bound for the case with no
+status change pending: the ``ingress`` run holds ``irq`` to at most two core
 cycles and four fabric cycles (11.9 ns) after the edge that takes a stray
-word, when no status change is pending. The RTL takes at most 10.6 ns.
+word, and the RTL takes at most 10.6 ns. No run asserts the other bounds.
 
 Memory models
 -------------

@@ -54,7 +54,7 @@ estimates. Each figure names its run.
 |---|---|---|---|---|---|---|
 | sign-off | SIGNOFF PASS with the locked limits | PASS (r12, r23) | PASS with `[frozen]` (r15, r23) | PASS with `[frozen]` (r18, r23) | PASS with `[frozen]` (r22, r23) | PASS (r25) |
 | setup at SS, hold at FF, both modes | 1.0625 GHz at SS, 0.63 V, 100 C | +45.6 ps, +12.6 ps (r12) | +8.3 ps, +13.0 ps at 833 ps (r15) | +45.65 ps, +6.93 ps (r18) | +45.6 ps, +6.8 ps (r22) | +31.7 ps, +13.1 ps (r25) |
-| throughput | 1,152 cycles an iteration, no stall | 1,152; 2,454 cycles for a one-iteration frame (r12) | 1,152; 2,454 (r15) | 1,152; 2,454 (r18) | 1,152; 2,454 (r22) | 1,152; 2,454 (r25) |
+| throughput | 1,152 cycles an iteration and 576 to load a codeword, no stall | 1,152; 576 to load, since the ingress has no ready; 2,454 cycles for a one-iteration frame (r12) | 1,152; 576; 2,454 (r15) | 1,152; 576; 2,454 (r18) | 1,152; 576; 2,454 (r22) | 1,152; 576; 2,454 (r25) |
 | read-to-write latency | at most 9 cycles | 7 cycles at the bank pins (`make latency`) | 7 (`make latency`), release 1.0's RTL | not measured; the pipeline is 1.0's | not measured; the pipeline is 1.0's | 7 cycles (`make strip-latency`, r25) |
 | cells | about 48,000 | 45,067 synthesized, 53,639 placed and routed (r12) | 53,883 (r15) | 54,275 with 528 spares (r18) | 54,275 (r22) | 45,170 synthesized, 56,306 placed with 456 spares (r25) |
 | candidates | 3 to 5 | 5 (r01) | 5 (r01), release 1.0's RTL | 5 (r01), unchanged by the patches | 5 (r01), unchanged by the patches | 5 (r01), unchanged by the patches |
