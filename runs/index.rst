@@ -104,3 +104,6 @@ Records:
   sign-off, own checks, views, pair and exit checks)
 * ``r26_release_1_4_partial.rst`` (``make signoff`` on a clean checkout
   toward release 1.4, stopped after 67 passed steps)
+* ``r27_rebuild_and_stamps.rst`` (``make signoff`` from an empty build
+  folder, the strip's stale released stamps, the pairs' ``tool:`` rows
+  tried again)

@@ -102,8 +102,13 @@ Open, as listed in `signoff/pending`:
   design that meets them.
 * release 1.4, which would add the strip: `make signoff` on a clean
   checkout of `f92b4c0` passed its first 67 steps, the strip's whole section
-  among them, and was stopped before its end (run r26); the release bars of
-  the eight released configurations were not run again on that commit.
+  among them, and was stopped before its end (run r26). A whole
+  `make signoff` from an empty build folder on `d50485d` (run r27) failed
+  only the released-stamp check and its test, on a record of the strip's
+  stages older than its last grid change; `2b7e436` corrects the record, and
+  both then passed on that build. No clean checkout of a release commit and
+  no release bars of the eight released configurations have been run for
+  1.4.
 
 Also open, and not in `signoff/pending` because no sign-off check fails on
 it: the M9 supply straps of releases 1.0 and 1.1 stand closer than the
